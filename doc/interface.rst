@@ -165,7 +165,7 @@ Response port (north, ``clk_host``)
    * - ``host_rsp_data``
      - out
      - 512
-     - Line data for ``DATA``; byte ``i`` of the line is ``data[8i+7:8i]``.
+     - Line data for ``DATA``, with byte ``i`` of the line in ``data[8i+7:8i]``.
        Its value is not defined for other codes.
 
 .. list-table:: Response status
@@ -202,9 +202,9 @@ Response port (north, ``clk_host``)
        reference model to flag a snoop answered too early.
 
 Every accepted request and every accepted snoop gets exactly one response,
-unless a reset discards it (see Resets). Responses may leave in any order;
-the host matches them by tag. The host should not reuse a tag while it is
-outstanding; if it does, the two responses are told apart only by order of
+unless a reset discards it (see Resets). Responses may leave in any order,
+and the host matches them by tag. The host should not reuse a tag while it is
+outstanding. If it does, the two responses are told apart only by order of
 arrival, which is then free.
 
 RDMA get port (east, upper, ``clk_core``)
@@ -373,14 +373,14 @@ A command is two words in consecutive valid cycles, a header and a data word.
      - Description
    * - 15
      - ``done``
-     - 0 on a command; set by the node that carried it out.
+     - 0 on a command, and set by the node that carried it out.
    * - 14
      - ``write``
      - 1 write, 0 read.
    * - 13:10
      - ``hops``
      - Nodes to pass before the target. A node receiving a command with
-       ``done`` 0 and ``hops`` 0 carries it out; with ``hops`` above 0 it
+       ``done`` 0 and ``hops`` 0 carries it out. With ``hops`` above 0 it
        forwards it with ``hops`` one less.
    * - 9:0
      - ``addr``
@@ -390,7 +390,7 @@ The target forwards the header with ``done`` set and, for a read, the data
 word replaced by the register's value. A word with ``done`` set, and any data
 word of a forwarded command, passes unchanged. A command reaches the next
 node only once the target has finished it (a core register access takes some
-tens of ring cycles); the node sends nothing new in the meantime and holds
+tens of ring cycles). The node sends nothing new in the meantime and holds
 any arriving words in a four-word buffer. Software must keep at most one
 command in flight on a ring.
 
@@ -424,7 +424,8 @@ Registers
      - Bit 0 present mode. Bits 3:1 state: 0 running, 1 draining, 2 drained,
        3 switching, 4 held (new clock running, waiting for resume). Bit 4 set
        when a ``MODE_CTRL`` write was refused (switch requested while not
-       running, or resume while not held); cleared by the next accepted write.
+       running, or resume while not held), and cleared by the next accepted
+       write.
        Bits 15:8 count completed switches, modulo 256.
    * - 0x012
      - ``RKEY_LO``
@@ -459,8 +460,8 @@ Registers
      - RW
      - Write 1 to read the entry at ``TBL_INDEX`` into ``TBL_DATA*``, 2 to
        write ``TBL_DATA*`` to it. Reads back bit 15 busy, bit 14 refused
-       (the last write targeted an entry whose page is filling; nothing was
-       written).
+       (the last write targeted an entry whose page is filling, and nothing
+       was written).
    * - 0x030
      - ``CNT_MISS``
      - R
@@ -479,7 +480,7 @@ Registers
      - Fills dropped for a stale epoch.
 
 Other addresses read 0 and ignore writes. Core registers (0x010 and above)
-keep their values through a ring reset; the counters, ``RKEY_*`` and ``TBL_*``
+keep their values through a ring reset. The counters, ``RKEY_*`` and ``TBL_*``
 are cleared by a core reset. ``MODE_STATUS`` bits 0 and 15:8, ``CREDITS`` and
 ``EPOCH`` are cleared only by a full reset.
 
@@ -530,7 +531,7 @@ is looked up (in request order after every older request of the same page):
 
 Two reads of one page never take two slots, however close together they
 arrive. A miss with no free slot waits (it is retried) until a slot frees.
-Up to 32 reads wait for lines at once; a further read of a missing line
+Up to 32 reads wait for lines at once. A further read of a missing line
 waits in the request path until a wait entry frees. The first miss on an idle
 block sends its get at the port at most 7 core cycles after the request
 leaves the request FIFO.
@@ -539,7 +540,7 @@ Fills and retire
 ----------------
 
 A page is complete when all 64 lines have landed and no read of it waits.
-It is then sent on the retire port; after its last line has been taken the
+It is then sent on the retire port, and after its last line has been taken the
 entry turns local and the slot is free. A page's data at the retire port is
 the data of its fills. With the transport and the DRAM controller never
 stalling, the block takes one fill and sends one retire line per core cycle.
@@ -580,20 +581,20 @@ Where requests meet
    * - Meeting
      - Outcome
    * - reads of one new page, any spacing
-     - one slot; every read gets its line
+     - one slot, and every read gets its line
    * - read of line L and the fill of L in the same cycle
      - the read gets ``DATA`` (the fill is seen)
    * - two reads of missing lines in consecutive cycles
      - each takes its own wait entry
    * - a miss and a ring write, retire or second miss in one set, back to back
-     - every update lands; none is lost
+     - every update lands
    * - a read of a page whose retire frees its slot
      - answered ``REDIRECT`` if looked up after the retire's table update,
-       else ``DATA``; never data of another page
+       else ``DATA``, and never data of another page
    * - eviction then read of a filling page
      - the read waits, sees remote, and misses again
    * - read then eviction of a filling page
-     - the read is answered (``DATA``) before the page retires; then the
+     - the read is answered (``DATA``) before the page retires, and then the
        eviction applies
    * - snoop of a filling page
      - answered ``SNOOP_LOCAL`` after the retire
@@ -608,7 +609,8 @@ Mode switch
 A switch is a drained sequence under software control:
 
 1. Software writes ``MODE_CTRL`` with the target and bit 1. The state goes to
-   draining. No new get is sent; misses still take slots and queue their gets.
+   draining. No new get is sent, but misses still take slots and queue their
+   gets.
 2. When every get sent has its fill, all 32 credits are back and no retire
    transfer is pending, the core holds ``get_valid``, ``fill_ready`` and
    ``ret_valid`` low and the state is drained. The core then moves the live
@@ -630,8 +632,9 @@ Resets
 
 Each reset pin is asynchronous at the pin and synchronized in its own
 domain. A reset must be held low for at least 32 cycles of its own domain's
-clock, and ``rst_host_n`` also for 32 ``clk_core`` cycles. All three asserted
-together for that time is a full reset.
+clock, and ``rst_host_n`` also for 32 ``clk_core`` cycles. All three held low
+together for at least 32 ``clk_ring`` cycles, the longest of these minimums, is
+a full reset.
 
 .. list-table::
    :header-rows: 1
@@ -640,12 +643,12 @@ together for that time is a full reset.
      - Effect
    * - ``rst_core_n``
      - The core's pipelines, slots, bitmaps, wait list, order queue, retire
-       queue and core registers clear; every request and snoop accepted
+       queue and core registers clear, and every request and snoop accepted
        before it is discarded without a response. The request, snoop and
        response crossings are cleared. ``host_req_ready`` and
        ``host_snp_ready`` are low and ``get_valid``, ``fill_ready`` and
        ``ret_valid`` are low while it is asserted. Credits, epoch, get
-       sequence number and mode are kept; the epoch is incremented as it
+       sequence number and mode are kept. The epoch is incremented as it
        ends, so fills of gets sent before it are dropped. Table entries left
        filling are treated as remote.
    * - ``rst_host_n``
@@ -661,5 +664,5 @@ together for that time is a full reset.
    * - full reset
      - Everything above, and mode 400G, 32 credits, epoch 0, sequence 0.
 
-The first transfer may be offered in the first cycle after a reset ends; it is
+The first transfer may be offered in the first cycle after a reset ends. It is
 accepted once ready is high.
