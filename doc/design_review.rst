@@ -4,8 +4,8 @@ Isonoe-RPF design review
 
 The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
-review. R11 to R16 were found later by working through the plan again while the
-specification was written. Every fix is part of *Isonoe-RPF specification*.
+review. R11 to R16 come from a second reading of the plan and the
+requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specification*.
 
 .. list-table::
    :header-rows: 1
