@@ -133,8 +133,9 @@ Snoop port (north, ``clk_host``)
    * - ``host_snp_data``
      - in
      - 67
-     - ``[66:52]`` tag, ``[51:0]`` byte address of the snooped line.
-       ``addr[5:0]`` must be zero, else ``BAD_REQUEST``.
+     - ``[66:52]`` tag, ``[51:0]`` byte address of the snooped page.
+       A snoop covers the whole page, so ``addr[11:0]`` must be zero, else
+       ``BAD_REQUEST``.
 
 Response port (north, ``clk_host``)
 ===================================
@@ -416,8 +417,9 @@ Registers
      - ``MODE_CTRL``
      - W
      - Bit 0 target mode (0 400G, 1 200G). Writing with bit 1 set starts a
-       mode switch to the target mode. Writing with bit 2 set resumes after a
-       switch. Other bits are ignored.
+       mode switch to the target mode. Writing with bit 1 clear and bit 2 set
+       resumes after a switch. A write with both clear does nothing. Other
+       bits are ignored.
    * - 0x011
      - ``MODE_STATUS``
      - R
@@ -425,8 +427,11 @@ Registers
        3 switching, 4 held (new clock running, waiting for resume). Bit 4 set
        when a ``MODE_CTRL`` write was refused (switch requested while not
        running, or resume while not held), and cleared by the next accepted
-       write.
-       Bits 15:8 count completed switches, modulo 256.
+       write or a core reset. Bits 15:8 count completed switches (counted
+       on reaching held), modulo 256. A core reset in the draining or
+       drained state returns the state to running with the mode unchanged. A
+       core reset in the switching or held state keeps it, so the ports stay
+       quiet until software resumes.
    * - 0x012
      - ``RKEY_LO``
      - RW
@@ -531,8 +536,12 @@ is looked up (in request order after every older request of the same page):
 
 Two reads of one page never take two slots, however close together they
 arrive. A miss with no free slot waits (it is retried) until a slot frees.
-Up to 32 reads wait for lines at once. A further read of a missing line
-waits in the request path until a wait entry frees. The first miss on an idle
+Up to 32 reads wait for lines at once. A request is taken from the request
+FIFO only when the resources that it may need (a wait entry among them) are
+free, so a read can wait in the FIFO while fewer than 32 reads wait for
+lines. Requests of a page that has a held operation (an eviction or snoop
+waiting for a fill, or a miss waiting for a free slot) wait behind it in
+arrival order. The first miss on an idle
 block sends its get at the port at most 7 core cycles after the request
 leaves the request FIFO.
 
@@ -549,7 +558,7 @@ Evictions
 ---------
 
 An eviction of page P sets P's entry to remote with the request's ``node``
-and ``rpage``, then answers ``EVICT_DONE``. If P is filling, the eviction
+and ``rpage`` (slot field 0), then answers ``EVICT_DONE``. If P is filling, the eviction
 waits until P has retired and is local, then applies. Every later request
 (read or eviction) and snoop of P waits behind it, so a read that follows an
 eviction of P on the request channel always sees P remote and fetches it
@@ -558,9 +567,10 @@ again. An eviction of an unmapped page answers ``UNMAPPED``.
 Snoops
 ------
 
-A snoop of a line of page P answers ``SNOOP_LOCAL`` if P is local and
+A snoop of page P answers ``SNOOP_LOCAL`` if P is local and
 ``SNOOP_REMOTE`` if P is remote or unmapped. If P is filling, the snoop waits
-until P is local and answers ``SNOOP_LOCAL``. Snoops and requests are ordered
+until P is local and answers ``SNOOP_LOCAL``. This includes a page that
+turned filling through a read miss made before the snoop. Snoops and requests are ordered
 only through this rule: a snoop and a request of different pages, or of a page
 that is not filling, may be answered in either order.
 
@@ -571,6 +581,9 @@ A ``TBL_CMD`` write replaces the whole entry at ``TBL_INDEX``, in order with the
 requests already in the lookup pipeline. If the entry's present page is
 filling, nothing is written and ``TBL_CMD`` bit 14 is set. A ``TBL_CMD`` read
 returns the entry as the pipeline sees it (the newest write included).
+While a table command is busy, a ring access to any ``TBL_*`` register is
+held and completes after the command, so the ring command simply takes
+longer.
 
 Where requests meet
 -------------------
