@@ -649,6 +649,13 @@ clock, and ``rst_host_n`` also for 32 ``clk_core`` cycles. All three held low
 together for at least 32 ``clk_ring`` cycles, the longest of these minimums, is
 a full reset.
 
+A reset takes effect four cycles of its domain's clock after the pin falls,
+once its synchronizer has passed it. A transfer accepted in those cycles is
+discarded with everything else that the reset clears, and ready is low from
+then until the reset has ended and its domain is ready again. The logic needs
+8 cycles of reset to clear the crossings, so the 32-cycle minimum leaves a
+factor of four.
+
 .. list-table::
    :header-rows: 1
 
