@@ -157,7 +157,7 @@ module rpf_mode_ctrl (
       if (state == DRAINED && !core_rst) begin
         select_slow <= target_slow;
       end
-      if (state != SWITCHING) begin
+      if (state != SWITCHING || new_clock_running) begin
         present_slow <= select_slow;
       end
       if (state == SWITCHING && new_clock_running) begin

@@ -40,6 +40,25 @@ module rpf_ring_node (
   localparam logic [1:0] FROM_LOCAL = 2'd1;
   localparam logic [1:0] FROM_CORE = 2'd2;
 
+  // Arrival delay
+  // Words wait three cycles, as long as the ring reset synchronizer takes, and are
+  // kept only if the reset seen then is low. A word sent in the first cycle after
+  // rst_ring_n rises is then taken, and one sent while the pin was low is not.
+  logic [2:0]  arrival_valid;
+  logic [15:0] arrival_data [3];
+  logic        word_valid;
+  logic [15:0] word_data;
+
+  always_ff @(posedge clk_ring) begin
+    arrival_valid <= {arrival_valid[1:0], ring_in_valid};
+    arrival_data[0] <= ring_in_data;
+    arrival_data[1] <= arrival_data[0];
+    arrival_data[2] <= arrival_data[1];
+  end
+
+  assign word_valid = arrival_valid[2] & ~ring_rst;
+  assign word_data = arrival_data[2];
+
   // Command buffer
   logic [15:0] slot_header [2];
   logic [15:0] slot_data [2];
@@ -58,7 +77,7 @@ module rpf_ring_node (
       expect_data <= 1'b0;
       dropping <= 1'b0;
     end else begin
-      if (ring_in_valid) begin
+      if (word_valid) begin
         expect_data <= ~expect_data;
         if (!expect_data) begin
           dropping <= slot_full[fill_index];
@@ -75,11 +94,11 @@ module rpf_ring_node (
     end
 
     // A full slot is never written, so the head slot holds still while it is served
-    if (ring_in_valid && !slot_full[fill_index]) begin
+    if (word_valid && !slot_full[fill_index]) begin
       if (expect_data) begin
-        slot_data[fill_index] <= ring_in_data;
+        slot_data[fill_index] <= word_data;
       end else begin
-        slot_header[fill_index] <= ring_in_data;
+        slot_header[fill_index] <= word_data;
       end
     end
   end
