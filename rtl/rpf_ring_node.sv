@@ -41,23 +41,25 @@ module rpf_ring_node (
   localparam logic [1:0] FROM_CORE = 2'd2;
 
   // Arrival delay
-  // Words wait three cycles, as long as the ring reset synchronizer takes, and are
-  // kept only if the reset seen then is low. A word sent in the first cycle after
-  // rst_ring_n rises is then taken, and one sent while the pin was low is not.
-  logic [2:0]  arrival_valid;
-  logic [15:0] arrival_data [3];
+  // Words wait four clk_ring cycles, one more than the ring reset synchronizer
+  // takes to release, and are kept only if the reset seen then is low. A command
+  // sent in the first cycle after rst_ring_n rises is then taken whole, whichever
+  // edge the synchronizer releases on.
+  logic [3:0]  arrival_valid;
+  logic [15:0] arrival_data [4];
   logic        word_valid;
   logic [15:0] word_data;
 
   always_ff @(posedge clk_ring) begin
-    arrival_valid <= {arrival_valid[1:0], ring_in_valid};
+    arrival_valid <= {arrival_valid[2:0], ring_in_valid};
     arrival_data[0] <= ring_in_data;
     arrival_data[1] <= arrival_data[0];
     arrival_data[2] <= arrival_data[1];
+    arrival_data[3] <= arrival_data[2];
   end
 
-  assign word_valid = arrival_valid[2] & ~ring_rst;
-  assign word_data = arrival_data[2];
+  assign word_valid = arrival_valid[3] & ~ring_rst;
+  assign word_data = arrival_data[3];
 
   // Command buffer
   logic [15:0] slot_header [2];
@@ -69,16 +71,24 @@ module rpf_ring_node (
   logic        dropping;
   logic        pop;
 
+  // Framing follows every word on the ring, in reset too, so that a command cut by
+  // a reset is dropped whole instead of its data word being read as a header.
+  always_ff @(posedge clk_ring) begin
+    if (arrival_valid[3]) begin
+      expect_data <= ~expect_data;
+    end else if (ring_rst) begin
+      expect_data <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
       slot_full <= '0;
       fill_index <= 1'b0;
       head_index <= 1'b0;
-      expect_data <= 1'b0;
-      dropping <= 1'b0;
+      dropping <= 1'b1;
     end else begin
       if (word_valid) begin
-        expect_data <= ~expect_data;
         if (!expect_data) begin
           dropping <= slot_full[fill_index];
         end else if (!dropping) begin

@@ -7,7 +7,13 @@ module rpf_ring_node_tb;
   logic clk_ring;
   logic clk_core;
   logic ring_rst;
+  logic ring_rst_pin_n;
+  logic ring_rst_synced;
   logic core_rst;
+
+  // The nodes see the ring reset through its synchronizer, as in the block
+  assign ring_rst_pin_n = ~ring_rst;
+  rpf_reset_sync ring_reset_sync (.clk(clk_ring), .rst_n_pin(ring_rst_pin_n), .rst(ring_rst_synced));
 
   logic        in_valid;
   logic [15:0] in_data;
@@ -24,7 +30,7 @@ module rpf_ring_node_tb;
   logic [15:0] reg_read_data [2];
 
   rpf_ring_node node0 (
-    .clk_ring(clk_ring), .ring_rst(ring_rst), .clk_core(clk_core), .core_rst(core_rst),
+    .clk_ring(clk_ring), .ring_rst(ring_rst_synced), .clk_core(clk_core), .core_rst(core_rst),
     .ring_in_valid(in_valid), .ring_in_data(in_data),
     .ring_out_valid(middle_valid), .ring_out_data(middle_data),
     .reg_valid(reg_valid[0]), .reg_write(reg_write[0]), .reg_address(reg_address[0]),
@@ -32,7 +38,7 @@ module rpf_ring_node_tb;
   );
 
   rpf_ring_node node1 (
-    .clk_ring(clk_ring), .ring_rst(ring_rst), .clk_core(clk_core), .core_rst(core_rst),
+    .clk_ring(clk_ring), .ring_rst(ring_rst_synced), .clk_core(clk_core), .core_rst(core_rst),
     .ring_in_valid(middle_valid), .ring_in_data(middle_data),
     .ring_out_valid(out_valid), .ring_out_data(out_data),
     .reg_valid(reg_valid[1]), .reg_write(reg_write[1]), .reg_address(reg_address[1]),
