@@ -142,10 +142,13 @@ module rpf_retire #(
 
   assign last = ((choose_second ? open_left[1] : open_left[0]) & ~line_onehot) == 64'd0;
 
-  // Issue when the output path has room and the local queue can take a last line
+  // Issue when the output path has room and the local queue can take a last line. A full
+  // skid buffer withdraws the bank claim, so a stalled port leaves the banks to host reads.
+  // ret_ready stays off the claim and the bank address, which costs one read slot when the
+  // port resumes after a stall.
   assign leaving = ret_valid & ret_ready;
   assign space = ({1'b0, ret_valid} + {1'b0, skid_valid} + {1'b0, r2_valid}) <= {1'b0, leaving} + 2'd1;
-  assign want = (first_any[0] | first_any[1]) & ~pause & (local_count <= 3'd1);
+  assign want = (first_any[0] | first_any[1]) & ~pause & (local_count <= 3'd1) & ~skid_valid;
   assign read = want & space;
   assign bank = bank_of(slot, line);
   assign row = row_of(slot, line);
