@@ -13,3 +13,5 @@ memory-disaggregation NIC, built from SystemVerilog to GDS in ASAP7 at 900 MHz.
   plan, their fixes and the runs that cover them.
 * `Integration notes <integration.rst>`_ are for the NIC top-level owner.
 * `Flow <flow.rst>`_ describes how the implementation flow is run.
+* `Protocol models <models.rst>`_ gives what the two Murphi models check and
+  what they leave out.

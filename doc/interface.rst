@@ -334,7 +334,10 @@ Retire port (west, ``clk_core``)
      - Line data.
 
 Each completed page is sent once, as 64 lines in any order, the last of them
-with ``ret_last``. Lines of two pages may interleave. Once a valid is raised it
+with ``ret_last``. A core reset in the middle of a page's transfer leaves the
+lines already sent without a ``ret_last``. The page stays remote in the table,
+is fetched again by a later read and is then sent whole, so the DRAM
+controller must treat a page as written only at its ``ret_last``. Lines of two pages may interleave. Once a valid is raised it
 stays high, with its address and data held, until the transfer.
 
 Register ring (south, ``clk_ring``)
@@ -508,7 +511,10 @@ Table entry (64 bits):
      - remote page
 
 The table's SRAMs are not cleared by any reset. Software writes every entry
-through ``TBL_*`` before use.
+through ``TBL_*`` before use, and must not map one page in both ways of a set
+(way 0 would then win every lookup). A page is filling only while a slot holds
+it: an entry whose state field says filling but that no slot holds (after a
+core reset) is treated as remote by reads, evictions, snoops and ring writes.
 
 Operation
 =========

@@ -27,7 +27,7 @@ signoff_step() {
     grep -E '^SIGNOFF' "build/ci/$name.log" | tail -n 1
 }
 
-signoff_step function --only lock,design,bench
+signoff_step function --only lock,design,bench,coverage,mutants
 step place make place
 signoff_step early --early build/flow/place.odb
 step floorplan make check-floorplan
