@@ -10,6 +10,8 @@ module isonoe_rpf_tb;
   localparam logic [29:0] TAG_WAY1 = 30'h02D4_E5F6;
   localparam logic [29:0] TAG_UNMAPPED = 30'h0F0F_0F0F;
   localparam int MIN_RESET_CYCLES = 32;
+  localparam int MISS_TO_GET_LIMIT = 7;
+  localparam int LINES_PER_KCYCLE_MIN = 995;
 
   // Ports
   logic clk_fast;
@@ -1235,6 +1237,8 @@ module isonoe_rpf_tb;
       longint fills_start;
       longint rets_start;
       int window;
+      int fill_rate;
+      int retire_rate;
       setup_pool(48, 0);
       wait_quiet(20000.0, "workload setup");
 
@@ -1250,6 +1254,9 @@ module isonoe_rpf_tb;
       wait_responses(5000.0, "first miss");
       if (miss_to_get < 0) fail("no critical get seen for the first miss");
       $display("FIGURE miss_to_get_cycles %0d", miss_to_get);
+      if (miss_to_get > MISS_TO_GET_LIMIT)
+        fail($sformatf("first miss on an idle block took %0d core cycles to its get, limit %0d", miss_to_get,
+                       MISS_TO_GET_LIMIT));
 
       // Sustained traffic, transport and DRAM never stalling
       fill_window = 12;
@@ -1265,8 +1272,15 @@ module isonoe_rpf_tb;
       rets_start = count_rets;
       window = 4000;
       wait_core(window);
-      $display("FIGURE fill_lines_per_kcycle %0d", (count_fills - fills_start) * 1000 / window);
-      $display("FIGURE retire_lines_per_kcycle %0d", (count_rets - rets_start) * 1000 / window);
+      fill_rate = int'((count_fills - fills_start) * 1000 / window);
+      retire_rate = int'((count_rets - rets_start) * 1000 / window);
+      $display("FIGURE fill_lines_per_kcycle %0d", fill_rate);
+      $display("FIGURE retire_lines_per_kcycle %0d", retire_rate);
+
+      // one fill and one retire line per core cycle, less the ends of the window
+      if (fill_rate < LINES_PER_KCYCLE_MIN || retire_rate < LINES_PER_KCYCLE_MIN)
+        fail($sformatf("%0d fills and %0d retire lines per 1000 core cycles with no stall, expected %0d or more",
+                       fill_rate, retire_rate, LINES_PER_KCYCLE_MIN));
       traffic_on = 0;
       wait_quiet(60000.0, "workload drain");
       check_registers("after the workload");
