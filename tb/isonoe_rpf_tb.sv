@@ -1647,7 +1647,7 @@ module isonoe_rpf_tb;
       // every credit used: the transport holds the credits and no fill comes back
       credit_stall = 1;
       fill_stall = 1;
-      for (int i = 0; i < 16; i++) host_read(pool[i], (5 * i) % 64);
+      for (int i = 0; i < SLOTS; i++) host_read(pool[i], (5 * i) % 64);
       wait_core(600);
       expect_reg(REG_CREDITS, 16'd0, "CREDITS with the transport holding every credit");
       if (model.credits != 0) fail("model holds credits the block should have used");
@@ -1656,8 +1656,8 @@ module isonoe_rpf_tb;
 
       // all slots busy
       reg_read(REG_SLOTS_BUSY, value);
-      if (value[4:0] != 16) fail($sformatf("SLOTS_BUSY %04h with every slot busy", value));
-      if (model.active_fetches() != 16) fail($sformatf("%0d pages filling, expected 16", model.active_fetches()));
+      if (value[4:0] != SLOTS) fail($sformatf("SLOTS_BUSY %04h with every slot busy", value));
+      if (model.active_fetches() != SLOTS) fail($sformatf("%0d pages filling, expected %0d", model.active_fetches(), SLOTS));
 
       // wait list full: more reads of missing lines than wait entries. A read may stay in the
       // request FIFO with a few entries still free, so the count is only bounded.
@@ -1667,8 +1667,8 @@ module isonoe_rpf_tb;
         for (int k = 1; k <= 3; k++) host_read(filling[i], (7 * i + 11 * k) % 64);
       wait_core(800);
       reg_read(REG_SLOTS_BUSY, value);
-      if (value[10:5] > WAIT_ENTRIES || value[10:5] <= 16 || value[4:0] != 16)
-        fail($sformatf("SLOTS_BUSY %04h with the wait list full, expected up to 32 entries and 16 slots", value));
+      if (value[10:5] > WAIT_ENTRIES || value[10:5] <= 16 || value[4:0] != SLOTS)
+        fail($sformatf("SLOTS_BUSY %04h with the wait list full, expected up to 32 entries and %0d slots", value, SLOTS));
 
       // more misses wait for a free slot
       for (int i = 16; i < 24; i++) host_read(pool[i], (5 * i) % 64);
