@@ -37,3 +37,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Scan ports take the budget of the ring and host ports, against the clock of
+# their chain in each mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["400g", "200g", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
