@@ -1,0 +1,254 @@
+=============
+Physical flow
+=============
+
+Isonoe-RPF is built flat as one level, ``isonoe_rpf``, in ASAP7, with our own
+Yosys and OpenROAD scripts in ``flow/`` and the constraints in
+``constraints/``. Make runs one script per stage, and each stage reads the
+database of the stage before it and writes its own under ``build/flow/``.
+The flow reaches detailed placement today. Clock tree synthesis, routing and
+the later stages are not written yet.
+
+Running the flow
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result in ``build/flow/``
+   * - ``make synth``
+     - ``synth.v``, ``reports/synth_stat.txt``
+   * - ``make floorplan``
+     - ``floorplan.odb``, ``floorplan.def``, ``floorplan.png``
+   * - ``make place``
+     - ``global_place.odb``, ``place.odb``, ``place.def``, ``place.png``,
+       ``reports/place_timing.txt``
+   * - ``make check-floorplan``
+     - ``logs/check_floorplan.log``, one line for each target
+
+Each target builds the stages it depends on. ``FLOW_DIR`` moves the build
+folder, ``NUM_THREADS`` (default 4) sets the threads of every OpenROAD run,
+and ``FLOW_SDC`` names the mode that placement is timed in (default
+``constraints/isonoe_rpf_400g.sdc``). The logs are in ``build/flow/logs/``.
+CI runs ``make place`` and ``make check-floorplan`` on every landing, and
+then ``signoff run signoff/isonoe_rpf.toml --early build/flow/place.odb``.
+On four threads synthesis takes about 1.5 minutes, the floorplan 2 and
+placement 9, most of it in the one timing-driven pass of global placement.
+
+Constraints
+===========
+
+There is one SDC for each mode: ``isonoe_rpf_400g.sdc`` (the main mode),
+``isonoe_rpf_200g.sdc`` and ``isonoe_rpf_shift.sdc``. Times are in ps and
+capacitance in fF. Each file creates its clocks with their uncertainty, fixes
+the mode, names the clock that reaches ``clk_core`` in ``core_clock`` and
+sources ``isonoe_rpf_common.sdc``. The common file holds the port drive and
+load, the derates, the port budgets, the reset pins and the clock domain
+crossings.
+
+``clk_core`` is not an SDC clock. The mode is fixed at the clock mux: case
+analysis on ``test_mode`` and ``scan_en``, and on the outputs of the mux's two
+enable flops (``clock_mux/fast_on``, ``clock_mux/slow_on``), which hold the
+live choice. OpenSTA's ``check_setup`` does not see constants in the clock
+network, so the gating cell of each idle source (``clock_mux/clk_fast_gate``,
+``clk_slow_gate``) is also disabled in the modes where it is idle. The cells
+get these names in synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Enables (fast, slow)
+     - ``core_clock``
+   * - 400G
+     - 0, 0
+     - on, off
+     - ``clk_fast``
+   * - 200G
+     - 0, 0
+     - off, on
+     - ``clk_slow``
+   * - shift
+     - 1, 1
+     - both gated off
+     - ``scan_clk``
+
+Port delays are a share of the port clock's period in each mode, counted
+from ``at_mean_arrival``: 40% for the host port, the ring and the scan ports,
+50% for get and fill, and 45% for retire. Get, fill and retire ports are
+timed against ``core_clock``. Scan chains 0 to 4 use ``core_clock``, 5 and 6
+``clk_host`` and 7 ``clk_ring``.
+
+Every path between two unrelated clocks is bounded by ``set_max_delay 1000
+-ignore_clock_latency`` and has its hold check removed. These are the inputs
+of every ``rpf_sync`` (Gray pointers, resets seen in the other domain, the
+flush state, the ring bridge request and state, the mux enables), the entries
+of the request and snoop FIFOs, the response headers, the ring bridge command
+and result registers, and the first flop of each mux side, for the other
+side's enable and, where that side runs on another clock than ``core_clock``,
+for the live select. The three reset pins get an input delay of 0 on their
+domain's clock and are bounded into their reset synchronizers in the same way.
+
+In shift mode ``scan_en`` holds every clock gate's ``SE`` at 1, and OpenSTA
+then passes no clock edge through the gate, so the flow's own timer leaves
+the registers behind the gates untimed in that mode. Sign-off times them.
+
+Synthesis
+=========
+
+Yosys reads the RTL with ``read_slang`` and maps it at the slow corner (SS,
+0.63 V, 100 C) onto the LVT and SLVT libraries, which are given to ABC
+together with a 1111 ps target. The kit's adder map is not used, because its
+full adders are too slow at 900 MHz. ``DFFHQx4`` and ``DFFLQx4`` are left
+out, so that every rising-edge flop becomes a ``DFFHQN`` with a scan twin.
+Flops keep the names of their registers (``lookup.c1[55]$_DFFE_PP_``).
+``rpf_sync`` and ``rpf_reset_sync`` stay separate modules until the netlist
+is written and are flattened then, because flat synthesis merges two
+synchronizers of one signal, and the constraints name each of them.
+
+``rpf_clock_gate`` is read as a black box and mapped onto
+``ICGx2_ASAP7_75t_SL``, with ``test_enable`` on ``SE``. ``rpf_clock_mux`` is
+kept as its own module and mapped gate for gate in SLVT, one AND gate for
+each source and two OR gates, so that its structure is the one in the RTL
+and the case analysis on its enables stops the idle sources at a gate.
+
+Floorplan
+=========
+
+The core is sized for 53% utilization of the synthesized cells and the
+macros, and the die, 1.08 um larger all round, is a 1.4:1 portrait
+rectangle. The macro bands set a minimum core of 215 x 304 um. All positions
+are computed from the core size by ``flow/floorplan_macros.tcl``, which finds
+the macros by their masters and names.
+
+Every macro has its pins on one side (west in R0), so it is placed in R0 or
+MY, and its pin side faces a channel of at least 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Placement
+   * - Staging, ``staging.bank[b].west`` and ``east``
+     - Two columns of 2 x 2 at the south edge, 15 um from the west and east
+       core edges. Outer macros face the side margin, inner macros face the
+       hub. Bank b is in row b / 2.
+   * - Page table, ``lookup.table_bank[b]``
+     - A row at the north-east of the middle band, 12 um above the staging
+       columns, pins facing west with a 10 um channel each, ending 15 um from
+       the east edge.
+   * - Read data crossing, ``host_if.response_fifo.g_bank[i]``
+     - Four facing pairs at the bottom of the north band, banks 0 to 3 west
+       of the hub and 4 to 7 east of it.
+
+The keep-out is 30 x 30 um at the middle of the south edge. It has a
+placement blockage, routing obstructions on M1 to M5, and the rows through it
+are split, so that no tap, rail or strap enters it.
+
+Pins are placed in bit order on the tracks of M4 (east and west) and M5
+(north and south), 0.288 um apart. This order is the one handed to the NIC
+top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+   * - North
+     - ``host_rsp_data[255:0]`` (west to east), then the request, snoop and
+       response control pins over the hub, then ``host_rsp_data[511:256]``
+   * - East, upper
+     - ``get_valid``, ``get_credit``, ``get_data``, centred on the page table
+   * - East, lower
+     - ``fill_data``, ``fill_tag``, ``fill_valid``, ``fill_ready`` from the
+       south
+   * - West
+     - ``ret_data``, ``ret_addr``, ``ret_last``, ``ret_valid``, ``ret_ready``
+       from the south
+   * - South, west of the keep-out
+     - from the keep-out outwards: ``clk_fast``, ``clk_slow``, ``scan_clk``,
+       ``test_mode``, ``clk_host``, ``rst_core_n``, ``rst_host_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+   * - South, east of the keep-out
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+
+The grid has rails on M1 and M2, straps on M5 (5.4 um pitch, 2.7 um over the
+staging macros, where most of the macro power is drawn) and M6 (5.4 um),
+straps on M7, M8 and M9 at 21.6 um, and the block's supply pins on M9. The
+M6 to M7 and M8 to M9 vias are given a cut pitch, because pdngen's default
+arrays break the kit's via spacing. Taps are 25 um apart.
+
+Placement
+=========
+
+OpenROAD's ``scan_replace`` fails on this kit, so ``flow/scan_swap.tcl``
+replaces every ``DFFHQN`` by the ``SDFH`` of the same drive in the database
+and ties its ``SE`` to ``scan_en``. Each flop's domain is found by tracing its
+clock through clock gates to a clock pin or to the clock mux. The mux's own
+falling-edge flops are not replaced and stay out of every chain, because they
+run on the mux inputs and not on a domain clock.
+
+Global placement is timing driven, with one timing pass at 30% overflow. The
+chains are then stitched by ``flow/scan_stitch.tcl``: the flops of each
+domain are ordered along 10 um rows, alternating in direction, and the order
+is cut into that domain's chains (five for the core, two for the host, one for
+the ring). No chain ends on a synchronizer's first stage. ``SDFH`` has only a
+``QN`` output, so every stage of a chain inverts. The buffer that the RTL left
+on each ``scan_out`` takes the last flop of its chain.
+
+The ports are then buffered, ``repair_design`` fixes slew, capacitance and
+fanout, and detailed placement legalizes the cells. Both buffering commands
+pass over nets that case analysis holds constant, so the case on ``scan_en``
+and ``test_mode`` is lifted while they run, and ``scan_en`` gets its buffer
+tree to every ``SE`` pin. The placed timing report
+is at the slow corner in the mode of ``FLOW_SDC``, with ideal clocks, and
+includes the scan flops, clock gates, derates and uncertainty.
+
+The flow stops with an error on any of these:
+
+* a name in the SDC that matches nothing (``flow/sdc_read.tcl``),
+* an unconstrained endpoint, a register with no clock or with two, or a
+  combinational loop (``flow/check_timing_setup.tcl``),
+* a macro outside the core, off the grid, not fixed, overlapping another
+  macro or the keep-out (``flow/check_macros.tcl``), or a cell that
+  ``check_placement`` rejects,
+* a supply net that ``check_power_grid`` finds unconnected.
+
+Floorplan check
+===============
+
+``tests/check_floorplan.tcl`` holds the placed database and the settings in
+``flow/config.tcl`` to the floorplan and scan targets of the specification:
+the outline ratio, the utilization, the keep-out (blockage, obstructions, no
+instance and no M1 to M5 shape inside), the edge of every pin, the
+orientation and pin channel of every macro, no signal wire or pin above M7,
+and the scan chains, which it follows from each ``scan_in`` to its
+``scan_out``. ``tests/cases/pin_on_wrong_edge.tcl`` writes a copy of the
+placed database with one host pin moved to the west edge, which the check
+must reject.
+
+Clock tree, not yet built
+=========================
+
+The plan proves the ``clk_core`` insertion budget (350 ps at SS) with a
+placed trunk before the first full run. That step needs:
+
+* a buffer at each clock pin, and ``set_wire_rc -clock -layer M5``, since the
+  kit's default clock wire is nearly three times as resistive,
+* the mux (``clock_mux/clk_core$_OR_.gate``) beside the keep-out as the root,
+  and SLVT trunk buffers placed by script up the hub on M7 with a
+  double-width rule, to a tap in each band, with the north band's core sinks
+  at that band's south edge,
+* ``clock_tree_synthesis -clk_nets`` with every tap net and every gated net
+  listed, so that the gated branches are balanced,
+* the macro clock pins taken off the tree before it is built and joined to
+  the register tree after it,
+* a latency and skew report for each tree from its block pin, over every
+  sink, against the budget (pin buffer 20 ps, mux 70 ps, trunk 170 ps, gate
+  and leaf 90 ps),
+* the SDC sourced again after the tree with ``clock_tree_built`` set, so that
+  the port budgets count from the mean arrival.
+
+``clk_host`` gets its own trunk up the hub to the north band in the same way.
