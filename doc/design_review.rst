@@ -5,7 +5,11 @@ Isonoe-RPF design review
 The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
 review. R11 to R16 come from a second reading of the plan and the
-requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specification*.
+requirements, in which nothing was run. Every fix is part of *Isonoe-RPF
+specification*. The last column names the Murphi runs of *Isonoe-RPF protocol
+models* (the passing runs and the variant that fails without the fix), the
+testbench runs (``+test=NAME``), the unit testbenches in ``tests/unit`` and
+the flow's checks. A clock tree check that is not written yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -24,18 +28,18 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - Each request's page is compared with every older miss in C2 to C4 and
        their allocations are forwarded, so a slot match is always one-hot.
-     - ``model/rpf_pipeline.m`` (pops 1 to 4 cycles apart), ``+test=same_page``,
-       an RTL assertion that the match is never multi-hot
+     - ``pipeline-set``, ``pipeline-forward-misses``, ``+test=same_page``,
+       the one-hot assertion in ``rpf_lookup``
    * - R2
      - A miss on page P and a ring write, second miss or retire on page Q of
        the same set, one to three cycles apart. Each writes back the row it
        read at C1, so one update is lost (P left filling in a freed slot, for
        example). A C4 write and a C1 read also meet on one bank's port.
      - serious
-     - Every table write is a pipeline operation. Bank and set at C1 are
-       compared with C2 to C4 and the newest row is forwarded. C4 owns the
-       port, and a C1 read that meets it waits a cycle.
-     - ``model/rpf_pipeline.m`` with retire and ring writes,
+     - Every table write is a pipeline operation. The row written at C4 is
+       forwarded into C2 and C3. C4 owns the port, and a C1 read that meets
+       it waits a cycle. A ring table access leaves two empty issue cycles.
+     - ``pipeline-set``, ``pipeline-row-forward``, ``pipeline-bank-wait``,
        ``+test=set_conflict``
    * - R3
      - Slot 7 (page P) frees while a read of P at C1 matches it, and a miss of
@@ -43,18 +47,20 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
        for P, or waits forever on a free slot.
      - serious
      - The turn to local and free is a pipeline operation, a freed slot is
-       cleared from younger matches, a slot frees only with no read of it
-       waiting or queued, and a miss with no free slot is replayed from C0.
-     - ``model/rpf_messages.m`` and ``model/rpf_pipeline.m`` with slot reuse,
-       ``+test=slot_reuse``
+       cleared from younger matches, a slot is not allocated again while a
+       read of it waits or is queued, and a miss with no free slot is held
+       and replayed from C0.
+     - ``messages``, ``pipeline-slots``, ``pipeline-clear-freed``,
+       ``pipeline-free-after-reads``, ``pipeline-replay``,
+       ``messages-free-after-reads``, ``+test=slot_reuse``
    * - R4
      - Two reads of missing lines of one filling page in consecutive cycles.
        The free-entry pointer of the second was prepared before the first's
        entry was valid, so both take the same wait entry.
      - moderate
      - The pointer is prepared with the entry being taken masked out.
-     - ``+test=same_page``, ``+test=slot_reuse`` (wait list full), an RTL
-       assertion that no valid wait entry is set
+     - ``pipeline-wait-pointer``, ``+test=same_page``, ``+test=slot_reuse``
+       (wait list full)
    * - R5
      - The fill port has no ready. Fills are taken during a core reset, a
        stale fill of an old get later writes the rows of a reallocated slot,
@@ -63,7 +69,8 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - ``fill_ready``, low in core reset and while drained. The fill epoch
        advances at the end of each core reset alone and stale fills are
        dropped unwritten. The credit count is kept and keeps counting.
-     - ``+test=core_reset``
+     - ``messages``, ``messages-epoch-drop``, ``messages-credits-kept``,
+       ``+test=core_reset``
    * - R6
      - A core reset alone with 16 pages filling leaves the table saying
        filling while the slots are clear. Reads wait on slots that no get will
@@ -71,7 +78,8 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - The slot CAM decides. A filling entry that no slot matches is treated
        as remote and the miss rewrites it.
-     - ``+test=core_reset`` (reads of every page that was filling)
+     - ``pipeline-cam-authority``, ``messages-cam-authority``,
+       ``+test=core_reset`` (reads of every page that was filling)
    * - R7
      - A switch from 400G to 200G with a fill every cycle. ``clk_core`` stops
        for several nanoseconds, fills in the gap are lost, and the neighbours
@@ -80,8 +88,8 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - A drained switch sequence with status on the ring. The live select is
        held in the core and changes only on the ring command.
-     - the mode-switch simulation, ``+test=mode_switch``,
-       ``+test=ring_reset``
+     - ``+test=mode_switch``, ``+test=ring_reset``, ``rpf_clock_mux_tb``
+       (phase widths at the mux output)
    * - R8
      - ``clk_core`` insertion at SS with LVT cells, from the pin to a gated
        north-band sink: pin buffer 21, three-level mux 118, trunk about 200,
@@ -90,8 +98,8 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - Budget of 20, 70, 170 and 90 ps, SLVT clock cells, a mux with one
        gating level, a double-width M7 trunk, north-band core sinks at the
        band's south edge, and a placed trunk at the floorplan stage.
-     - the skew and insertion script at the clock tree stage, in every corner
-       and mode
+     - the skew and insertion report at the clock tree stage, not written
+       yet
    * - R9
      - About 100 clock gates whose branches are not given to the tree builder
        miss the 80 ps skew, and the gated 512-bit fill register lands about
@@ -100,8 +108,9 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - The tree builder builds everything below the trunk with every gated net
        listed. Registers that face a port use load enables.
-     - the skew and insertion script at the clock tree stage (skew and port
-       register spread), sign-off's clocks check
+     - the skew and insertion report at the clock tree stage (skew and port
+       register spread), not written yet, then sign-off's clock checks after
+       routing
    * - R10
      - The host reset synchronizer beside the keep-out sees about 50 ps of
        insertion against about 330 ps in the north band. Balancing it needs
@@ -110,8 +119,8 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - moderate
      - Each reset synchronizer is placed with its domain's sinks, the host's in
        the north band.
-     - the skew and insertion script at the clock tree stage, over every
-       ``clk_host`` sink
+     - the skew and insertion report at the clock tree stage, over every
+       ``clk_host`` sink, not written yet
    * - R11
      - After the switch the core resumes at once on the new clock, while the
        transport and the DRAM controller still run on the old one. Gets, fills
@@ -120,9 +129,9 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - The core stays held with its ports quiet and resumes only on a second
        ``MODE_CTRL`` write, which software sends after moving the neighbours.
-       A core reset keeps the held state.
-     - ``+test=mode_switch`` (ports quiet while drained and held), the
-       mode-switch simulation
+       A core reset keeps the switching and held states.
+     - ``+test=mode_switch`` (ports quiet while drained and held, a core
+       reset while draining)
    * - R12
      - The drain waits for the fills but not for the credits. A credit
        returned while ``clk_core`` is stopped is never counted, so each switch
@@ -130,8 +139,8 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - The drain also waits until all 32 credits are back, so none can be owed
        during the gap.
-     - ``+test=mode_switch`` (``CREDITS`` reads 32 after each of several
-       switches), the mode-switch simulation
+     - ``+test=mode_switch`` (``CREDITS`` reads 32 in the held state of
+       every switch)
    * - R13
      - A host reset alone while reads wait on missing lines. The host reuses
        their tags on other pages, and the old reads, still held in the core,
@@ -139,7 +148,7 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - serious
      - A host reset alone discards every host request held in the core, and
        the request ports stay not ready until the core acknowledges the flush.
-     - ``+test=host_reset``, ``+test=resets_together``
+     - ``+test=host_reset``, ``+test=resets_together``, ``rpf_host_if_tb``
    * - R14
      - The live select has no workable reset. If the core reset sets it, a
        core reset alone in 200G switches to 400G under a transport still on
@@ -149,16 +158,16 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
        a full reset, which the core recognises when all three resets are
        asserted at once.
      - ``+test=core_reset`` (200G kept), ``+test=ring_reset``,
-       ``+test=resets_together``, the four-state reset simulation
+       ``+test=resets_together``
    * - R15
      - An eviction of filling page P is held, and a later read of P passes it.
        Once P has retired the read finds it local and is redirected to DRAM,
        although the host has already given the page up.
      - serious
-     - Reads, evictions and snoops younger than a held eviction of the same
-       page are held behind it and released in order, so the read sees P
-       remote and misses again.
-     - ``model/rpf_messages.m``, ``+test=order``
+     - Every later request and snoop of a page with a held entry is held
+       behind it and replayed in arrival order, so the read sees P remote and
+       misses again.
+     - ``messages``, ``messages-hold-behind``, ``+test=order``
    * - R16
      - The plan places macro clock pins late in the skew window to ease their
        hold. A late capture clock adds to the 55 ps input hold instead, so
@@ -168,5 +177,6 @@ requirements, in which nothing was run. Every fix is part of *Isonoe-RPF specifi
      - Macro clock pins are placed about 20 ps ahead of the mean register
        arrival. Hold cells and channels are sized from that arrival, and setup
        into the macros is checked with the same offset.
-     - the skew and insertion script at the clock tree stage (macro arrival
-       against the register mean), sign-off hold at FF in every mode
+     - the skew and insertion report at the clock tree stage (macro arrival
+       against the register mean), not written yet, then sign-off hold at FF
+       after routing

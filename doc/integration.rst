@@ -3,7 +3,8 @@ Isonoe-RPF integration notes
 =============================
 
 The NIC carries two Isonoe-RPF engines, one per port. Each is a flat hard block,
-``isonoe_rpf``, of about 217 x 304 um (the final outline is in the LEF). The
+``isonoe_rpf``, of 226.58 x 317.25 um at 16 slots after placement (the
+final outline is in the LEF). The
 host port faces north, the RDMA get and fill ports east, the retire port west,
 and the ring, clock, reset and test pins are on the south edge on either side
 of a 30 x 30 um keep-out at the middle of that edge. The keep-out is left free
@@ -89,7 +90,10 @@ A reset of one domain alone is allowed at any time. After a host reset alone
 the request and snoop ports stay not ready until the block has discarded every
 host request it held, at most 64 ``clk_host`` cycles after the reset ends.
 Requests accepted before the reset get no response, so the CXL controller may
-reuse their tags at once. A ring reset alone loses a command in flight.
+reuse their tags at once. The ports can still accept for a few ``clk_host``
+cycles after ``rst_host_n`` falls, and for about four core and three host
+cycles after ``rst_core_n`` falls, and requests taken then are discarded as
+well. A ring reset alone loses a command in flight.
 Software should read ``MODE_STATUS`` again before acting on a switch that it
 may have started just before the ring reset.
 
@@ -118,8 +122,11 @@ transport and the DRAM controller can change clock while the block is held.
 The host port keeps working during the switch, but reads of lines that have
 not landed wait until the fills resume. A ``MODE_CTRL`` write that does not fit
 the state (a start while not running, or a resume while not held) is refused
-and sets ``MODE_STATUS`` bit 4. No reset alone changes the mode, and a core
-reset during a switch leaves the block in the same step of it.
+and sets ``MODE_STATUS`` bit 4. No reset alone changes the mode. A core reset
+while the block drains, or once it is drained, returns it to running in the old
+mode, and software starts the switch again. A core reset after the clock has
+started to change leaves the block switching or held, and software resumes as
+above.
 
 Link restart after a core reset
 ===============================
@@ -164,9 +171,10 @@ sends 0x8011 with the value, and engine 0 passes both words unchanged. A write
 of 0x0003 to engine 0's ``MODE_CTRL`` is sent as 0x4010 and comes back as
 0xC010.
 
-A core register access takes some tens of ring cycles, and a node holds what
-arrives meanwhile in a four-word buffer. Software must keep at most one command
-in flight on the ring.
+A core register access takes some tens of ring cycles. A node delays every
+arriving word by four ring cycles and holds up to two commands (four words),
+and a command that finds no room is dropped. Software must keep at most one
+command in flight on the ring. A command cut by a ring reset is dropped whole.
 
 Hand-off views
 ==============

@@ -656,9 +656,12 @@ together for at least 32 ``clk_ring`` cycles, the longest of these minimums, is
 a full reset.
 
 A reset takes effect four cycles of its domain's clock after the pin falls,
-once its synchronizer has passed it. A transfer accepted in those cycles is
-discarded with everything else that the reset clears, and ready is low from
-then until the reset has ended and its domain is ready again. The logic needs
+once its synchronizer has passed it. A port in another domain sees it later:
+``host_req_ready`` and ``host_snp_ready`` fall up to four ``clk_core`` and
+three ``clk_host`` cycles after ``rst_core_n`` falls. A transfer accepted before
+a port's ready falls is discarded with everything else that the reset clears,
+and ready stays low until the reset has ended and the port's logic is ready
+again. The logic needs
 8 cycles of reset to clear the crossings, so the 32-cycle minimum leaves a
 factor of four.
 

@@ -3,8 +3,8 @@ Isonoe-RPF protocol models
 ==========================
 
 The order of reads, snoops, evictions, fills, retires and slot reuse is the
-block's main job, so we check it in two Murphi models before the scoreboard,
-sequencer and lookup RTL are written. The message model follows every request
+block's main job, so we checked it in two Murphi models before the
+scoreboard, sequencer and lookup RTL were written. The message model follows every request
 through the units as messages, and a message that a unit's state does not
 expect is an error. The pipeline model runs the lookup cycle by cycle with the
 table rows of one set, the slot CAM, the bitmaps and the wait list. Both run at
@@ -296,11 +296,11 @@ name of its run.
 With every rule in place, all three passing runs find no error and reach every
 cover property.
 
-Decisions the specification should state
-========================================
+Decisions in the models
+=======================
 
-Writing the models needed these choices, which the specification and
-*Isonoe-RPF interfaces* do not yet make.
+Writing the models needed these choices, made before the RTL existed. Where
+the RTL chose otherwise, the next section says so.
 
 #. C0 takes the turn to local first, then replayed reads, then ring table
    writes and new requests. The turn to local must come before replays, or a
@@ -342,6 +342,45 @@ Writing the models needed these choices, which the specification and
    may take to arrive. With 16 values a fill must arrive before the sixteenth
    core reset after its get, so the specification's fifteenth keeps one value
    spare.
+
+Where the RTL differs
+=====================
+
+The RTL was written after the models, and five of its choices differ from
+theirs. The models still check the rules that the RTL relies on, but not these
+mechanisms.
+
+#. C0 order. The model takes the turn to local, then a replayed read, then a
+   ring table write or a new read. The RTL takes the turn to local, then a
+   ring table access, then the replay of a held entry, then a snoop or a
+   request. A ring access can therefore pass a replay in the RTL, which the
+   model never tries.
+#. A read that cannot proceed. The model sends a read that finds no free slot
+   or no free wait entry back to C0 with the younger reads in C1 and C2. In
+   the RTL a miss with no free slot goes to the 8-entry held queue at C4, and
+   every later request and snoop of its page is held behind it, while other
+   pages go on. A read never lacks a wait entry at C3, because C0 admits a
+   host operation only when a wait entry is guaranteed for it and for every
+   host operation in C1 to C4. The held queue and the admission rule are not
+   model-checked. The testbench runs ``+test=slot_reuse`` and ``+test=order``
+   exercise them.
+#. Row forwarding. The model brings the row up to date on its way into C3,
+   from the writes at C3 and C4 in the same cycle. The RTL forwards only the
+   row written at C4, into C2 and again into C3, and covers the writer three
+   ahead by the C1 wait. It also leaves two empty issue cycles after every
+   ring table access, because a ring write can change a tag and tags are not
+   forwarded. The model's ring writes keep the tag and need no such gap.
+#. Turn to local with reads still queued. The model writes nothing and lets
+   the retire offer the turn to local again. The RTL applies it at once, so
+   later reads are redirected, and does not allocate the slot again while a
+   wait entry or a ready-queue entry names it, so the staging rows stay intact
+   for the reads queued on them. The model's "staging read of a free slot"
+   stands for a read of rows that a new page owns, which this allocation rule
+   prevents in the RTL. The rule itself is not model-checked.
+#. Held snoops. In the model a held snoop holds no later read, and only a
+   held eviction holds the reads behind it. The RTL holds every later request
+   and snoop of a page with any held entry, as *Isonoe-RPF interfaces*
+   requires.
 
 What the models leave out
 =========================

@@ -12,8 +12,8 @@ to the NIC's DRAM controller. From then on the page is local and reads of it
 are redirected to DRAM.
 
 The block is hardened flat as one level, ``isonoe_rpf``, in ASAP7 at 900 MHz
-(SS, 0.63 V, 100 C). It has about 50,000 placed cells and 20 SRAM macros at the
-planned 16 slots. Ports, registers and the outcome of each request are given
+(SS, 0.63 V, 100 C). It is sized for about 50,000 placed cells and has 20 SRAM
+macros at 16 slots. Ports, registers and the outcome of each request are given
 in *Isonoe-RPF interfaces*, which this document does not repeat. The
 fakeram and fakeregfile views of the PDK are typical-only, so the figures
 below that rest on them are marked as estimates.
@@ -21,86 +21,161 @@ below that rest on them are marked as estimates.
 Units
 =====
 
-Each unit is one module in a file of its own name. Sizes are estimates at 16
-slots, taken before the first synthesis.
+Each unit is one module in a file of its own name. The plan's estimates were
+made at 16 slots before the RTL was written. The last column counts the flops
+of each unit in the netlist of the flow's synthesis run at 16 slots.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 52 18
+   :widths: 18 11 45 14 12
 
    * - Unit
      - Clock
      - Function
-     - Flops / cells
+     - Plan flops / cells
+     - Flops at synthesis
    * - ``rpf_host_if``
-     - host
-     - Request FIFO (8 x 96) and snoop FIFO (4 entries) in flops, the
-       response read side and the host output registers
+     - host, core
+     - The request and snoop FIFOs, the reset crossings and the host flush
+       handshake
      - 1,900 / 4,000
+     - 1,273
+   * - ``rpf_async_fifo``
+     - host to core
+     - Flop FIFO with Gray pointers and a port input register, used as the
+       request FIFO (8 x 96) and the snoop FIFO (4 x 67)
+     - in ``rpf_host_if``
+     - 896 and 359, in ``rpf_host_if``
    * - ``rpf_rsp_fifo``
      - core to host
-     - Read data crossing in eight ``fakeregfile_64x64``, with a 64-entry
-       header FIFO (tag and status) in flops beside them
+     - Read data crossing in eight ``fakeregfile_64x64``, a 64-entry header
+       FIFO (tag and status) in flops beside them, and the host output
+       registers
      - 1,400 / 3,000
+     - 1,764
    * - ``rpf_lookup``
      - core
      - Arbitration, the page table pipeline over four ``fakeram_256x128``
        banks, two-way compare and entry update
      - 600 / 3,500
+     - 876
    * - ``rpf_scoreboard``
      - core
      - Slot page tags (CAM), a 64-bit line bitmap per slot, the 32-entry wait
-       list, the test-and-set and wake-ups
+       list, the 8-entry ready queue, the test-and-set and wake-ups
      - 3,000 / 7,000
+     - 2,848
    * - ``rpf_sequencer``
      - core
-     - Slot allocation, get generation, get credits and the get port
+     - Get generation, the critical-first arbiter and the get port
      - 900 / 2,500
+     - 773
    * - ``rpf_staging``
      - core
-     - The staging macros (``fakeram7_256x256``), bank mapping, fill write,
-       retire and host read scheduling, read muxes
+     - The staging macros (``fakeram7_256x256``), bank mapping, fill port and
+       write, bank scheduling and read muxes
      - 1,600 / 4,000
+     - 640
    * - ``rpf_retire``
      - core
-     - Completed page queue, the retire port with its skid buffer, and the
-       turn to local
+     - Two open pages, the retire port with its skid buffer, and the queue of
+       turns to local
      - 1,200 / 2,000
+     - 1,586
    * - ``rpf_order``
      - core
-     - Evictions and snoops held against a filling page, and the requests held
-       behind them
+     - The 8-entry held queue and its replay
      - 300 / 1,000
+     - 801
+   * - ``rpf_response``
+     - core
+     - Answer queue, response register and the count of response space
+     - not planned
+     - 693
    * - ``rpf_mode_ctrl``
      - core
      - Mode-switch sequence, the live select and the persistent registers
+       (credits, epoch, get sequence, gets awaiting fills)
      - small
+     - 51
    * - ``rpf_core_regs``
      - core
      - Register decode from 0x010 up, table access and counters
      - small
+     - 224
    * - ``rpf_ring_node``
-     - ring
+     - ring, core
      - Ring node, ``ID`` and ``SCRATCH``, bridge to the core register bus
      - 250 / 1,000
+     - 256
    * - ``rpf_clock_mux``
      - fast, slow, scan
      - Glitch-free mux of ``clk_fast`` and ``clk_slow`` with the test input
      - 10 / 30
+     - 4
+   * - synchronizers in the top
+     - all
+     - Three reset synchronizers and the core's view of the other resets
+       and of the mux enables
+     -
+     - 18
+   * - total
+     -
+     -
+     - 11,160 / 28,030
+     - 11,807
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``rpf_sram_256x256``, ``rpf_sram_256x128``, ``rpf_regfile_64x64``,
-``rpf_clock_gate``, ``rpf_sync`` and ``rpf_reset_sync``. The logic is about
-28,000 cells at synthesis (estimate). Hold delay cells at the macro inputs,
-the clock trees and buffering make up most of the rest. The first synthesis
-counts cells at 16 slots, and the slot count (12, 16 or 20) is then set to the
-value that lands nearest 50,000 placed cells.
+``rpf_clock_gate``, ``rpf_sync`` and ``rpf_reset_sync``.
 
-Host read pipeline
-==================
+Size
+----
 
-All requests, and all operations that write the page table, pass through one
-pipeline in ``rpf_lookup``.
+The slot count (12, 16 or 20) is set to the value whose placed cell count
+lands nearest 50,000. The table compares the plan with the flow's own
+synthesis run (``make synth``) and placement run (``make place``), both at 16
+slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 16 slots
+     - Plan
+     - Synthesis
+     - Placement
+   * - cells
+     - about 28,000 logic cells, about 50,000 placed
+     - 54,697
+     - 57,733
+   * - flops
+     - 11,160
+     - 11,807
+     - 11,807
+   * - clock gates
+     -
+     - 98
+     - 98
+   * - standard cell area (um2)
+     - 5,500
+     - 7,142
+     - 8,928
+   * - SLVT share of cells
+     -
+     - 11.7%
+     - 5.2%
+
+The flops are close to the plan, but the logic is about twice its estimate.
+Most of it is in the 512-bit data registers and their muxes, the slot CAM, the
+read tracking per slot over the wait list, and the bitmaps. Placement adds
+3,036 cells, mostly buffers from port buffering and electrical repair (8,239
+buffers in all after placement).
+
+Lookup pipeline
+===============
+
+All requests and snoops, and every operation that reads or writes the page
+table, pass through one pipeline in ``rpf_lookup``.
 
 .. list-table::
    :header-rows: 1
@@ -109,53 +184,124 @@ pipeline in ``rpf_lookup``.
    * - Stage
      - Work
    * - C0
-     - Arbitration between the request FIFO, the snoop FIFO, replayed misses,
-       the retire's turn to local, ring table operations and evictions
-       released by ``rpf_order``.
+     - Arbitration, one operation per cycle, in this order of priority: the
+       retire's turn to local, a ring table access, the replay of a held
+       entry, then a snoop or a request, which take turns when both wait.
+       Requests and snoops are decoded here. A malformed one passes through
+       the pipeline only to collect its ``BAD_REQUEST`` at C4.
    * - C1
-     - Table read at ``bank = page[1:0]`` and ``set = page[9:2]``. The page is
-       compared with the slot tags and with every older miss still in C2 to C4.
-       Bank and set are compared with those in C2 to C4.
+     - Table read at ``bank = page[1:0]`` and ``set = page[9:2]``. The 40-bit
+       page is compared with the slot tags, with the held entries and with
+       the operations in C2 to C4.
    * - C2
-     - Both ways compared on the macro output, or on the newest copy of the
-       row forwarded from an older operation still in the pipeline.
+     - Both ways compared on the macro output, or on the row that C4 writes
+       when C4 writes the same bank and set.
    * - C3
-     - Decision. A local page is redirected, a filling page goes to the
-       test-and-set, a remote page is a miss and a page in neither way is
-       unmapped.
+     - The row is replaced again by a C4 write of the same set. Decision,
+       test-and-set, free-slot choice and the wait entry of a miss.
    * - C4
-     - Slot allocation, table write, and the critical get queued at top
-       priority.
+     - Table write (the whole row, both ways), slot allocation, insertion
+       into the held queue or completion of a held entry, and the answers
+       without data. The allocation queues the critical get at top priority.
    * - C5
-     - Get arbitration.
+     - Get arbitration in ``rpf_sequencer``.
    * - C6
      - Get register at the east port.
 
-C4 owns each bank's single port. A C1 read that meets a C4 write to its bank
-waits one cycle. Because a set is read at C1 and written at C4, the newest
-copy of a row in C2 to C4 is forwarded into C2, so two operations on one set
-do not lose an update.
+An operation waits only at C0 and C1, by three rules.
+
+* C4 owns each table bank's single port. A C1 read that meets a C4 write to
+  its bank waits one cycle, and C0 issues nothing meanwhile. The C4 row is
+  forwarded into C2 (for the writer two ahead) and into C3 (for the writer one
+  ahead), and the wait covers the writer three ahead, so every operation
+  decides on the newest row of its set and no update is lost.
+* A ring table access is followed by two empty issue cycles, since nothing
+  issues while it is in C1 or C2. A ring write can change a tag, and tags are
+  not forwarded. The gap also leaves the C1 CAM port free for the ring write's
+  own slot check in C3.
+* C0 admits a host operation (request, snoop or replay) only when everything
+  it could still need is guaranteed for it and for every host operation
+  already in C1 to C4: a place in the 8-entry answer queue, a wait-list entry
+  and a ready-queue entry. A new request or snoop also needs a free held
+  entry, which a replay already owns. No host operation is issued while
+  ``host_flush`` is high.
+
+Because of the admission rule nothing after C1 stalls. An operation that
+cannot finish goes to the held queue instead.
+
+.. list-table:: Decisions at C3
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Operation
+     - Outcome
+   * - read
+     - Held if its page has a held entry. Else a slot match goes to the
+       test-and-set, a local page is redirected, a remote page (or one
+       "filling" with no slot) misses if a slot is free and is held if not,
+       and a page in neither way is unmapped.
+   * - eviction
+     - Held if its page has a held entry or a slot. Else a way hit is
+       written remote (node, rpage, slot field 0) and answered
+       ``EVICT_DONE``, and a miss is unmapped.
+   * - snoop
+     - Held if its page has a held entry or a slot. Else ``SNOOP_LOCAL`` or
+       ``SNOOP_REMOTE``.
+   * - turn to local
+     - The entry turns local and the slot is freed. Every held entry becomes
+       ready.
+   * - ring read
+     - The entry as the pipeline sees it goes to ``TBL_DATA0`` to
+       ``TBL_DATA3``.
+   * - ring write
+     - Refused if the present entry is filling and its page is in the slot
+       CAM or is being allocated by the C4 operation. Else the whole entry is
+       replaced.
 
 The slot CAM, not the table, decides whether a page is filling. An entry that
 says filling while no slot holds its page is treated as remote, which is the
-state that a core reset leaves behind. The older misses in C2 to C4 forward
-their allocations to younger requests of the same page, so a slot match is
-always one-hot and two requests of one new page share one slot. A slot freed by
-the retire is cleared from the match of all younger requests. A miss that
-finds no free slot is held in ``rpf_order`` and replayed from C0 once a slot
-frees, so the operation that frees a slot does not queue behind it. A slot is
-freed only when no read of it is waiting or queued
-for a staging read.
+state that a core reset leaves behind. If both ways hold the page, way 0 wins.
+The one-hot slot match from C1 is updated in C1, C2 and C3 with the allocation
+of the C4 operation when it has the same page, so two requests of one new page
+share one slot, and the slot freed by a C4 turn to local is cleared from every
+younger match. An assertion in ``rpf_lookup`` checks that the match is never
+multi-hot.
+
+Held queue
+----------
+
+``rpf_order`` holds up to eight entries: evictions and snoops of a filling
+page, read misses that found no free slot, and every later request or snoop of
+a page that already has a held entry. Their arrival order is kept in an age
+matrix. Release is coarse. Whenever a page turns local, a held entry completes
+or a slot becomes free, every entry is marked ready, and ready entries are
+replayed through C0 oldest first. A replay that has to wait again keeps its
+entry, so the entries of one page never change order. An entry is freed only
+when its replay completes at C4. Replays cost lookup cycles only while entries
+are held.
+
+Two consequences are visible at the ports. A read miss that finds no free slot
+holds back every later request and snoop of its page, so an eviction behind it
+waits and the read fetches with the node and remote page from before the
+eviction. A snoop that follows a read miss of a remote page waits until the
+page has been fetched and retired, and is answered ``SNOOP_LOCAL``.
 
 Miss path
 ---------
 
-A miss leaves the request FIFO in C0 and its critical get is at the east port
-in C6, six cycles later. The limit is 7 cycles, so one cycle is spare. The
-limit applies to an idle block, and contention (a C1 read behind a C4 write, or
-a replay) is outside it. In 400G mode the path is 6 x 1.111 = 6.7 ns. The
-table macros sit at the north-east of the middle band next to the sequencer and
-the get pins, so no stage carries a long wire.
+On an idle block the request is popped from the request FIFO in C0. Counting
+that cycle as cycle 0, the miss allocates its slot in cycle 4, the sequencer
+picks its critical get in cycle 5 and ``get_valid`` is high in cycle 6. The
+RTL's own count is therefore 6 cycles from C0 to the get register, the same at
+12, 16 and 20 slots. The testbench cannot see C0. Its workload run counts from
+the second ``clk_core`` edge after the host edge that accepted the request,
+the earliest edge at which the request could be popped, to the edge that
+launches the critical get, and reports 7. The extra cycle is spent in the
+request crossing before C0. The limit is 7 cycles, so the RTL has one cycle
+spare by its own count and none by the testbench's. Contention (a C1 wait, a
+ring table gap or a replay) is outside the limit. In 400G mode 6 cycles are
+6 x 1.111 = 6.7 ns. The table macros sit at the north-east of the middle band
+next to the sequencer and the get pins, so no stage carries a long wire.
 
 Test-and-set
 ------------
@@ -163,32 +309,56 @@ Test-and-set
 The scoreboard's test-and-set at C3 takes one cycle, because a read and the
 fill of its line can arrive in the same cycle. Everything that can be decoded
 earlier is. The slot match comes one-hot from C2, and the read's line and the
-fill's slot and line come decoded one-hot. The cycle itself holds an AND-OR
+landing fill's slot and line come decoded one-hot. The cycle holds an AND-OR
 select of the slot's bitmap bit, the same-cycle fill bypass, and the set of a
-wait entry. The wait entry is chosen by a free-entry pointer prepared in the
-cycle before from the valid bits, with the entry being taken in that cycle
-masked out. Two reads in consecutive cycles therefore get different entries.
+wait entry. The wait entry is prepared in the cycle before. The pointer is kept
+if it was not used, and otherwise replaced by the first free entry other than
+itself, so two reads in consecutive cycles never share an entry. A read miss
+takes its wait entry at C3 too, against the slot that C4 allocates. The
+free-slot choice is made at C3 from registered state, with the slot being
+allocated by C4 masked out.
 
-The select over 16 slots and 64 lines, the bypass and the set are estimated
-at about 800 ps, against the 1,078 ps left of a 1,111 ps cycle after 33 ps of
-uncertainty.
+The plan estimated the select over 16 slots and 64 lines, the bypass and the
+set at about 800 ps against the 1,078 ps left of a 1,111 ps cycle after 33 ps
+of uncertainty. The placed design meets setup at SS in 400G (see Timing
+budgets).
 
-Up to 32 reads wait on missing lines. A read of a missing line that finds the
-wait list full waits in the request path until an entry frees.
+Up to 32 reads wait on missing lines. Because of the admission rule a request
+can stay in the request FIFO while fewer than 32 reads wait, when operations
+in flight could still need the free entries.
 
 Fill, staging and retire
 ========================
 
-A fill is registered at F0 and written at F1, which also sets the line's bitmap
-bit and wakes the reads waiting on it. A get is sent only for a slot that owns
-its staging rows, so a fill always has space and ``fill_ready`` is low only in
-core reset and while the core is drained for a mode switch.
+A fill is taken into the port registers at the east edge (F0). Tag and data
+are loaded every cycle and qualified by the valid, so they need neither a load
+enable nor a clock gate, and the epoch is compared on the way in. In F0 the
+line is written into its bank straight from the port register, unless its
+epoch is stale, in which case it is dropped and counted in ``CNT_DROP``. In F1
+the line's bitmap bit is set and the reads waiting on it wake, so the data is
+in the bank one cycle before the bitmap shows the line. A get is sent only for
+a slot that owns its staging rows, so a fill always has space. ``fill_ready``
+is a register, low in core reset and while the core is drained, switching or
+held.
 
-A page is complete when its bitmap is full and no read of its slot waits. Its
-64 lines then go to the retire port. After the last line has been taken, the
-retire issues the turn to local as a lookup operation, which also frees the
-slot. Registers that face the retire port use load enables rather than clock
-gates, and the valid is held with its address and data until ``ret_ready``.
+Woken reads move to the 8-entry ready queue, one per cycle in cycles without a
+C3 test, and a read whose line has landed at C3 goes there directly. The ready
+queue feeds the host reads of the staging banks in order.
+
+A page is complete when its bitmap is full and no read of its slot waits. The
+retire opens complete pages lowest slot first, two at a time, and sends their
+64 lines. After a page's last line has been taken, its turn to local goes into
+a 4-entry queue to C0, which gives it top priority, and ``CNT_RETIRE`` counts
+the page. The turn to local clears the slot's CAM entry at once, so later reads
+are redirected. The slot is allocated again only when no wait entry and no
+ready-queue entry names it, so its staging rows stay intact until the reads
+queued for them have been served. A bitmap is cleared when its slot frees.
+
+The retire port is a set of output registers loaded by enable, with a one-entry
+skid buffer behind them and one staging read in flight. A read is issued only
+when the port register, the skid buffer and the read in flight can take it,
+and when the turn-to-local queue has room for a last line. The valid is held
+with its address and data until ``ret_ready``.
 
 Staging banks
 -------------
@@ -196,8 +366,10 @@ Staging banks
 A bank is one west macro (line bits 255:0) and one east macro (bits 511:256)
 sharing one address. With ``B = SLOTS / 4`` banks, the global line
 ``g = slot x 64 + line`` is stored in ``bank = g mod B`` at ``row = g div B``.
-Each slot count then needs 256 rows per bank, which is the macro's
-depth, and consecutive lines of a page fall in consecutive banks.
+Each slot count then needs 256 rows per bank, which is the macro's depth, and
+consecutive lines of a page fall in consecutive banks. At 16 slots the bank is
+``line[1:0]`` and the row ``{slot[3:0], line[5:2]}``. At 12 and 20 slots a
+constant divider is used.
 
 .. list-table::
    :header-rows: 1
@@ -223,26 +395,46 @@ depth, and consecutive lines of a page fall in consecutive banks.
      - 20 x 64 / 5 = 256
      - bank 4, row 65
 
-Throughput
-----------
+Bank scheduling and throughput
+------------------------------
 
-Each bank does one operation per cycle, in this order of priority: the fill
-write, one retire read on a bank other than the fill's, and one host read on a
-bank other than both. The fill has the first claim and is always taken. With
-the retire on a second bank, B - 2 banks are left for host reads in each cycle
-(one at 12 slots, two at 16 and three at 20).
+Each bank does one operation per cycle. The fill write has the first claim and
+is always taken. The retire claims the bank of its candidate line, which it
+always picks off the fill's bank. One host read per cycle, from the head of the
+ready queue, goes to a bank that neither of them uses, and only when response
+space has been counted for it. With three or more banks a bank is always left
+for it. The host read avoids the retire candidate's bank even while the retire
+port stalls, so ``ret_ready`` reaches only the bank enables and not the bank
+address. A retire whose skid buffer is full gives up its claim, so a stalled
+retire port leaves the banks to host reads. The cost is one retire read slot
+when the port resumes after a stall.
 
-The retire may send a page's lines in any order. It keeps two finished pages
-open, each with a mask of the lines still to send. Each cycle the older page
-sends its lowest remaining line on a bank other than the fill's, and if it has
-none the younger page does. A page's lines are spread evenly over the banks, so
-the retire stalls only when the remaining lines of both open pages all sit on
-the fill's bank. That happens near the end of a page when no second page is
-finished, and at that point the retire has caught up with the fills, so the
+The retire may send a page's lines in any order. Each of its two open pages
+has a mask of the lines still to send. Each cycle the older page sends its
+lowest remaining line that is not on the fill's bank, and if it has none the
+younger page does. A page's lines are spread evenly over the banks, so the
+retire stalls only when the remaining lines of both open pages all sit on the
+fill's bank. That happens near the end of a page when no second page is
+complete, and at that point the retire has caught up with the fills, so the
 stall costs no throughput. With the transport and the DRAM controller never
 stalling, the block takes one fill line and sends one retire line per core
-cycle. The workload run of the testbench measures both and must show at least
-995 lines per 1,000 core cycles.
+cycle. The testbench's workload run requires at least 995 of each per 1,000
+core cycles and measures 1,000 and 1,000.
+
+Responses
+---------
+
+``rpf_response`` writes the response crossing, one response per cycle. Line
+data from a host staging read goes straight into the 512-bit response
+register. Answers without data wait in the 8-entry answer queue for a cycle
+without line data. The crossing's ``rsp_free`` is a register that shows a
+write only some cycles after the core started the response, and the host's
+reads 3 to 4 core cycles late, so it never overstates the space. The core
+therefore starts a host read only while ``rsp_free`` exceeds the responses
+started in the last four cycles (host reads and answers), and takes an answer
+from the queue only while one more entry than that is free, so that line
+reads are never shut out. The count is conservative by up to three of the 64
+entries.
 
 Ordering
 ========
@@ -252,27 +444,21 @@ block's main job. Outcomes where requests meet are listed in
 *Isonoe-RPF interfaces*, section Where requests meet. The design rules behind
 them are these.
 
-* An eviction or snoop of a filling page is held in ``rpf_order`` until the
-  page has retired and is local, and is then released into C0 in order.
-* All younger reads, evictions and snoops of a page with a held eviction are
-  held behind that eviction. Otherwise a read could pass the eviction, find the
-  page local after its retire, and be redirected to a page that the host has
-  already given up. Held requests are released in their arrival order.
+* An eviction or snoop of a filling page is held until the page has retired
+  and is local, and is then replayed through C0.
+* Every later request and snoop of a page that has a held entry (an eviction,
+  a snoop or a miss without a free slot) is held behind it, and the entries of
+  one page are replayed in arrival order. Otherwise a read could pass an
+  eviction, find the page local after its retire, and be redirected to a page
+  that the host has already given up.
 * A read of a filling page that was accepted before an eviction of that page is
   answered from the slot before the page retires.
 * A ring table write is a pipeline operation in order with the requests ahead
   of it. It is refused when the entry's page is filling.
 
-Two Murphi models check the protocol before the RTL. One models the messages,
-and a message that a state does not expect is an error. The other models the
-lookup pipeline cycle by cycle, with its tables and only the stalls and
-bypasses given above. Both run at two slots, two pages in one set, two lines
-and two wait entries, and check ownership, data, order and deadlock. The
-message model takes each lookup as one step, so races inside the pipeline are
-left to the pipeline model. It has two credits and two epochs, and lets a core
-reset happen only once the fills of the epoch before are in, which stands for
-the transport's epoch rule below. The models are run by ``make model`` outside
-CI.
+Two Murphi models check these rules at a small size, the message exchange
+between the units and the lookup pipeline cycle by cycle. *Isonoe-RPF protocol
+models* gives what they check, and where their choices differ from the RTL.
 
 Clocks and modes
 ================
@@ -328,13 +514,18 @@ source reaches it, fixed by case analysis on the live select and
 
 The mux brings the select into each source's domain through two flops on that
 source's falling edge, each side waiting until the other side's enable has
-dropped. The clock path is one gating level and one combining cell, which also
-takes ``scan_clk`` in test mode. The old clock therefore stops in its low phase
-before the new one starts in its low phase, and no phase at the mux output is
-shorter than 0.555 ns. The changeover leaves ``clk_core`` low for two falling
-edges of each source plus half a period of the new one, which is about 2.5 to 6
-ns from 400G to 200G (estimate). The mux has no reset and settles from any
-power-up state while both sources run.
+dropped. On the clock path each source passes one AND gate, with its enable
+and ``test_mode`` low, and the three inputs (``scan_clk`` with ``test_mode``
+high) are combined by two OR gates. Synthesis maps this gate for gate, so each
+clock appears once and no restructuring can make a hazard. The old clock
+stops two or three of its falling edges after the select changes, and the new
+one starts two or three of its own falling edges after the old enable has
+fallen, both in their low phase. The unit testbench of the mux measured no
+phase at the output shorter than 555.5 ps (the ``clk_fast`` half period) and
+gaps up to about 4.17 ns. The select must not change again until the switch it
+started has completed, because a change in the middle of a switch can turn
+both enables on. The mux has no reset and settles from any power-up state
+within about three edges of each source once the select is stable.
 
 Mode switch
 -----------
@@ -346,13 +537,15 @@ a switch is a drained sequence in ``rpf_mode_ctrl``. Its states are those of
 #. Running. A ``MODE_CTRL`` write with bit 1 starts the switch and the state
    goes to draining.
 #. Draining. No new get is sent. Misses still take slots and queue their gets,
-   and the retire port keeps sending. The drain ends when each get sent has its
-   fill, stale fills included, and all 32 credits are back. The retire port
-   then raises no new valid, and once the line on offer has been taken the core
-   holds ``get_valid``, ``fill_ready`` and ``ret_valid`` low. The state is
-   drained.
-#. Switching. The core moves the live select and waits, through ``rpf_sync``,
-   until the mux reports the new source on and the old one off.
+   and the retire port keeps sending. A count of gets awaiting their fill goes
+   up with each get sent and down with each fill accepted, stale fills
+   included. Once it is zero and all 32 credits are back, the retire starts no
+   new line, and when its output path (port register, skid buffer and read in
+   flight) is empty the state is drained. The core then holds ``get_valid``,
+   ``fill_ready`` and ``ret_valid`` low.
+#. Switching. One cycle later the core moves the live select, and it waits,
+   through ``rpf_sync``, until the mux reports the new source on and the old
+   one off.
 #. Held. The core runs on the new clock with its ports quiet, and ignores
    ``fill_valid`` and ``get_credit``. It stays here until a second
    ``MODE_CTRL`` write, with bit 2, after software has moved the transport and
@@ -378,10 +571,14 @@ are all seen asserted at once in the core domain, the host and ring resets
 arriving through ``rpf_sync``. A core, host or ring reset alone keeps them. The
 select cannot be reset by the core reset, since a core reset alone would then
 change the mode under the transport, and it cannot go without a reset, since
-the power-up mode would be random. The state of a switch in progress is kept
-through a core reset alone as well, and the sequence continues after it, so a
-core reset does not resume the ports under a transport that has not changed
-clock.
+the power-up mode would be random. Credits count ``get_credit`` during a core
+reset and ignore it in the held state.
+
+A core reset alone while draining or drained returns the state to running with
+the mode unchanged, because the select has not moved yet. In the switching or
+held state it keeps the state, and a switch whose new clock is running goes on
+to held, so a core reset never resumes the ports under a transport that has
+not changed clock. ``MODE_STATUS`` bit 4 is cleared by a core reset.
 
 Resets
 ======
@@ -393,6 +590,17 @@ all resets inside the block are synchronous and active high. A crossing FIFO is
 cleared when either side is in reset, and a port's ready is low while the logic
 behind it, on either side of a crossing, is in reset.
 
+A reset synchronizer passes both edges of its pin through three flops, so a
+reset takes effect three edges of its clock after the pin falls (four if the
+first flop goes metastable) and ends as many edges after the pin rises. The
+other side of a crossing sees it through an ``rpf_sync``, two or three edges of
+its own clock later. The host ports can therefore still accept a transfer for
+up to about four ``clk_host`` cycles after ``rst_host_n`` falls, and for about
+four ``clk_core`` and three ``clk_host`` cycles after ``rst_core_n`` falls.
+Such a transfer is discarded with the rest. A crossing side zeroes its pointers
+at once when it sees the other side's reset, but waits four cycles in its own
+reset, so that the other side has blocked its reads before the pointers jump.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 45 40
@@ -401,7 +609,8 @@ behind it, on either side of a crossing, is in reset.
      - Clears
      - Keeps
    * - ``rst_core_n``
-     - Pipelines, slots, bitmaps, wait list, order queue, retire queue, core
+     - Pipelines, slots, bitmaps, wait list, ready queue, held queue, answer
+       queue, retire and its queue of turns to local, core
        registers other than the persistent ones, all host requests held in
        the core, and the three crossings
      - Credits, epoch (incremented as the reset ends), get sequence, mode and
@@ -413,6 +622,14 @@ behind it, on either side of a crossing, is in reset.
    * - ``rst_ring_n``
      - Ring node, ``SCRATCH`` and any command in flight
      - Core registers and the mode
+
+The ring node keeps its framing of header and data words through a ring
+reset, so a command cut by the reset is dropped whole and its data word is
+never read as a header. A core register access in progress when the ring
+resets is finished by the core side of the bridge, which returns to idle
+before the ring's next command can start. After a core reset alone the ring
+side still requests, so the access is repeated. An access whose completion
+the ring had not yet seen can then be carried out twice.
 
 Minimum lengths
 ---------------
@@ -428,7 +645,9 @@ Minimum lengths
      - 32 ``clk_core`` cycles (35.6 ns in 400G, 53.3 ns in 200G)
      - Three synchronizer cycles, then the host side of the crossings must see
        the core reset through its own synchronizer (about three ``clk_host``
-       cycles) and clear. About eight core cycles are needed.
+       cycles) and clear. Eight core cycles are needed, and the unit
+       testbench of the host interface passes at eight with both core
+       clocks.
    * - ``rst_host_n``
      - 32 ``clk_host`` cycles and 32 ``clk_core`` cycles
      - Three host synchronizer cycles, then the core side of the crossings must
@@ -436,11 +655,16 @@ Minimum lengths
        ``host_flush``. The slower clock sets the time, so 53.3 ns in 200G.
    * - ``rst_ring_n``
      - 32 ``clk_ring`` cycles (320 ns)
-     - Three synchronizer cycles and the ring node's four-word buffer.
+     - Three synchronizer cycles and the ring node's four-cycle arrival
+       delay. Words wait four ``clk_ring`` cycles on arrival, one more than
+       the synchronizer takes to release, and are kept only if the reset seen
+       then is low. A command sent in the first cycle after ``rst_ring_n``
+       rises is therefore taken whole, and a shorter reset can leave a command
+       that is still in the delay alive.
    * - full reset
      - all three overlapping for 320 ns
      - The ring reset reaching the core (30 ns plus two core cycles), the
-       select's move to 400G (a gap of up to about 6 ns), and 32 ``clk_fast``
+       select's move to 400G (a gap of up to about 4.2 ns), and 32 ``clk_fast``
        cycles of core reset after it, about 75 ns in all.
 
 Each minimum is at least four times what its logic needs. All clocks must run
@@ -451,14 +675,22 @@ Host flush
 
 A host reset alone must not leave host reads in the core, because the host
 reuses its tags after the reset and an old read would return data under a new
-request's tag. The host side raises ``host_flush``, a level into the core
-domain, when it sees the host reset. The core discards all host requests and
-snoops that it holds (lookup pipeline, replay, wait list, order queue and
-staging read queue), then raises ``host_flush_ack``. ``host_flush`` falls once
-the host reset has ended and the acknowledge has been seen, and the core then
-drops ``host_flush_ack``. ``host_req_ready`` and ``host_snp_ready`` stay low
-until this four-phase handshake has completed, at most 64 ``clk_host`` cycles
-after the reset ends. Fetches already under way are not affected.
+request's tag. ``host_flush`` is a core-domain register that rises three or
+four core cycles after the host reset, and only while ``host_flush_ack`` is
+low. While it is high every pipeline stage drops its host operations, the held
+queue, wait list, ready queue, answer queue and response register are cleared,
+and no host read or host operation is issued. The core raises
+``host_flush_ack`` after two cycles of ``host_flush``. ``host_flush`` falls in
+the cycle after the acknowledge is seen with the host reset no longer seen,
+and the acknowledge falls one cycle later. The host side keeps
+``host_req_ready`` and ``host_snp_ready`` low from the host reset until it has
+seen the core side busy and then idle again, which raises them at most one
+core and five host cycles after the acknowledge falls, and well within the 64
+``clk_host`` cycles after the reset ends that *Isonoe-RPF interfaces* allows.
+A core reset during the handshake drops the acknowledge, and the core
+acknowledges again after its reset. After a full reset the ready outputs
+therefore wait for the acknowledge too. Fetches already under way are not
+affected.
 
 Link restart after a core reset
 -------------------------------
@@ -550,12 +782,23 @@ registers. The core ports are timed on the source that reaches ``clk_core``.
 
 The tightest inside budget is the fill input in 400G mode, 1,111 - 556 - 33 =
 522 ps for the pin buffer, the wire and the setup of a register in the east
-margin. All ports are registered next to their pins, so the budgets are wide.
+margin. The data of every port is registered next to its pin. Two ready inputs
+go further. ``host_rsp_ready`` reaches the read address and enable of the eight
+register files in about three gates, because the host side reads a stalled
+entry again (the register file holds its read data for one cycle only), and
+this path uses the port's inside 60% of the ``clk_host`` period.
+``ret_ready`` reaches the retire's read decision and the staging bank enables,
+but not the bank address.
 
 The macros' clock to output is 218 ps in the typical view, taken as 240 ps with
 the 10% derate, and their setup and hold are 50 ps, taken as 55 ps (estimates).
 A table read at C1 leaves about 1,111 - 33 - 240 = 838 ps in C2 for the two
 way compares, which is why the decision waits for C3.
+
+At placement, with ideal clocks at SS in 400G mode, the worst setup slack is
++26.8 ps (from the C4 register of ``rpf_lookup`` to the table write enable) and
+the worst hold slack +10.8 ps before any hold repair. The 200G and shift modes
+after repair, hold at FF and the clock trees are not yet checked.
 
 Floorplan
 =========
@@ -584,11 +827,14 @@ Floorplan
      - 20
      - 29,835
 
-With about 5,500 um2 of standard cells at synthesis (estimate) and 53% starting
-utilization the core needs (29,835 + 5,500) / 0.53 = 66,700 um2. A 1.4:1
-portrait outline gives a width of sqrt(66,700 / 1.4) = 218 um, and the core is
-set at 217 x 304 um (65,968 um2, 53.6%). The flow recomputes it from the
-synthesized area.
+The plan took about 5,500 um2 of standard cells and 53% starting utilization,
+so that the core needed (29,835 + 5,500) / 0.53 = 66,700 um2, or about
+217 x 304 um in a 1.4:1 portrait outline. The flow sizes the core from the
+cell area it reads at the floorplan, which is 7,624 um2 at 16 slots. The core
+then needs (29,835 + 7,624) / 0.53 = 70,677 um2, and is set at
+224.42 x 315.09 um (70,714 um2) in a die 1.08 um larger all round, 226.58 x
+317.25 um (1.400:1). The macro bands alone need a core of at least 215 x 304
+um. After placement the cells and macros fill 55.3% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -596,27 +842,28 @@ synthesized area.
 
    * - Band (y, um)
      - Contents
-   * - 0 to 174
+   * - 0 to 168
      - Staging in two columns, west (bits 255:0) and east (bits 511:256), each
        two macros wide and two high, back to back. Two macros high is
-       2 x 84 = 168 um, which leaves 6 um for halos. The outer macro's pins face
+       2 x 84 = 168 um. The outer macro's pins face
        the side margin and the inner one's the hub. The hub holds the fill
        write, bank control, bitmaps and read muxes, with the keep-out at its
        foot and the clock mux, the core and ring reset synchronizers and the
        ring node beside it. The west margin holds the retire output registers
        and the east margin the fill input registers.
    * - 180 to 264
-     - The four table macros in a row at the north-east (84 um high, which sets
-       the band), the lookup pipeline, slot CAM and wait list in the centre,
+     - The four table macros in a row at the north-east, 12 um above the
+       staging columns (84 um high, which sets the band), the lookup pipeline, slot CAM and wait list in the centre,
        and the sequencer and get registers at the east edge.
-   * - 268 to 304
-     - The eight crossing macros in facing pairs, the host FIFOs, the response
+   * - 279 to 315
+     - The eight crossing macros in facing pairs, 36 um below the top of the
+       core, the host FIFOs, the response
        header FIFO and the host output registers under the north pins.
 
 Across the staging band, 15 um margins and two columns of 2 x 33.25 = 66.5 um
-leave a hub of 217 - 30 - 133 = 54 um. The keep-out is 30 x 30 um at the middle
-of the south edge (x 93.5 to 123.5, y 0 to 30), under the hub, with 12 um of
-hub on each side. It holds no cells and no M1 to M5 shapes. Fill enters beside
+leave a hub of 224.42 - 30 - 133 = 61.4 um. The keep-out is 30 x 30 um at the
+middle of the south edge of the die (x 98.3 to 128.3 um), under the hub, with
+15.7 um of hub on each side. It holds no cells and no M1 to M5 shapes. Fill enters beside
 the east column and retire leaves beside the west column, so only the fill's
 low half and the retire's high half cross the hub, on M6. Channels at macro pin
 edges are at least 10 um wide, for the hold delay cells at about 3,800 macro
@@ -649,7 +896,7 @@ south pins wider still.
      - 699
      - 101 um
      - 201 um
-     - 217 um
+     - 224 um
    * - east, upper
      - ``get_*``
      - 130
@@ -673,7 +920,7 @@ south pins wider still.
      - 60
      - 9 um
      - 17 um
-     - 187 um beside the keep-out
+     - 194 um beside the keep-out
 
 The 512-bit host response, fill and retire buses are the three wide ports, and
 their pin order is part of the hand-off.
@@ -692,7 +939,7 @@ insertion is budgeted before the tree is built.
      - Budget at SS (ps)
    * - pin buffer
      - 20
-   * - ``rpf_clock_mux`` (one gating level, one combining cell)
+   * - ``rpf_clock_mux`` (an AND gate and up to two OR gates)
      - 70
    * - trunk from the mux up the hub, double-width M7
      - 170
@@ -758,8 +1005,10 @@ comes on top of it and is budgeted at the NIC level.
 Test
 ====
 
-Scan chains are per clock domain, at most 2,000 flops each, and are stitched by
-placement. Their number is fixed by the eight scan ports.
+Scan chains are per clock domain, at most 2,000 flops each, and are stitched
+after placement. Their number is fixed by the eight scan ports. The plan's
+estimates are at 16 slots, and the counts are those of the flow's placement at
+16 slots.
 
 .. list-table::
    :header-rows: 1
@@ -767,46 +1016,56 @@ placement. Their number is fixed by the eight scan ports.
    * - Domain
      - Chains
      - Ports
-     - Flops (estimate at 16 slots)
-     - Per chain
+     - Flops, plan
+     - Flops, placed
+     - Per chain, placed
    * - core
      - 5
      - 0 to 4
      - about 8,900
-     - about 1,780
+     - 9,771
+     - 1,955 (1,951 in chain 4)
    * - host
      - 2
      - 5, 6
      - about 2,100
-     - about 1,050
+     - 1,820
+     - 910
    * - ring
      - 1
      - 7
      - about 250
-     - about 250
+     - 212
+     - 212
 
-The core estimate takes the core units of the table above and the core side of
-the response crossing, whose header FIFO is written on ``clk_core``. At 20
-slots the core approaches the 10,000 flops that five chains allow, so the flop
-count is checked at the first synthesis before the slot count is fixed.
+The core count includes the core side of the response crossing, whose header
+FIFO is written on ``clk_core``. At 16 slots the core is 229 flops short of the
+10,000 that five chains allow. Each slot adds its tag, bitmap and get state,
+so at 20 slots the core would not fit five chains (estimate).
 
 The clock mux's four flops stay out of the chains. They run on the falling
 edges of ``clk_fast`` and ``clk_slow``, which clock no chain, and values
-shifted into them could turn both sources on at once when test mode ends. They are listed
-with that reason, and the mode-switch simulation covers them.
+shifted into them could turn both sources on at once when test mode ends. The
+flow leaves them out of the scan replacement, and the unit testbench of the
+mux covers them.
 
-Clock gates are explicit ``rpf_clock_gate`` instances on wide enabled
-registers (wait-list entries, bitmaps, slot tags, FIFO entries and the internal
-512-bit data registers), with ``scan_en`` as their test enable.
+Clock gates are explicit ``rpf_clock_gate`` instances with ``scan_en`` as their
+test enable. At 16 slots there are 98: the slot tags (16), the bitmaps (16),
+the node and remote page of each slot in the sequencer (16), the wait-list
+entries (32), the ready-queue entries (8), the held entries (8), and the
+retire skid buffer and the response register (one each).
 
 Verification
 ============
 
 The self-checking testbench is written from *Isonoe-RPF interfaces* against a
-reference model. Its workload run reports ``fill_lines_per_kcycle`` and
-``retire_lines_per_kcycle`` (at least 995 each) and ``miss_to_get_cycles``
-(at most 7). The project's own scripts add the mode-switch simulation with
-pulse widths and line accounting, scan shift through each chain, a four-state
-reset simulation, skew and insertion per tree, and checks of SLVT share,
-utilization, outline, keep-out, pin edges, macro orientation and routing
-layers. *Isonoe-RPF design review* names the run that covers each known hazard.
+reference model, at 16 slots, in twelve runs selected by ``+test=NAME``. Its
+workload run reports ``fill_lines_per_kcycle`` and ``retire_lines_per_kcycle``
+(at least 995 each, measured 1,000 each) and ``miss_to_get_cycles`` (at most
+7, measured 7). Unit testbenches cover the clock mux (switching, phase widths
+and power-up), the host interface (both core clocks, stalls and short resets),
+the ring node, the macro models and a four-state reset of the periphery. The
+floorplan check holds the placed design to its outline, utilization,
+keep-out, pin edges, macro orientation, routing layers and scan chains. The
+skew and insertion report of each clock tree is not written yet.
+*Isonoe-RPF design review* names the run that covers each known hazard.
