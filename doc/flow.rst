@@ -30,7 +30,9 @@ Running the flow
 Each target builds the stages it depends on. ``FLOW_DIR`` moves the build
 folder, ``NUM_THREADS`` (default 4) sets the threads of every OpenROAD run,
 and ``FLOW_SDC`` names the mode that placement is timed in (default
-``constraints/isonoe_rpf_400g.sdc``). The logs are in ``build/flow/logs/``.
+``constraints/isonoe_rpf_400g.sdc``). ``SLOTS`` sets the slot count that
+synthesis gives the top, by default the one written in ``rtl/isonoe_rpf.sv``,
+and a change of it rebuilds the netlist. The logs are in ``build/flow/logs/``.
 CI runs ``make place`` and ``make check-floorplan`` on every landing, and
 then ``signoff run signoff/isonoe_rpf.toml --early build/flow/place.odb``.
 On four threads synthesis takes about 1.5 minutes, the floorplan 2 and
@@ -119,9 +121,9 @@ Floorplan
 
 The core is sized for 53% utilization of the synthesized cells and the
 macros, and the die, 1.08 um larger all round, is a 1.4:1 portrait
-rectangle. The macro bands set a minimum core of 215 x 304 um. All positions
-are computed from the core size by ``flow/floorplan_macros.tcl``, which finds
-the macros by their masters and names.
+rectangle. All positions are computed from the core size and the number of
+staging banks by ``flow/floorplan_macros.tcl``, which finds the macros by
+their masters and names and stops the run if they do not fit the outline.
 
 Every macro has its pins on one side (west in R0), so it is placed in R0 or
 MY, and its pin side faces a channel of at least 10 um.
@@ -132,13 +134,18 @@ MY, and its pin side faces a channel of at least 10 um.
    * - Macros
      - Placement
    * - Staging, ``staging.bank[b].west`` and ``east``
-     - Two columns of 2 x 2 at the south edge, 15 um from the west and east
-       core edges. Outer macros face the side margin, inner macros face the
-       hub. Bank b is in row b / 2.
+     - Two columns, two macros wide, at the south edge, 15 um from the west
+       and east core edges. Bank b is in row b / 2, even banks outside and
+       odd banks inside, so with three banks the third sits above the outer
+       macro of the first. Outer macros face the side margin, inner macros
+       face the hub.
    * - Page table, ``lookup.table_bank[b]``
      - A row at the north-east of the middle band, 12 um above the staging
        columns, pins facing west with a 10 um channel each, ending 15 um from
-       the east edge.
+       the east edge. If that row does not fit under the north band and the
+       top staging row has only its outer macros, the table is two facing
+       pairs (banks 0 and 2 in MY) centred between those macros, 12 um under
+       the north band.
    * - Read data crossing, ``host_if.response_fifo.g_bank[i]``
      - Four facing pairs at the bottom of the north band, banks 0 to 3 west
        of the hub and 4 to 7 east of it.

@@ -50,12 +50,11 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
 # Floorplan
-# Starting utilization counts cells and macros over the core. The macro bands
-# need a core of at least 215 x 304 um.
+# Starting utilization counts cells and macros over the core. The macro
+# script stops the run if the macro bands do not fit the outline.
 set core_utilization 0.53
 set die_aspect 1.4
 set core_margin 1.08
-set minimum_core {215.0 304.0}
 set keepout_size 30.0
 set side_margin 15.0
 set macro_channel 10.0

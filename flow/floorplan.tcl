@@ -28,8 +28,6 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 # w (aspect w + 2 margin (aspect - 1)) = core area.
 set linear [expr {2 * $margin * ($die_aspect - 1)}]
 set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
-lassign $minimum_core minimum_width minimum_height
-set core_width [expr {max($core_width, $minimum_width, ($minimum_height + 2 * $margin) / $die_aspect - 2 * $margin)}]
 set core_width [expr {ceil($core_width / 0.054) * 0.054}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {ceil($die_aspect * $die_width / 0.27) * 0.27}]

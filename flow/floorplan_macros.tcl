@@ -20,20 +20,22 @@ proc put_macro {name x y orientation} {
 set channel $macro_channel
 
 # Staging
-# Each column is two macros wide and two high, with the fill at the bottom of
-# the core. Pins are on the macro's west edge in R0: the outer macro faces the
-# side margin and the inner one, mirrored, the hub.
+# Bank b is a west and an east macro, in two columns at the bottom of the
+# core, each two macros wide. Bank b sits in row b / 2, even banks outside and
+# odd banks inside, so with an odd bank count the top row holds only the
+# outer macro. Pins are on the macro's west edge in R0: the outer macro faces
+# the side margin and the inner one, mirrored, the hub.
 set staging_width 33.25
 set staging_height 84.0
 set west [lsearch -all -inline [macros_of fakeram7_256x256] *west*]
 set east [lsearch -all -inline [macros_of fakeram7_256x256] *east*]
-if {[llength $west] != 4 || [llength $east] != 4} {
-    error "expected four west and four east staging macros, found [llength $west] and [llength $east]"
+set banks [llength $west]
+if {$banks == 0 || [llength $east] != $banks} {
+    error "expected as many west as east staging macros, found $banks and [llength $east]"
 }
 set east_inner_x [expr {$core_width - $side_margin - 2 * $staging_width}]
-foreach bank {0 1 2 3} {
-    set row [expr {$bank / 2}]
-    set y [expr {$row * $staging_height}]
+for {set bank 0} {$bank < $banks} {incr bank} {
+    set y [expr {($bank / 2) * $staging_height}]
     if {$bank % 2 == 0} {
         put_macro [lindex $west $bank] $side_margin $y R0
         put_macro [lindex $east $bank] [expr {$east_inner_x + $staging_width}] $y MY
@@ -42,7 +44,8 @@ foreach bank {0 1 2 3} {
         put_macro [lindex $east $bank] $east_inner_x $y R0
     }
 }
-set staging_top [expr {2 * $staging_height}]
+set staging_top [expr {(($banks + 1) / 2) * $staging_height}]
+set inner_top [expr {($banks / 2) * $staging_height}]
 
 # Page table
 # A row at the north-east of the middle band, pins facing west to the lookup
@@ -54,24 +57,43 @@ set table [macros_of fakeram_256x128]
 if {[llength $table] != 4} {
     error "expected four page table macros, found [llength $table]"
 }
+set regfile_width 8.36
+set regfile_height 28.0
+set regfile_y [expr {$core_height - 36.0}]
 set table_y [expr {$staging_top + 12.0}]
-foreach bank {0 1 2 3} {
-    set x [expr {$core_width - $side_margin - (4 - $bank) * $table_width - (3 - $bank) * $channel}]
-    put_macro [lindex $table $bank] $x $table_y R0
+if {$table_y + $table_height + 4.0 <= $regfile_y} {
+    foreach bank {0 1 2 3} {
+        set x [expr {$core_width - $side_margin - (4 - $bank) * $table_width - (3 - $bank) * $channel}]
+        put_macro [lindex $table $bank] $x $table_y R0
+    }
+} elseif {$inner_top < $staging_top} {
+    # With an odd bank count the row does not fit above the staging columns.
+    # It drops between the outer macros of their top row, as two facing pairs
+    # so that it needs two channels instead of four, and rises to 12 um under
+    # the north band, which keeps the get pins above the fill pins.
+    set table_y [expr {$regfile_y - 12.0 - $table_height}]
+    set gap_west [expr {$side_margin + $staging_width}]
+    set gap_east [expr {$core_width - $side_margin - $staging_width}]
+    set pair_width [expr {2 * $table_width + $channel}]
+    if {$gap_east - $gap_west < 2 * $pair_width} {
+        error "page table pairs do not fit between the staging macros"
+    }
+    set row_x [expr {round(500.0 * ($gap_west + $gap_east) - 1000.0 * $pair_width) / 1000.0}]
+    foreach pair {0 1} {
+        set x [expr {$row_x + $pair * $pair_width}]
+        put_macro [lindex $table [expr {2 * $pair}]] $x $table_y MY
+        put_macro [lindex $table [expr {2 * $pair + 1}]] [expr {$x + $table_width + $channel}] $table_y R0
+    }
+} else {
+    error "north band overlaps the page table"
 }
 
 # Read data crossing
 # Facing pairs in the north band, banks 0 to 3 west of the hub and 4 to 7 east
 # of it, under the pins of their response bits.
-set regfile_width 8.36
-set regfile_height 28.0
 set regfile [macros_of fakeregfile_64x64]
 if {[llength $regfile] != 8} {
     error "expected eight read data macros, found [llength $regfile]"
-}
-set regfile_y [expr {$core_height - 36.0}]
-if {$regfile_y < $table_y + $table_height + 4.0} {
-    error "north band overlaps the page table"
 }
 set pair_width [expr {2 * $regfile_width + $channel}]
 set pair_x [list 12.0 [expr {12.0 + $pair_width + $channel}] \

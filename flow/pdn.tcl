@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids
-# The staging macros draw two thirds of the macro power, so their M5 straps
+# The staging macros draw most of the macro power, so their M5 straps
 # are twice as dense. Every macro's M4 supply pins are caught by M5.
 define_pdn_grid -name staging -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0

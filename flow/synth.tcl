@@ -16,7 +16,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 # Elaboration
 # The clock gate wrapper is read as a black box and mapped onto the kit's
 # integrated clock gate, since its latch model has no place in the netlist.
-read_slang --top $design_name --keep-hierarchy --ignore-assertions \
+read_slang --top $design_name -G SLOTS=$::env(SLOTS) --keep-hierarchy --ignore-assertions \
     --blackboxed-module rpf_clock_gate {*}$rtl_files
 hierarchy -check -top $design_name
 techmap -map flow/clock_gate_map.v

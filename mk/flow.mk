@@ -2,6 +2,7 @@
 # Every stage writes its database and log under FLOW_DIR.
 
 FLOW_DIR ?= $(BUILD)/flow
+SLOTS ?= $(shell sed -n 's/^ *parameter int SLOTS = \([0-9]*\).*/\1/p' rtl/isonoe_rpf.sv)
 FLOW_SDC ?= constraints/isonoe_rpf_400g.sdc
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/isonoe_rpf_common.sdc
@@ -10,7 +11,7 @@ FLOW_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
 	fakeram7_256x256.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
-FLOW_ENV = BUILD_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(FLOW_SDC)
+FLOW_ENV = BUILD_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(FLOW_SDC) SLOTS=$(SLOTS)
 
 .PHONY: synth floorplan place check-floorplan
 
@@ -18,7 +19,14 @@ synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_DIR)/synth.v: $(FLOW_RTL) flow/synth.tcl flow/config.tcl flow/clock_gate_map.v flow/clock_mux_map.v
+# The slot count is kept in the name of a stamp in the build folder, so that
+# a change of SLOTS rebuilds the netlist.
+$(FLOW_DIR)/slots-$(SLOTS).stamp:
+	@mkdir -p $(@D)
+	rm -f $(FLOW_DIR)/slots-*.stamp
+	touch $@
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/slots-$(SLOTS).stamp $(FLOW_RTL) flow/synth.tcl flow/config.tcl flow/clock_gate_map.v flow/clock_mux_map.v
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL)" yosys -q -l $(FLOW_DIR)/logs/synth.log -c flow/synth.tcl
 	@tail -n 3 $(FLOW_DIR)/reports/synth_stat.txt
