@@ -47,22 +47,36 @@ module rpf_retire #(
 
   localparam int BANKS = SLOTS / 4;
 
-  function automatic logic [2:0] bank_of(input logic [4:0] slot, input logic [5:0] line);
-    logic [10:0] global_line;
-    global_line = {slot, line};
-    if (BANKS == 4) begin
-      return {1'b0, line[1:0]};
+  // Bank of line 0 of a slot, which is (slot * 64) mod B
+  function automatic logic [2:0] slot_rest(input logic [4:0] slot);
+    logic [2:0] rest;
+    rest = '0;
+    for (int s = 0; s < 32; s++) begin
+      rest = rest | (3'((s * 64) % BANKS) & {3{slot == 5'(s)}});
     end
-    return 3'(global_line % 11'(BANKS));
+    return rest;
   endfunction
 
-  function automatic logic [7:0] row_of(input logic [4:0] slot, input logic [5:0] line);
-    logic [10:0] global_line;
-    global_line = {slot, line};
-    if (BANKS == 4) begin
-      return {slot[3:0], line[5:2]};
+  // Bank of line class k (line mod B) of a slot whose line 0 is in bank rest
+  function automatic logic [2:0] class_bank_of(input logic [2:0] rest, input int k);
+    logic [3:0] sum;
+    sum = {1'b0, rest} + 4'(k);
+    if (sum >= 4'(BANKS)) begin
+      return 3'(sum - 4'(BANKS));
     end
-    return 8'(global_line / 11'(BANKS));
+    return 3'(sum);
+  endfunction
+
+  // Row of the lowest line of a slot that lies in bank b
+  function automatic logic [7:0] start_row(input logic [4:0] slot, input int b);
+    logic [7:0] first;
+    int         offset;
+    first = '0;
+    for (int s = 0; s < 32; s++) begin
+      offset = (b + BANKS - (s * 64) % BANKS) % BANKS;
+      first = first | (8'((s * 64 + offset) / BANKS) & {8{slot == 5'(s)}});
+    end
+    return first;
   endfunction
 
   // open pages
@@ -70,6 +84,15 @@ module rpf_retire #(
   logic [1:0][4:0]        open_slot;
   logic [1:0][39:0]       open_page;
   logic [63:0]            open_left [2];
+  logic [1:0][2:0]        open_rest;
+  logic [7:0]             open_row [2][BANKS];
+  logic [2:0]             class_bank [2][BANKS];
+  logic [1:0][BANKS-1:0]  class_blocked;
+  logic [63:0]            first_onehot [2];
+  logic [1:0][BANKS-1:0]  class_hit;
+  logic [1:0][BANKS-1:0]  bank_hit;
+  logic [1:0][2:0]        page_bank;
+  logic [1:0][7:0]        page_row;
   logic                   second_older;
   logic [63:0]            eligible [2];
   logic [1:0][5:0]        first_line;
@@ -112,12 +135,21 @@ module rpf_retire #(
   logic [2:0]             local_count;
   logic                   local_push;
 
+  // Bank of each line class (line mod B) of the open pages
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        class_bank[c][k] = class_bank_of(open_rest[c], k);
+        class_blocked[c][k] = write_valid & (class_bank[c][k] == write_bank);
+      end
+    end
+  end
+
   // Lines on the fill's bank are skipped this cycle
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int l = 0; l < 64; l++) begin
-        eligible[c][l] = open_valid[c] & open_left[c][l] &
-                         ~(write_valid & (bank_of(open_slot[c], 6'(l)) == write_bank));
+        eligible[c][l] = open_valid[c] & open_left[c][l] & ~class_blocked[c][l % BANKS];
       end
       first_line[c] = '0;
       first_any[c] = 1'b0;
@@ -126,6 +158,28 @@ module rpf_retire #(
           first_line[c] = 6'(l);
           first_any[c] = 1'b1;
         end
+      end
+    end
+  end
+
+  // Bank and row of the candidate line. They come from the one-hot lowest line and the row
+  // counters rather than from first_line, to keep the arithmetic off the bank address.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      first_onehot[c] = eligible[c] & (~eligible[c] + 64'd1);
+      class_hit[c] = '0;
+      for (int l = 0; l < 64; l++) begin
+        class_hit[c][l % BANKS] = class_hit[c][l % BANKS] | first_onehot[c][l];
+      end
+      page_bank[c] = '0;
+      page_row[c] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_hit[c][b] = 1'b0;
+        for (int k = 0; k < BANKS; k++) begin
+          bank_hit[c][b] = bank_hit[c][b] | (class_hit[c][k] & (class_bank[c][k] == 3'(b)));
+        end
+        page_bank[c] = page_bank[c] | (3'(b) & {3{bank_hit[c][b]}});
+        page_row[c] = page_row[c] | (open_row[c][b] & {8{bank_hit[c][b]}});
       end
     end
   end
@@ -150,8 +204,8 @@ module rpf_retire #(
   assign space = ({1'b0, ret_valid} + {1'b0, skid_valid} + {1'b0, r2_valid}) <= {1'b0, leaving} + 2'd1;
   assign want = (first_any[0] | first_any[1]) & ~pause & (local_count <= 3'd1) & ~skid_valid;
   assign read = want & space;
-  assign bank = bank_of(slot, line);
-  assign row = row_of(slot, line);
+  assign bank = choose_second ? page_bank[1] : page_bank[0];
+  assign row = choose_second ? page_row[1] : page_row[0];
 
   // Open a completed page
   always_comb begin
@@ -190,6 +244,25 @@ module rpf_retire #(
       end
       if (load) begin
         second_older <= load_second ? 1'b0 : open_valid[1];
+      end
+    end
+  end
+
+  // Row counters, one per open page and bank. A page sends the lines of each bank in
+  // ascending order, because a bank is skipped whole, so each counter steps by one.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (load && load_second == c[0]) begin
+        open_rest[c] <= slot_rest(complete_index);
+        for (int b = 0; b < BANKS; b++) begin
+          open_row[c][b] <= start_row(complete_index, b);
+        end
+      end else if (read && choose_second == c[0]) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (bank_hit[c][b]) begin
+            open_row[c][b] <= open_row[c][b] + 8'd1;
+          end
+        end
       end
     end
   end

@@ -51,29 +51,72 @@ module rpf_staging #(
 );
 
   localparam int BANKS = SLOTS / 4;
+  localparam int BANK_BITS = $clog2(BANKS);
+
+  // Bank and row of global line g = slot * 64 + line. Small tables split slot * 64 into
+  // base * B + rest and the line into quotient * B + remainder, so only a short add is left.
+  function automatic logic [2:0] slot_rest(input logic [4:0] slot);
+    logic [2:0] rest;
+    rest = '0;
+    for (int s = 0; s < 32; s++) begin
+      rest = rest | (3'((s * 64) % BANKS) & {3{slot == 5'(s)}});
+    end
+    return rest;
+  endfunction
+
+  function automatic logic [7:0] slot_base(input logic [4:0] slot);
+    logic [7:0] base;
+    base = '0;
+    for (int s = 0; s < 32; s++) begin
+      base = base | (8'((s * 64) / BANKS) & {8{slot == 5'(s)}});
+    end
+    return base;
+  endfunction
+
+  function automatic logic [2:0] line_remainder(input logic [5:0] line);
+    logic [2:0] remainder;
+    remainder = '0;
+    for (int l = 0; l < 64; l++) begin
+      remainder = remainder | (3'(l % BANKS) & {3{line == 6'(l)}});
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [4:0] line_quotient(input logic [5:0] line);
+    logic [4:0] quotient;
+    quotient = '0;
+    for (int l = 0; l < 64; l++) begin
+      quotient = quotient | (5'(l / BANKS) & {5{line == 6'(l)}});
+    end
+    return quotient;
+  endfunction
+
+  // rest + remainder reaches B, so the line moves one row down
+  function automatic logic place_wrap(input logic [4:0] slot, input logic [5:0] line);
+    return ({1'b0, slot_rest(slot)} + {1'b0, line_remainder(line)}) >= 4'(BANKS);
+  endfunction
 
   function automatic logic [2:0] bank_of(input logic [4:0] slot, input logic [5:0] line);
-    logic [10:0] global_line;
-    global_line = {slot, line};
-    if (BANKS == 4) begin
-      return {1'b0, line[1:0]};
+    logic [3:0] sum;
+    sum = {1'b0, slot_rest(slot)} + {1'b0, line_remainder(line)};
+    if (sum >= 4'(BANKS)) begin
+      return 3'(sum - 4'(BANKS));
     end
-    return 3'(global_line % 11'(BANKS));
+    return 3'(sum);
   endfunction
 
   function automatic logic [7:0] row_of(input logic [4:0] slot, input logic [5:0] line);
-    logic [10:0] global_line;
-    global_line = {slot, line};
-    if (BANKS == 4) begin
-      return {slot[3:0], line[5:2]};
-    end
-    return 8'(global_line / 11'(BANKS));
+    return slot_base(slot) + 8'(line_quotient(line)) + 8'(place_wrap(slot, line));
   endfunction
 
   logic          f0_valid;
   logic [10:0]   f0_tag;
   logic [511:0]  f0_data;
   logic          epoch_ok;
+  logic [BANK_BITS-1:0] f0_bank;
+  logic [7:0]    f0_base;
+  logic [4:0]    f0_quotient;
+  logic          f0_wrap;
   logic [7:0]    write_row;
   logic [2:0]    read_bank;
   logic [7:0]    read_row;
@@ -94,20 +137,25 @@ module rpf_staging #(
     end
   end
 
-  // The epoch compare is made on the way in, to keep it off the bank choice of the
-  // retire and host reads in the next cycle.
+  // The epoch compare, the bank and the row tables are taken on the way in. The bank would
+  // otherwise sit in front of the retire line choice in the next cycle. Only the row add is
+  // left behind the register, because the input budget has no room for it.
   always_ff @(posedge clk) begin
     f0_tag <= fill_tag[10:0];
     f0_data <= fill_data;
     epoch_ok <= (fill_tag[14:11] == epoch);
+    f0_bank <= BANK_BITS'(bank_of(fill_tag[10:6], fill_tag[5:0]));
+    f0_base <= slot_base(fill_tag[10:6]);
+    f0_quotient <= line_quotient(fill_tag[5:0]);
+    f0_wrap <= place_wrap(fill_tag[10:6], fill_tag[5:0]);
   end
 
   assign fill_accept = fill_valid & fill_ready;
 
   // Fill write; a fill of an older epoch is dropped
   assign write_valid = f0_valid & epoch_ok;
-  assign write_bank = bank_of(f0_tag[10:6], f0_tag[5:0]);
-  assign write_row = row_of(f0_tag[10:6], f0_tag[5:0]);
+  assign write_bank = 3'(f0_bank);
+  assign write_row = f0_base + 8'(f0_quotient) + 8'(f0_wrap);
   assign fill_written = write_valid;
   assign fill_dropped = f0_valid & ~epoch_ok;
 
