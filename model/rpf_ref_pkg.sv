@@ -3,7 +3,7 @@
 // Reference model of Isonoe-RPF as seen at its ports and registers
 package rpf_ref_pkg;
 
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 12;
   localparam int CREDITS_FULL = 32;
   localparam int WAIT_ENTRIES = 32;
   localparam int LINES = 64;

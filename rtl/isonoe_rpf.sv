@@ -1,6 +1,6 @@
 // Isonoe-RPF remote page fetch engine
 module isonoe_rpf #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic          clk_fast,
   input  logic          clk_slow,
