@@ -5,7 +5,7 @@ Isonoe-RPF interfaces
 This document gives what is seen at the ports and registers of ``isonoe_rpf``.
 It is the reference for the testbench and the reference model, so every
 number that a check needs is stated here once. Slot count is the parameter
-``SLOTS`` (12, 16 or 20, default 16).
+``SLOTS`` (12, 16 or 20, default 12).
 
 Clocks and resets
 =================

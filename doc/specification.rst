@@ -12,8 +12,8 @@ to the NIC's DRAM controller. From then on the page is local and reads of it
 are redirected to DRAM.
 
 The block is hardened flat as one level, ``isonoe_rpf``, in ASAP7 at 900 MHz
-(SS, 0.63 V, 100 C). It is sized for about 50,000 placed cells and has 20 SRAM
-macros at 16 slots. Ports, registers and the outcome of each request are given
+(SS, 0.63 V, 100 C). It is built with 12 page slots, which places about
+52,000 cells, and has 18 SRAM macros (20 at the planned 16 slots). Ports, registers and the outcome of each request are given
 in *Isonoe-RPF interfaces*, which this document does not repeat. The
 fakeram and fakeregfile views of the PDK are typical-only, so the figures
 below that rest on them are marked as estimates.
@@ -134,8 +134,11 @@ Size
 
 The slot count (12, 16 or 20) is set to the value whose placed cell count
 lands nearest 50,000. The table compares the plan with the flow's own
-synthesis run (``make synth``) and placement run (``make place``), both at 16
-slots.
+synthesis run (``make synth``) and placement run (``make place``) at 16
+slots. At 12 slots the same flow gave 49,304 cells at synthesis and 51,836
+placed (run place-12-2 in the run table), against 57,733 placed at 16, so the
+block is built with 12 slots. The rest of this document gives figures at 16
+slots where it says so.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +371,15 @@ sharing one address. With ``B = SLOTS / 4`` banks, the global line
 ``g = slot x 64 + line`` is stored in ``bank = g mod B`` at ``row = g div B``.
 Each slot count then needs 256 rows per bank, which is the macro's depth, and
 consecutive lines of a page fall in consecutive banks. At 16 slots the bank is
-``line[1:0]`` and the row ``{slot[3:0], line[5:2]}``. At 12 and 20 slots a
-constant divider is used.
+``line[1:0]`` and the row ``{slot[3:0], line[5:2]}``. For any B the mapping
+is split through two small constant tables, ``slot x 64 = base x B + rest``
+and ``line = quotient x B + remainder``, so that ``bank = (rest + remainder)
+mod B`` and ``row = base + quotient``, plus one where ``rest + remainder``
+reaches B. The fill registers the table outputs with its tag ahead of F0 and
+adds them after it. The retire keeps one row counter for each bank of each
+open page, loaded when the page opens and stepped on each read from that
+bank, because the line that it picks is always the lowest one left in its
+bank. A divider in these paths missed setup by 335 ps at 12 slots.
 
 .. list-table::
    :header-rows: 1
