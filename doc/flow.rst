@@ -6,8 +6,9 @@ Isonoe-RPF is built flat as one level, ``isonoe_rpf``, in ASAP7, with our own
 Yosys and OpenROAD scripts in ``flow/`` and the constraints in
 ``constraints/``. Make runs one script per stage, and each stage reads the
 database of the stage before it and writes its own under ``build/flow/``.
-The flow reaches detailed placement today. Clock tree synthesis, routing and
-the later stages are not written yet.
+CI runs the flow through detailed placement. A first pass of the clock trees
+is written (``make cts``, ``make check-clocks``) but misses its budget, and
+routing and the later stages are not written yet.
 
 Running the flow
 ================
@@ -236,10 +237,14 @@ and the scan chains, which it follows from each ``scan_in`` to its
 placed database with one host pin moved to the west edge, which the check
 must reject.
 
-Clock tree, not yet built
-=========================
+Clock tree
+==========
 
-The plan proves the ``clk_core`` insertion budget (350 ps at SS) with a
+``flow/cts.tcl`` builds the trees from ``place.odb`` into ``cts.odb`` and
+``tests/clock_tree_report.tcl`` measures insertion and skew from the block
+pins over every sink, macros included, in each mode and corner, and fails on
+a miss. Its first run (cts-16-1 in the run table) missed the ``clk_core``
+budget. The plan proves the ``clk_core`` insertion budget (350 ps at SS) with a
 placed trunk before the first full run. That step needs:
 
 * a buffer at each clock pin, and ``set_wire_rc -clock -layer M5``, since the

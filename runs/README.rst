@@ -4,8 +4,9 @@ Runs
 
 One row for each flow run that decided something. Timing is at SS in the
 400g mode, with ideal clocks and placement parasitics, scan flops, clock gates,
-5% derates and uncertainty in. Routing columns stay empty until the flow
-routes.
+5% derates and uncertainty in; the clock tree run is timed with propagated
+clocks, and its hold column gives SS and, in parentheses, FF. Routing columns
+stay empty until the flow routes.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,47 @@ routes.
      -
      - 57,733
      - 39,091
+   * - `place-12-1 <place-12.rst>`_
+     - 3effb3e, SLOTS=12
+     - 12
+     - detailed placement
+     - -335
+     - -38.5
+     - +10.8
+     -
+     -
+     - 51,804
+     - 32,741
+   * - `place-12-2 <place-12.rst>`_
+     - before 0d2d5a0
+     - 12
+     - detailed placement
+     - -17.2
+     - -0.48
+     - +10.9
+     -
+     -
+     - 51,836
+     - 32,781
+   * - `place-12-3 <place-12.rst>`_
+     - e9fa9f9
+     - 12
+     - detailed placement
+     - -22.3
+     - -0.54
+     - +10.8
+     -
+     -
+     - 51,652
+     - 32,774
+   * - `cts-16-1 <cts-16.rst>`_
+     - 757462a, trees by flow/cts.tcl
+     - 16
+     - clock trees, repair
+     - -16.5 (FF: 0)
+     - -0.12
+     - -31 (FF: -80)
+     -
+     -
+     - 71,568
+     - not read

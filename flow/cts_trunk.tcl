@@ -1,0 +1,91 @@
+# Trunk buffers, taps and sink moves for the clock trees, by odb
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc location_um {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {(([$box xMin] + [$box xMax]) / 2.0) / $dbu}] \
+        [expr {(([$box yMin] + [$box yMax]) / 2.0) / $dbu}]]
+}
+
+# A point clear of every macro and of the keep-out, moved sideways to the
+# nearer free edge
+proc free_point {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    if {![info exists ::fixed_boxes]} {
+        set ::fixed_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set boxes $::fixed_boxes
+    set halo [expr {2.0 * $dbu}]
+    set px [expr {$x * $dbu}]
+    set py [expr {$y * $dbu}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 - $halo && $px < $x1 + $halo && $py > $y0 - $halo && $py < $y1 + $halo} {
+            set px [expr {($px - $x0 < $x1 - $px) ? $x0 - $halo : $x1 + $halo}]
+        }
+    }
+    return [list [expr {$px / $dbu}] [expr {$py / $dbu}]]
+}
+
+# A placed clock buffer on input_net, driving a new net of the same name
+proc clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    lassign [free_point $x $y] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Moves the given instance pins onto net
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Mean location of the instances of iterms
+proc centroid {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [location_um [$iterm getInst]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Places the instances named by pattern around a point, a row apart
+proc gather {pattern x y} {
+    set block [ord::get_db_block]
+    set row 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lassign [free_point $x [expr {$y + 0.27 * $row}]] px py
+        $inst setLocation [um $px] [um $py]
+        incr row
+    }
+    return $row
+}

@@ -1,0 +1,28 @@
+# Clock trees and the clock tree report of isonoe_rpf
+
+FLOW_DIR ?= $(BUILD)/flow
+CTS_MODES = 400g 200g shift
+
+.PHONY: cts check-clocks
+
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_CONSTRAINTS) flow/cts.tcl flow/cts_kit.tcl flow/cts_trunk.tcl \
+		flow/cts_hang.tcl flow/cts_balance.tcl flow/cts_timing.tcl flow/sdc_read.tcl flow/check_timing_setup.tcl flow/report_cells.tcl flow/config.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl > $(FLOW_DIR)/logs/cts.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/cts.out; exit 1)
+	for corner in SS FF; do \
+		TIMING_CORNER=$$corner $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/cts_timing_$$corner.log \
+			flow/cts_timing.tcl > /dev/null || exit 1; \
+		head -n 5 $(FLOW_DIR)/reports/cts_timing_*_$$corner.txt; \
+	done
+
+# One session for each mode, since a session holds one mode's constraints
+check-clocks: $(FLOW_DIR)/cts.odb
+	@status=0; for mode in $(CTS_MODES); do \
+		CHECK_DB=$(FLOW_DIR)/cts.odb CHECK_MODE=$$mode SDC_FILE=constraints/isonoe_rpf_$$mode.sdc \
+			$(OPENROAD) -log $(FLOW_DIR)/logs/clock_tree_$$mode.log tests/clock_tree_report.tcl \
+			> $(FLOW_DIR)/logs/clock_tree_$$mode.out || status=1; \
+		grep -E '^(PASS|FAIL|NOTE)' $(FLOW_DIR)/logs/clock_tree_$$mode.out || tail -n 3 $(FLOW_DIR)/logs/clock_tree_$$mode.out; \
+	done; exit $$status

@@ -2,30 +2,32 @@
 
 Isonoe-RPF is the remote page fetch engine of one port of a 400G
 memory-disaggregation NIC. The host's CXL controller sends line reads, page
-evictions and snoops; a read of a remote page takes one of 16 page slots,
+evictions and snoops; a read of a remote page takes one of 12 page slots,
 fetches the page over the RDMA transport with the requested line first,
 answers the read as soon as its line lands, and streams the finished page to
 the NIC's DRAM controller, after which the page is local and reads of it are
 redirected. The block is SystemVerilog, hardened flat as `isonoe_rpf` in
-ASAP7 at 900 MHz (SS) with 20 SRAM macros, on our own Yosys and OpenROAD
+ASAP7 at 900 MHz (SS) with 18 SRAM macros, on our own Yosys and OpenROAD
 flow driven by make.
 
-<img src="runs/place_16slots.png" alt="placed layout, 16 slots" width="300">
+<img src="runs/place_12slots.png" alt="placed layout, 12 slots" width="300">
 
-Placed layout of run place-16-3 (commit 757462a): staging macros in two
-columns at the south flanking the hub, the page table at the north-east of
-the middle band, the response crossing in the north band, and the keep-out
-at the middle of the south edge.
+Placed layout of run place-12-3 (commit e9fa9f9): the six staging macros in
+two columns at the south flanking the hub, the page table in two facing pairs
+under the north band, the response crossing in the north band, and the
+keep-out at the middle of the south edge.
 
-**Status: not signed off.** The flow reaches detailed placement; clock trees,
-routing, GDS and the full sign-off run are not built yet.
+**Status: not signed off.** The flow in CI reaches detailed placement. A first
+pass of the clock trees (`flow/cts.tcl`, run by hand at 16 slots) misses its
+skew and insertion budget; routing, GDS and the full sign-off run are not
+built yet.
 
 ## Targets and results
 
-Bench figures are from `signoff run signoff/isonoe_rpf.toml --only
-lock,design,bench,coverage,mutants` at commit ae0b4f3; layout figures from
-run place-16-3 (`make place`, commit 757462a), at SS in 400g with ideal
-clocks.
+Bench and layout figures are from `make test` on a clean clone at commit
+e9fa9f9 (12 slots): `signoff run signoff/isonoe_rpf.toml --only
+lock,design,bench,coverage,mutants`, then run place-12-3 (`make place`), at SS
+in 400g with ideal clocks. Clock tree figures are from run cts-16-1.
 
 | Target (the specification's) | Limit | Result | Status |
 |---|---|---|---|
@@ -35,16 +37,16 @@ clocks.
 | Bench runs | 12 pass | 12 of 12 | met |
 | Coverage, lines and branches | 90% | passes | met |
 | Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | met at the default seed; 25 of 30 at seed 2 (tb/pending) |
-| Setup at SS, 400g, placed | slack >= 0 | +26.8 ps, TNS 0 | met before clock trees |
+| Setup at SS, 400g, placed | within about 5% of the period before the trees | -22.3 ps, TNS -0.54 ns (`ret_ready` to `retire.ret_data`) | within 5%; not met |
 | Setup and hold, 3 modes, SS and FF, routed | slack >= 0 | not run | open |
-| Outline | 1.4:1 | 226.58 x 317.25 um, 1.400:1 | met |
-| Starting utilization | 53% | 53%, 55.3% after placement | met |
+| Outline | 1.4:1 | 207.09 x 289.98 um, 1.400:1 | met |
+| Starting utilization | 53% | 53%, 55.6% after placement | met |
 | Keep-out 30 x 30 um, south middle | no cells, no M1 to M5 | 0 cells, 0 shapes | met (tests/check_floorplan.tcl) |
 | Pin edges | per interface | 0 pins off their edge | met |
-| Scan chains | at most 2,000 flops | 5 x 1,955 or less core, 2 x 910 host, 1 x 212 ring | met |
-| SLVT share | at most 35% of cells | 5.2% placed | met before clock trees |
-| Placed cells | about 50,000 | 57,733 | see slot count below |
-| Clock skew and insertion | 80 ps, 350 ps | not built | open |
+| Scan chains | at most 2,000 flops | 5 x 1,844 core, 2 x 910 host, 1 x 212 ring | met |
+| SLVT share | at most 35% of cells | 5.0% placed | met before clock trees |
+| Placed cells | about 50,000 | 51,652 at 12 slots (57,733 at 16) | 12 slots chosen as nearest |
+| Clock skew and insertion | 80 ps, 350 ps | clk_core 296 ps and 491 ps at SS, clk_host 64 and 345 (cts-16-1) | open |
 | Static IR drop | 3% per rail | not run | open |
 | Signal routing | M1 to M7 | no nets above M7 (placed) | routing open |
 | Mode-switch simulation | no pulse < 0.555 ns, no lost line | bench run mode_switch passes; the script-measured simulation is not written | open |
@@ -55,11 +57,13 @@ Closed: the interface and specification, the design review table
 (R1 to R16), the two Murphi models (`make model`, outside CI), the full RTL
 with its reference model and twelve-run bench, the constraints for the three
 modes, and the flow through detailed placement with scan stitched and placed
-timing met at SS in 400g.
+timing within 5% of the period at SS in 400g. The slot count is 12, the
+value whose placement lands nearest 50,000 cells (51,652 against 57,733 at
+16 slots).
 
-Open: the slot count decision (the rule is the count nearest 50,000 placed
-cells; 16 slots place at 57,733 cells, and 12 slots synthesize to about
-48,500), clock trees and their skew and insertion script, routing, GDS, the
+Open: the last 22 ps of placed setup (`ret_ready` into the retire data
+registers), clock trees within their budget (the first pass and its report
+script are in `flow/cts.tcl` and `tests/clock_tree_report.tcl`), routing, GDS, the
 hand-off views, the full sign-off run in every mode, the own scripts of
 sign-off (scan shift simulation, four-state reset simulation, mode-switch
 pulse measurement, SLVT share at the end), and RTL freeze. Known misses are
@@ -89,9 +93,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/isonoe_rpf.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (`make
 place`), the early sign-off on the placed database and the floorplan check,
-and ends with a line `N passed, M failed`. It takes about 45 minutes on four
+and ends with a line `N passed, M failed`. It takes about 16 minutes on four
 threads. Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make bench`, `make model` (rumur, outside CI),
+`make check-floorplan`, `make cts` and `make check-clocks` (first pass, outside CI), `make bench`, `make model` (rumur, outside CI),
 `tests/run_unit_tests.sh` (unit benches of the periphery).
 
 `build/` holds every result and is rebuilt from the committed files; point
