@@ -38,6 +38,7 @@ in 400g with ideal clocks. Clock tree figures are from run cts-16-1.
 | Coverage, lines and branches | 90% | passes | met |
 | Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | met at the default seed; 24 of 30 at seed 2 (tb/pending) |
 | Setup at SS, 400g, placed | within about 5% of the period before the trees | -22.3 ps, TNS -0.54 ns (`ret_ready` to `retire.ret_data`) | within 5%; not met |
+| Setup at SS, 200g and shift, placed | no worse than 400g | +84.5 ps and +425 ps, hold +10.8 ps (shift leaves the gated registers untimed in OpenSTA) | met before clock trees |
 | Setup and hold, 3 modes, SS and FF, routed | slack >= 0 | not run | open |
 | Outline | 1.4:1 | 207.09 x 289.98 um, 1.400:1 | met |
 | Starting utilization | 53% | 53%, 55.6% after placement | met |
