@@ -13,7 +13,7 @@ FLOW_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
 OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 FLOW_ENV = BUILD_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(FLOW_SDC) SLOTS=$(SLOTS)
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place check-floorplan report-modes
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -53,3 +53,11 @@ check-floorplan: $(FLOW_DIR)/place.odb
 		> $(FLOW_DIR)/logs/check_floorplan.out; status=$$?; \
 		grep -E '^(PASS|FAIL)' $(FLOW_DIR)/logs/check_floorplan.log; \
 		[ $$status -eq 0 ] || tail -n 1 $(FLOW_DIR)/logs/check_floorplan.out; exit $$status
+
+# Placed timing in the 200g and shift modes, one session a mode
+report-modes: $(FLOW_DIR)/place.odb
+	for mode in 200g shift; do \
+		BUILD_DIR=$(FLOW_DIR) SDC_FILE=constraints/isonoe_rpf_$$mode.sdc $(OPENROAD) \
+			-log $(FLOW_DIR)/logs/place_$$mode.log flow/report_modes.tcl > /dev/null || exit 1; \
+		grep -E '^(wns|tns|worst)' $(FLOW_DIR)/logs/place_$$mode.log; \
+	done

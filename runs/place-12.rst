@@ -73,8 +73,8 @@ WNS -22.3 ps, TNS -0.54 ns, hold +10.8 ps and 51,652 placed cells on a core of
 ``tests/check_floorplan.tcl`` pass, with chains of 1,844 core flops (five),
 910 host flops (two) and 212 ring flops. The picture is ``place_12slots.png``.
 
-The same database read in OpenSTA with the 200g and shift SDC (SS, placement
-parasitics, ideal clocks) gave setup +84.5 ps and +425 ps, hold +10.8 ps in
+The same database read by ``make report-modes`` (``flow/report_modes.tcl``,
+the 200g and shift SDC at SS, placement parasitics, ideal clocks) gave setup +84.5 ps and +425 ps, hold +10.8 ps in
 both. In shift mode ``scan_en`` holds every clock gate's test enable, and
 OpenSTA then passes no edge through the gates, so the registers behind them
 are not timed there.

@@ -96,7 +96,7 @@ lock,design,bench,coverage,mutants`, the flow through placement (`make
 place`), the early sign-off on the placed database and the floorplan check,
 and ends with a line `N passed, M failed`. It takes about 16 minutes on four
 threads. Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make cts` and `make check-clocks` (first pass, outside CI), `make bench`, `make model` (rumur, outside CI),
+`make check-floorplan`, `make report-modes` (placed timing in 200g and shift), `make cts` and `make check-clocks` (first pass, outside CI), `make bench`, `make model` (rumur, outside CI),
 `tests/run_unit_tests.sh` (unit benches of the periphery).
 
 `build/` holds every result and is rebuilt from the committed files; point
