@@ -27,7 +27,9 @@ built yet.
 Bench and layout figures are from `make test` on a clean clone at commit
 e9fa9f9 (12 slots): `signoff run signoff/isonoe_rpf.toml --only
 lock,design,bench,coverage,mutants`, then run place-12-3 (`make place`), at SS
-in 400g with ideal clocks. Clock tree figures are from run cts-16-1.
+in 400g with ideal clocks. Clock tree figures are from run cts-16-1. Timing
+figures rest on the kit's typical-only fakeram and fakeregfile views (derated
+10%), so they are estimates.
 
 | Target (the specification's) | Limit | Result | Status |
 |---|---|---|---|
