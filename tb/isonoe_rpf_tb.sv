@@ -1507,6 +1507,21 @@ module isonoe_rpf_tb;
       for (int line = 20; line < 36; line++) release_line(page, line);
       wait_quiet(20000.0, "consecutive missing lines");
 
+      // every wait entry in use, each waiting for a line with bit 2 clear, so that an
+      // entry that kept the wrong line would wake on its neighbour's fill
+      page = pool[14];
+      lines.delete();
+      for (int line = 0; line < 64; line++)
+        if (line[2] == 1'b0) lines.push_back(line);
+      foreach (lines[i]) withhold(page, lines[i]);
+      host_read(page, 4);
+      wait_lines(page, 32);
+      foreach (lines[i]) host_read(page, lines[i]);
+      wait_core(400);
+      if (model.outstanding.size() != 32) fail("reads of 32 missing lines answered before their fills");
+      foreach (lines[i]) release_line(page, lines[i]);
+      wait_quiet(20000.0, "wait list full of one page");
+
       // a read meeting the fill of its line: the fill is let go 0 to 15 core cycles after the read
       for (int round = 0; round < 2; round++) begin
         page = pool[8 + round];

@@ -38,7 +38,7 @@ figures rest on the kit's typical-only fakeram and fakeregfile views (derated
 | Miss to get, first miss on an idle block | at most 7 cycles | 7 | met (bench) |
 | Bench runs | 12 pass | 12 of 12 | met |
 | Coverage, lines and branches | 90% | passes | met |
-| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | met at the default seed; 24 of 30 at seed 2 (tb/pending) |
+| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | met at the default seed; 25 of 30 at seed 2 (tb/pending) |
 | Setup at SS, 400g, placed | within about 5% of the period before the trees | -22.3 ps, TNS -0.54 ns (`ret_ready` to `retire.ret_data`) | within 5%; not met |
 | Setup at SS, 200g and shift, placed | no worse than 400g | +84.5 ps and +425 ps, hold +10.8 ps (shift leaves the gated registers untimed in OpenSTA) | met before clock trees |
 | Setup and hold, 3 modes, SS and FF, routed | slack >= 0 | not run | open |
