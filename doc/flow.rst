@@ -195,7 +195,7 @@ OpenROAD's ``scan_replace`` fails on this kit, so ``flow/scan_swap.tcl``
 replaces every ``DFFHQN`` by the ``SDFH`` of the same drive in the database
 and ties its ``SE`` to ``scan_en``. Each flop's domain is found by tracing its
 clock through clock gates to a clock pin or to the clock mux. The mux's own
-falling-edge flops are not replaced and stay out of every chain, because they
+flops are not replaced and stay out of every chain, because they
 run on the mux inputs and not on a domain clock.
 
 Global placement is timing driven, with one timing pass at 30% overflow. The

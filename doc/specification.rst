@@ -522,9 +522,12 @@ source reaches it, fixed by case analysis on the live select and
      - 1, with ``scan_en`` 1
      - ``scan_clk``, with the host and ring domains shifting at 100 MHz
 
-The mux brings the select into each source's domain through two flops on that
-source's falling edge, each side waiting until the other side's enable has
-dropped. On the clock path each source passes one AND gate, with its enable
+The mux brings the select into each source's domain through a flop on that
+source's rising edge and an enable flop on its falling edge, each side waiting
+until the other side's enable has dropped. The first flop samples on the rising
+edge because the select comes from a ``clk_core`` register at the end of the
+tree, and a falling-edge flop would leave that path half a period less the
+tree's insertion. On the clock path each source passes one AND gate, with its enable
 and ``test_mode`` low, and the three inputs (``scan_clk`` with ``test_mode``
 high) are combined by two OR gates. Synthesis maps this gate for gate, so each
 clock appears once and no restructuring can make a hazard. The old clock
@@ -1053,8 +1056,8 @@ FIFO is written on ``clk_core``. At 16 slots the core is 229 flops short of the
 10,000 that five chains allow. Each slot adds its tag, bitmap and get state,
 so at 20 slots the core would not fit five chains (estimate).
 
-The clock mux's four flops stay out of the chains. They run on the falling
-edges of ``clk_fast`` and ``clk_slow``, which clock no chain, and values
+The clock mux's four flops stay out of the chains. They run on ``clk_fast``
+and ``clk_slow`` ahead of the mux, which clock no chain, and values
 shifted into them could turn both sources on at once when test mode ends. The
 flow leaves them out of the scan replacement, and the unit testbench of the
 mux covers them.

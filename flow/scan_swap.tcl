@@ -1,8 +1,8 @@
 # Scan flop swap, before placement
 # OpenROAD's scan_replace fails on this kit, so each DFFHQN is replaced in the
 # database by the SDFH of the same drive, on the same nets, with SE on scan_en.
-# The clock mux's falling-edge flops are no DFFHQN, so they stay out of the
-# chains, as they must: their clocks are the mux inputs, not a domain clock.
+# The clock mux's own flops stay out of the chains, as they must: their clocks
+# are the mux inputs, not a domain clock.
 
 source flow/clock_domain.tcl
 
@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} continue
     set name [$inst getName]
+    if {[string match clock_mux/* $name]} continue
     set domain [clock_domain [[$inst findITerm CLK] getNet]]
     if {![dict exists $scan_flops $domain]} {
         error "$name is clocked from $domain, which has no scan chain"
