@@ -31,7 +31,7 @@ proc size_clock_buffers {} {
         set load [net_load $net]
         if {$load > 36.0} {
             set size BUFx24_ASAP7_75t_SL
-        } elseif {$load > 18.0} {
+        } elseif {$load > 12.0} {
             set size BUFx16f_ASAP7_75t_SL
         } else {
             continue

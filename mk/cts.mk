@@ -1,15 +1,27 @@
-# Clock trees and the clock tree report of isonoe_rpf
+# Clock trees, timing repair and the clock tree report of isonoe_rpf
 
 FLOW_DIR ?= $(BUILD)/flow
 CTS_MODES = 400g 200g shift
+CTS_TREE_SCRIPTS = flow/cts_tree.tcl flow/cts_kit.tcl flow/cts_trunk.tcl flow/cts_hang.tcl flow/cts_balance.tcl
 
-.PHONY: cts check-clocks
+.PHONY: cts-tree cts check-clocks check-tree
 
+cts-tree: $(FLOW_DIR)/cts_tree.odb
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_CONSTRAINTS) flow/cts.tcl flow/cts_kit.tcl flow/cts_trunk.tcl \
-		flow/cts_hang.tcl flow/cts_balance.tcl flow/cts_timing.tcl flow/sdc_read.tcl flow/check_timing_setup.tcl flow/report_cells.tcl flow/config.tcl
+$(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/place.odb $(FLOW_CONSTRAINTS) $(CTS_TREE_SCRIPTS) flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/cts_tree.log flow/cts_tree.tcl > $(FLOW_DIR)/logs/cts_tree.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/cts_tree.out; exit 1)
+
+# The tree alone, in the main mode at the slow corner, to judge a change of the tree
+check-tree: $(FLOW_DIR)/cts_tree.odb
+	CHECK_DB=$< CHECK_MODE=400g CHECK_CORNERS="slow SS" SDC_FILE=constraints/isonoe_rpf_400g.sdc \
+		$(OPENROAD) -log $(FLOW_DIR)/logs/tree_400g.log tests/clock_tree_report.tcl > $(FLOW_DIR)/logs/tree_400g.out; \
+		grep -E '^(PASS|FAIL|NOTE| )' $(FLOW_DIR)/logs/tree_400g.out
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts_tree.odb $(FLOW_CONSTRAINTS) flow/cts.tcl flow/cts_kit.tcl flow/cts_timing.tcl \
+		flow/sdc_read.tcl flow/check_timing_setup.tcl flow/report_cells.tcl flow/config.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl > $(FLOW_DIR)/logs/cts.out \
 		|| (tail -n 5 $(FLOW_DIR)/logs/cts.out; exit 1)
 	for corner in SS FF; do \

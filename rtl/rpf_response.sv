@@ -39,7 +39,7 @@ module rpf_response (
   logic [3:0]             read_history;
   logic [3:0]             pop_history;
   logic [3:0]             outstanding;
-  logic                   data_clock;
+  logic [7:0]             data_clock;
 
   // Answer queue
   always_ff @(posedge clk) begin
@@ -102,15 +102,19 @@ module rpf_response (
     end
   end
 
-  rpf_clock_gate data_gate (
-    .clk        (clk),
-    .enable     (host_valid),
-    .test_enable(scan_en),
-    .gated_clk  (data_clock)
-  );
+  // One clock gate for each 64-bit lane, so that each gated tree stays local
+  // to the lane's crossing macro
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    rpf_clock_gate data_gate (
+      .clk        (clk),
+      .enable     (host_valid),
+      .test_enable(scan_en),
+      .gated_clk  (data_clock[lane])
+    );
 
-  always_ff @(posedge data_clock) begin
-    rsp_data <= host_data;
+    always_ff @(posedge data_clock[lane]) begin
+      rsp_data[lane*64 +: 64] <= host_data[lane*64 +: 64];
+    end
   end
 
 endmodule

@@ -118,7 +118,7 @@ module rpf_retire #(
   logic [4:0]             skid_slot;
   logic [511:0]           skid_data;
   logic                   skid_load;
-  logic                   skid_clock;
+  logic [7:0]             skid_clock;
   logic [4:0]             out_slot;
   logic                   leaving;
   logic                   out_load;
@@ -288,15 +288,18 @@ module rpf_retire #(
   assign skid_load = r2_valid & ret_valid & ~leaving & ~skid_valid |
                      r2_valid & skid_valid & leaving;
 
-  rpf_clock_gate skid_gate (
-    .clk        (clk),
-    .enable     (skid_load),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clock)
-  );
+  // One clock gate for each 64-bit lane, so that each gated tree stays small
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    rpf_clock_gate skid_gate (
+      .clk        (clk),
+      .enable     (skid_load),
+      .test_enable(scan_en),
+      .gated_clk  (skid_clock[lane])
+    );
 
-  always_ff @(posedge skid_clock) begin
-    skid_data <= data;
+    always_ff @(posedge skid_clock[lane]) begin
+      skid_data[lane*64 +: 64] <= data[lane*64 +: 64];
+    end
   end
 
   always_ff @(posedge clk) begin

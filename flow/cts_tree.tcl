@@ -1,0 +1,164 @@
+# Clock trees: trunks, the tree builder below them, macro clock pins and leaf balance
+source flow/config.tcl
+source flow/cts_kit.tcl
+source flow/cts_trunk.tcl
+source flow/cts_hang.tcl
+source flow/cts_balance.tcl
+read_kit_corners {slow SS fast FF}
+read_db $build_dir/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/sdc_read.tcl
+set_clock_wire_parasitics
+set_dont_use [get_lib_cells $dont_use]
+set start [clock seconds]
+
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set pin_buffer BUFx6f_ASAP7_75t_SL
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# Macro clock pins
+# They leave the tree while it is built and join it afterwards, early in the
+# window, because the macros need 55 ps of hold at every input.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# Reset synchronizers
+# Each one is placed among its domain's sinks, since a synchronizer left
+# beside its reset pin needs a tree branch of its own.
+foreach {pattern clock} {host_reset_sync.* clk_host ring_reset_sync.* clk_ring} {
+    set sinks {}
+    foreach iterm [[$block findNet $clock] getITerms] {
+        if {[$iterm isInputSignal] && ![string match $pattern [[$iterm getInst] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    set moved [gather $pattern {*}[centroid $sinks]]
+    puts "$pattern: $moved flops moved to the centre of $clock"
+}
+
+# Pin buffers
+foreach port {clk_fast clk_slow clk_ring} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [$net getITerms]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {[$box xMin] / double([$block getDefUnits])}]
+    set buffered [clock_buffer ${port}_pin $pin_buffer $x 2.0 $net]
+    move_sinks $loads $buffered
+}
+
+# clk_core trunk and H-tree
+# The trunk leaves the mux beside the keep-out and feeds the H-tree of the
+# south half at its centre, and through a second buffer at the middle of the
+# core the H-tree of the north half. Each H-tree spreads the clock to eight
+# taps. Each half of the core also has a tap for its clock gates, fed from
+# the first level of its H-tree, which pays for the gate's delay ahead of
+# its gated tree.
+set core_root [[[$block findInst {clock_mux/clk_core$_OR_.gate}] findITerm Y] getNet]
+set core_registers {}
+set core_gates {}
+foreach iterm [$core_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend core_gates $iterm
+    } else {
+        lappend core_registers $iterm
+    }
+}
+set core_box [$block getCoreArea]
+set core_box [list [expr {[$core_box xMin] / double($dbu)}] [expr {[$core_box yMin] / double($dbu)}] \
+    [expr {[$core_box xMax] / double($dbu)}] [expr {[$core_box yMax] / double($dbu)}]]
+lassign $core_box x0 y0 x1 y1
+lassign [location_um [$block findInst {clock_mux/clk_core$_OR_.gate}]] x y
+set trunk [clock_buffer core_trunk_0 BUFx24_ASAP7_75t_SL $x [expr {$y + 2.0}] $core_root]
+set y_middle [expr {($y0 + $y1) / 2.0}]
+set x_middle [expr {($x0 + $x1) / 2.0}]
+set north_trunk [clock_buffer core_trunk_1 BUFx24_ASAP7_75t_SL $x_middle $y_middle $trunk]
+set south {}
+set north {}
+foreach iterm $core_registers {
+    if {[lindex [location_um [$iterm getInst]] 1] < $y_middle} {
+        lappend south $iterm
+    } else {
+        lappend north $iterm
+    }
+}
+set ::tree_levels {}
+set tap_nets [concat \
+    [split_tree core_tree_0 $south [list $x0 $y0 $x1 $y_middle] 3 $trunk $trunk_buffer 1] \
+    [split_tree core_tree_1 $north [list $x0 $y_middle $x1 $y1] 3 $north_trunk $trunk_buffer 1]]
+foreach half_net [dict get $::tree_levels 1] suffix {0 1} {
+    set gates {}
+    foreach iterm $core_gates {
+        if {([lindex [location_um [$iterm getInst]] 1] < $y_middle) == ($suffix == 0)} {
+            lappend gates $iterm
+        }
+    }
+    set tap [clock_buffer core_gates_$suffix $trunk_buffer {*}[centroid $gates] $half_net]
+    move_sinks $gates $tap
+    lappend tap_nets core_gates_$suffix
+}
+puts "clk_core: [llength $core_registers] registers on [expr {[llength $tap_nets] - 2}] taps, [llength $core_gates] clock gates on 2 taps"
+
+# Gated nets
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+# clk_host trunk
+# Every clk_host sink is in the crossing band, so the trunk climbs the hub
+# west of the table macros to a single tap there.
+set host_net [[$block findBTerm clk_host] getNet]
+set host_sinks [$host_net getITerms]
+set net [clock_buffer host_pin $pin_buffer 92.0 2.0 $host_net]
+set net [clock_buffer host_trunk_0 $trunk_buffer 96.0 64.0 $net]
+set net [clock_buffer host_trunk_1 $trunk_buffer 104.0 134.0 $net]
+set net [clock_buffer host_trunk_2 $trunk_buffer 104.0 204.0 $net]
+lassign [centroid $host_sinks] x y
+set host_tap [clock_buffer host_tap $trunk_buffer $x $y $net]
+move_sinks $host_sinks $host_tap
+puts "clk_host: [llength $host_sinks] sinks, tap at [format {%.1f %.1f} $x $y]"
+
+# Tree builder
+# Every tap and gated net is listed, since a net left out of the list gets
+# no tree at all. The names go in as one plain string, because a Tcl list
+# would strip the escapes of their brackets.
+set clock_nets [join [concat $tap_nets $gated_nets host_tap clk_ring_pin] " "]
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
+    -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 30 \
+    -distance_between_buffers 100 -branching_point_buffers_distance 100 -apply_ndr none
+puts "Tree built in [expr {[clock seconds] - $start}] s"
+
+puts "Clock buffers resized: [size_clock_buffers]"
+
+# Macro clock pins, early
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets core_tree*] clk_host {host_tap}]
+
+# Leaf balance
+# The tree builder balances each listed net on its own, so the gated trees
+# and the register tree end at different times. Each is moved towards the
+# median of the tree, three times, since every move is estimated.
+foreach round {1 2 3} {
+    foreach roots [list $tap_nets {host_tap}] {
+        estimate_parasitics -placement
+        balance_leaves $roots [median_leaf_latency $roots] 20e-12
+    }
+}
+
+write_db $build_dir/cts_tree.odb
+
+puts "Clock trees in [expr {[clock seconds] - $start}] s"
