@@ -264,3 +264,204 @@ placed trunk before the first full run. That step needs:
   the port budgets count from the mean arrival.
 
 ``clk_host`` gets its own trunk up the hub to the north band in the same way.
+
+Own checks
+==========
+
+Four scripts of our own cover what ``signoff`` does not measure: a four-state
+reset simulation, the mode-switch simulation with its pulse and line
+accounting, a scan shift simulation through every chain, and the SLVT share.
+They run in ``make signoff``, outside CI. Each prints ``PASS`` and ``FAIL``
+lines and exits non-zero on a failure, and a check that cannot run (a missing
+tool or file, a crash, a time-out, a line it cannot read) fails. Results go
+to ``build/checks/`` (``CHECKS_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Script
+     - Reads
+   * - ``make check-reset-x``
+     - ``tests/reset_x_check.sh``
+     - the RTL, or the RTL folder given as its argument
+   * - ``make check-mode-switch``
+     - ``tests/mode_switch_check.sh``, then ``tests/mode_switch_check.py``
+       on the event log
+     - the RTL and the testbench
+   * - ``make check-scan``
+     - ``tests/scan_shift_check.py NETLIST``
+     - ``CHECKS_DB`` (default ``build/flow/place.odb``)
+   * - ``make check-slvt``
+     - ``tests/slvt_share.py DB_OR_NETLIST``
+     - ``CHECKS_DB``
+   * - ``make own-checks``
+     - all four, each run even when another fails
+     -
+   * - ``make own-checks-bad``
+     - each check on its bad input, which it must reject
+     - ``tests/cases/``
+
+``make check-scan`` and ``make check-slvt`` copy ``CHECKS_DB`` into
+``build/checks/netlist/`` before reading it, because the flow may be writing
+it, and write the flat netlist from the copy with ``write_verilog``. For the
+final layout, ``make own-checks CHECKS_DB=build/flow/final.odb``.
+
+Four-state reset
+----------------
+
+Icarus simulates ``isonoe_rpf`` at its default slot count with the macro
+models of ``rtl/macros/``, every flop and memory starting unknown, the clocks
+at their own periods and unrelated phases, and the inputs idle (no valid, no
+credit, every ready high). A full reset at its minimum (all three pins low
+for 32 ``clk_ring`` cycles) is run with two sets of clock phases. A third run
+then asserts each reset alone at its minimum: ``rst_core_n`` for 32
+``clk_core`` cycles, ``rst_host_n`` for 32 cycles of the slower of
+``clk_host`` and ``clk_core``, and ``rst_ring_n`` for 32 ``clk_ring`` cycles.
+From the end of the full reset on, the outputs are sampled at every rising
+edge of every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Must be 0 or 1
+   * - ``scan_out``, ``host_req_ready``, ``host_snp_ready``,
+       ``host_rsp_valid``, ``get_valid``, ``fill_ready``, ``ret_valid``,
+       ``ring_out_valid``
+     - in every sample
+   * - ``host_rsp_tag``, ``host_rsp_status``, ``get_data``, ``ret_addr``,
+       ``ret_last``, ``ret_data``, ``ring_out_data``
+     - while their valid is high
+   * - ``host_rsp_data``
+     - while ``host_rsp_valid`` is high with status ``DATA``
+
+Icarus 13 cannot elaborate ``rpf_retire``, which indexes arrays of two
+unpacked dimensions with loop variables and takes a bit of an ``int`` loop
+variable. The script has Yosys write that module as plain Verilog first. Its
+``if`` and ``case`` become muxes there, so that module is simulated with X
+pessimism and the rest with the usual RTL X optimism.
+
+Mode switch
+-----------
+
+The testbench's ``mode_switch`` run switches 400G to 200G and back through
+the ring 28 times, four of them under sustained traffic. Verilator builds it
+as ``signoff`` builds the bench, with ``tests/mode_switch_check.sv`` as a top
+above the testbench. That module prints an event log: every edge of
+``clk_core`` and every move of the live select, the reset pins, and at the
+ports every get, every fill and retire line taken, every host request and
+snoop accepted and every response taken. The testbench itself is unchanged.
+The time precision is 10 fs, so that ``clk_fast`` and ``clk_slow`` keep their
+half periods of 555.5 ps and 833.5 ps.
+
+``tests/mode_switch_check.py`` reads only the log. It fails on:
+
+* a high or low phase at ``clk_core`` shorter than 555.5 ps,
+* a ``clk_core`` period other than 1,111 ps on ``clk_fast`` or 1,667 ps on
+  ``clk_slow``, or a select change that the clock does not follow,
+* a line requested, filled or retired twice, a line retired before its fill
+  or with other data, ``ret_last`` anywhere but on a page's 64th line, and a
+  page that does not retire whole unless a core reset cut its fetch,
+* a host request or snoop answered twice, or not answered and not discarded
+  by a core or host reset, and a ``DATA`` answer whose data is that of no
+  fill of its line.
+
+The mux output is observed in the RTL with zero delay. Verilator settles each
+time step before the log sees it, so a glitch inside one time step would not
+show. The pulse widths of the routed netlist with its delays are not
+measured yet.
+
+Scan shift
+----------
+
+Yosys writes cell models from the kit's Liberty, and the script adds a model
+of each clock gate, which the Liberty function leaves out. Icarus then runs
+the netlist in shift mode (``test_mode`` and ``scan_en`` 1, ``clk_fast`` and
+``clk_slow`` low) with the macro models of ``rtl/macros/``. Each chain is
+first traced in the netlist from its ``scan_out`` back through ``SI`` pins,
+buffers and inverters to its ``scan_in``, and every scan flop must lie on a
+chain. Each domain then shifts alone, on ``scan_clk`` through the mux, on
+``clk_host`` or on ``clk_ring``, with the other clocks stopped, so that a flop
+of another domain on a chain breaks it. Random bits go in for the longest
+chain's length plus 300 cycles, and the delay and inversion with which they
+come out give the chain's length. A chain fails when its output never
+repeats its input, when that length or inversion differs from the traced
+chain, or when it is longer than 2,000 flops.
+
+SLVT share
+----------
+
+The SLVT share is the number of ``*_ASAP7_75t_SL`` cells over all standard
+cells. Tap, fill and decap cells, which carry no logic, and the macros are
+left out of both counts, and the script prints what it left out. It reads an
+``.odb`` through OpenROAD or a Verilog netlist, flat or hierarchical, and
+fails above 35% (``--limit`` sets another bar).
+
+Results
+-------
+
+Figures from the RTL at 12 slots and the placed database at 12 slots, before
+the clock trees (commit de9734a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Status
+   * - Four-state reset
+     - every valid, ready and ``scan_out`` known in every sample of the three
+       runs. ``host_rsp_status`` and ``ret_last`` have no reset and stay
+       unknown until the first transfer, which the interface allows for the
+       fields of a transfer
+     - passes
+   * - Mode switch, pulses
+     - shortest high 555.5 ps, shortest low 555.5 ps, longest low 3,197.5 ps,
+       28 switches
+     - passes
+   * - Mode switch, lines
+     - 14,599 gets and fills, 14,042 retire lines, 219 whole pages and 12
+       fetches cut by the run's two core resets. 842 requests and snoops, 825
+       answered and 17 discarded by those resets
+     - passes
+   * - Scan shift
+     - five chains of 1,844 flops on ``clk_core``, two of 910 on
+       ``clk_host``, one of 212 on ``clk_ring``, all 11,252 scan flops on a
+       chain
+     - passes
+   * - SLVT share
+     - 2,468 of 52,026 standard cells, 4.7% (10,164 taps and 18 macros left
+       out)
+     - passes
+
+Bad inputs
+----------
+
+``make own-checks-bad`` runs each check on a bad input and fails unless the
+check rejects it with the line below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected line
+   * - Four-state reset
+     - ``tests/cases/reset_x_check/ret_valid_without_reset.patch`` on a copy
+       of the RTL
+     - ``FAIL reset_x full: ret_valid unknown in ...``
+   * - Mode switch
+     - ``tests/cases/mode_switch_check/short_pulse_and_duplicate.awk`` on the
+       run's log
+     - ``FAIL mode_switch pulses: high phase of 533.5 ps ...`` and ``FAIL
+       mode_switch lines: line ... retired twice ...``
+   * - Scan shift
+     - ``tests/cases/scan_shift_check/break_chain.py --cut --swap`` on the
+       netlist
+     - ``FAIL scan: chain 3 does not reach scan_in[3] ...``, ``FAIL scan: 600
+       scan flops on no chain form a loop ...``, ``FAIL scan chain 3
+       (clk_core): the output never repeats the input ...``
+   * - SLVT share
+     - ``tests/cases/slvt_share/slvt_heavy.v``
+     - ``FAIL slvt: 40.0% of standard cells are SLVT, over the 35% limit``

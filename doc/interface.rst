@@ -60,6 +60,12 @@ The core clock (``clk_core``) is the output of the block's glitch-free clock
 mux. It runs on ``clk_fast`` in 400G mode and on ``clk_slow`` in 200G mode.
 After the three resets have been asserted together the block is in 400G mode.
 
+Every valid and ready output is 0 or 1 from the end of its domain's reset.
+The other fields of a valid/ready transfer (tags, ``host_rsp_status``,
+addresses, ``ret_last`` and data) are defined only while their valid is high.
+Their registers have no reset, so after a reset they can read as unknown in a
+four-state simulation until the first transfer.
+
 Host request port (north, ``clk_host``)
 =======================================
 

@@ -42,11 +42,13 @@ proc free_point {x y} {
     return [list [expr {$px / $dbu}] [expr {$py / $dbu}]]
 }
 
-# A placed clock buffer on input_net, driving a new net of the same name
+# A placed clock buffer on input_net, driving a new net called name. The
+# buffer is name_buffer, since a netlist can't give a net and an instance
+# one name.
 proc clock_buffer {name master x y input_net} {
     set block [ord::get_db_block]
     lassign [free_point $x $y] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
