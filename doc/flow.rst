@@ -114,8 +114,9 @@ synchronizers of one signal, and the constraints name each of them.
 ``rpf_clock_gate`` is read as a black box and mapped onto
 ``ICGx2_ASAP7_75t_SL``, with ``test_enable`` on ``SE``. ``rpf_clock_mux`` is
 kept as its own module and mapped gate for gate in SLVT, one AND gate for
-each source and two OR gates, so that its structure is the one in the RTL
-and the case analysis on its enables stops the idle sources at a gate.
+each source and one OR3 (``clk_core_combine``) that combines them, so that
+its structure is the one in the RTL and the case analysis on its enables
+stops the idle sources at a gate.
 
 Floorplan
 =========

@@ -3,6 +3,8 @@ source flow/config.tcl
 source flow/cts_kit.tcl
 read_kit_corners {slow SS fast FF}
 read_db $build_dir/cts_tree.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set_clock_wire_parasitics
 set_dont_use [get_lib_cells $dont_use]
 set start [clock seconds]

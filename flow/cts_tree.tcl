@@ -59,11 +59,11 @@ foreach port {clk_fast clk_slow clk_ring} {
 # clk_core trunk and H-tree
 # The trunk leaves the mux beside the keep-out and feeds the H-tree of the
 # south half at its centre, and through a second buffer at the middle of the
-# core the H-tree of the north half. Each H-tree spreads the clock to eight
-# taps. Each half of the core also has a tap for its clock gates, fed from
+# core the H-tree of the north half. Each H-tree spreads the clock in two
+# levels of four to sixteen taps. Each half of the core also has a tap for its clock gates, fed from
 # the first level of its H-tree, which pays for the gate's delay ahead of
 # its gated tree.
-set core_root [[[$block findInst {clock_mux/clk_core$_OR_.gate}] findITerm Y] getNet]
+set core_root [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
 set core_registers {}
 set core_gates {}
 foreach iterm [$core_root getITerms] {
@@ -78,7 +78,7 @@ set core_box [$block getCoreArea]
 set core_box [list [expr {[$core_box xMin] / double($dbu)}] [expr {[$core_box yMin] / double($dbu)}] \
     [expr {[$core_box xMax] / double($dbu)}] [expr {[$core_box yMax] / double($dbu)}]]
 lassign $core_box x0 y0 x1 y1
-lassign [location_um [$block findInst {clock_mux/clk_core$_OR_.gate}]] x y
+lassign [location_um [$block findInst {clock_mux/clk_core_combine}]] x y
 set trunk [clock_buffer core_trunk_0 BUFx24_ASAP7_75t_SL $x [expr {$y + 2.0}] $core_root]
 set y_middle [expr {($y0 + $y1) / 2.0}]
 set x_middle [expr {($x0 + $x1) / 2.0}]
@@ -94,8 +94,8 @@ foreach iterm $core_registers {
 }
 set ::tree_levels {}
 set tap_nets [concat \
-    [split_tree core_tree_0 $south [list $x0 $y0 $x1 $y_middle] 3 $trunk $trunk_buffer 1] \
-    [split_tree core_tree_1 $north [list $x0 $y_middle $x1 $y1] 3 $north_trunk $trunk_buffer 1]]
+    [split_tree core_tree_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx24_ASAP7_75t_SL 1] \
+    [split_tree core_tree_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx24_ASAP7_75t_SL 1]]
 foreach half_net [dict get $::tree_levels 1] suffix {0 1} {
     set gates {}
     foreach iterm $core_gates {

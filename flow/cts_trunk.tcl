@@ -92,10 +92,10 @@ proc gather {pattern x y} {
     return $row
 }
 
-# A binary H-tree over a box: a buffer at the box's centre drives the two
-# halves of its longer side, down to levels splits. The sinks of each last box
-# move to its buffer, which becomes a tap for the tree builder. Returns the
-# tap nets, and the node nets of every level in ::tree_levels.
+# An H-tree over a box: a buffer at the box's centre drives the centres of
+# its four quarters, down to levels splits. The sinks of each last box move
+# to its buffer, which becomes a tap for the tree builder. Returns the tap
+# nets, and the node nets of every level in ::tree_levels.
 proc split_tree {name sinks box levels input_net master {depth 0}} {
     lassign $box x0 y0 x1 y1
     set net [clock_buffer $name $master [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $input_net]
@@ -104,28 +104,19 @@ proc split_tree {name sinks box levels input_net master {depth 0}} {
         move_sinks $sinks $net
         return [list $name]
     }
-    if {$x1 - $x0 > $y1 - $y0} {
-        set middle [expr {($x0 + $x1) / 2.0}]
-        set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
-        set axis 0
-    } else {
-        set middle [expr {($y0 + $y1) / 2.0}]
-        set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
-        set axis 1
-    }
-    set low {}
-    set high {}
+    set x_middle [expr {($x0 + $x1) / 2.0}]
+    set y_middle [expr {($y0 + $y1) / 2.0}]
+    set quarters {}
     foreach iterm $sinks {
-        if {[lindex [location_um [$iterm getInst]] $axis] < $middle} {
-            lappend low $iterm
-        } else {
-            lappend high $iterm
-        }
+        lassign [location_um [$iterm getInst]] x y
+        dict lappend quarters [expr {$x >= $x_middle}][expr {$y >= $y_middle}] $iterm
     }
     set taps {}
-    foreach half $halves part [list $low $high] suffix {0 1} {
-        if {![llength $part]} continue
-        lappend taps {*}[split_tree ${name}_$suffix $part $half [expr {$levels - 1}] $net $master [expr {$depth + 1}]]
+    dict for {quarter part} $quarters {
+        lassign [split $quarter ""] east north
+        set sub_box [list [expr {$east ? $x_middle : $x0}] [expr {$north ? $y_middle : $y0}] \
+            [expr {$east ? $x1 : $x_middle}] [expr {$north ? $y1 : $y_middle}]]
+        lappend taps {*}[split_tree ${name}_$quarter $part $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}]]
     }
     return $taps
 }

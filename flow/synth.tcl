@@ -60,6 +60,9 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $period_ps -constr $co
 
 # The clock mux is mapped gate for gate, so its gating stays as written and
 # the case analysis on its enables stops the idle sources at an AND gate.
+# Its two OR gates become one OR3, the single combining cell of the plan.
+extract_reduce {rpf_clock_mux*/t:$_OR_}
+opt_clean rpf_clock_mux*
 techmap -map flow/clock_mux_map.v rpf_clock_mux*
 check -assert -mapped rpf_clock_mux*
 
@@ -75,6 +78,13 @@ foreach source {clk_fast clk_slow scan_clk} {
     yosys rename [lindex [split $gate /] 1] ${source}_gate
     yosys cd ..
 }
+set gate [string trim [tee -q -s result.string select -list rpf_clock_mux*/w:clk_core %ci1 rpf_clock_mux*/t:OR3* %i]]
+if {[llength $gate] != 1} {
+    error "clock mux: expected one combining cell on clk_core, found [llength $gate]"
+}
+yosys cd [lindex [split $gate /] 0]
+yosys rename [lindex [split $gate /] 1] clk_core_combine
+yosys cd ..
 
 splitnets
 opt_clean -purge

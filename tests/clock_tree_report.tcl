@@ -10,7 +10,18 @@ set_clock_wire_parasitics
 set ::clock_tree_built 1
 source flow/sdc_read.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Parasitics
+# A routed layout is read with its extracted parasitics, one SPEF a corner
+# (CHECK_SPEF is the path up to _CORNER.spef). Otherwise they are estimated
+# from placement.
+if {[info exists ::env(CHECK_SPEF)]} {
+    dict for {name corner} $corners {
+        read_spef -corner $name $::env(CHECK_SPEF)_$corner.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 set insertion_limit 350.0
 set skew_limit 80.0
