@@ -93,21 +93,23 @@ foreach iterm $core_registers {
     }
 }
 set ::tree_levels {}
-set tap_nets [concat \
+set register_taps [concat \
     [split_tree core_tree_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx24_ASAP7_75t_SL 1] \
     [split_tree core_tree_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx24_ASAP7_75t_SL 1]]
-foreach half_net [dict get $::tree_levels 1] suffix {0 1} {
-    set gates {}
-    foreach iterm $core_gates {
-        if {([lindex [location_um [$iterm getInst]] 1] < $y_middle) == ($suffix == 0)} {
-            lappend gates $iterm
-        }
+set south {}
+set north {}
+foreach iterm $core_gates {
+    if {[lindex [location_um [$iterm getInst]] 1] < $y_middle} {
+        lappend south $iterm
+    } else {
+        lappend north $iterm
     }
-    set tap [clock_buffer core_gates_$suffix $trunk_buffer {*}[centroid $gates] $half_net]
-    move_sinks $gates $tap
-    lappend tap_nets core_gates_$suffix
 }
-puts "clk_core: [llength $core_registers] registers on [expr {[llength $tap_nets] - 2}] taps, [llength $core_gates] clock gates on 2 taps"
+set gate_taps [concat \
+    [split_tree core_gates_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx16f_ASAP7_75t_SL 1] \
+    [split_tree core_gates_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx16f_ASAP7_75t_SL 1]]
+set tap_nets [concat $register_taps $gate_taps]
+puts "clk_core: [llength $core_registers] registers on [llength $register_taps] taps, [llength $core_gates] clock gates on [llength $gate_taps] taps"
 
 # Gated nets
 set gated_nets {}
@@ -117,25 +119,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-# clk_host trunk
+# clk_host trunk and H-tree
 # Every clk_host sink is in the crossing band, so the trunk climbs the hub
-# west of the table macros to a single tap there.
+# west of the table macros to the band, where an H-tree over the band's
+# sinks spreads the clock to its taps.
 set host_net [[$block findBTerm clk_host] getNet]
 set host_sinks [$host_net getITerms]
 set net [clock_buffer host_pin $pin_buffer 92.0 2.0 $host_net]
 set net [clock_buffer host_trunk_0 $trunk_buffer 96.0 64.0 $net]
 set net [clock_buffer host_trunk_1 $trunk_buffer 104.0 134.0 $net]
-set net [clock_buffer host_trunk_2 $trunk_buffer 104.0 204.0 $net]
-lassign [centroid $host_sinks] x y
-set host_tap [clock_buffer host_tap $trunk_buffer $x $y $net]
-move_sinks $host_sinks $host_tap
-puts "clk_host: [llength $host_sinks] sinks, tap at [format {%.1f %.1f} $x $y]"
+set xs {}
+set ys {}
+foreach iterm $host_sinks {
+    lassign [location_um [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+}
+set host_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set host_taps [split_tree host_tree $host_sinks $host_box 3 $net BUFx24_ASAP7_75t_SL]
+puts "clk_host: [llength $host_sinks] sinks on [llength $host_taps] taps over [format {%.1f %.1f %.1f %.1f} {*}$host_box]"
 
 # Tree builder
 # Every tap and gated net is listed, since a net left out of the list gets
 # no tree at all. The names go in as one plain string, because a Tcl list
 # would strip the escapes of their brackets.
-set clock_nets [join [concat $tap_nets $gated_nets host_tap clk_ring_pin] " "]
+set clock_nets [join [concat $tap_nets $gated_nets $host_taps clk_ring_pin] " "]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 30 \
     -distance_between_buffers 100 -branching_point_buffers_distance 100 -apply_ndr none
@@ -143,22 +151,28 @@ puts "Tree built in [expr {[clock seconds] - $start}] s"
 
 puts "Clock buffers resized: [size_clock_buffers]"
 
+# The trunk and tap buffers went in at free points, not on rows, so they are
+# legalized before their delays are measured.
+detailed_placement
+
 # Macro clock pins, early
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets core_tree*] clk_host {host_tap}]
+hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets core_tree*] clk_host $host_taps]
 
 # Leaf balance
 # The tree builder balances each listed net on its own, so the gated trees
 # and the register tree end at different times. Each is moved towards the
-# median of the tree, three times, since every move is estimated.
+# median of the tree, three times, since every move is estimated and the
+# delay buffers are legalized after each round.
 foreach round {1 2 3} {
-    foreach roots [list $tap_nets {host_tap}] {
+    foreach roots [list $tap_nets $host_taps] {
         estimate_parasitics -placement
         balance_leaves $roots [median_leaf_latency $roots] 20e-12
     }
+    detailed_placement
 }
-
+check_placement
 write_db $build_dir/cts_tree.odb
 
 puts "Clock trees in [expr {[clock seconds] - $start}] s"

@@ -93,7 +93,8 @@ proc gather {pattern x y} {
 }
 
 # An H-tree over a box: a buffer at the box's centre drives the centres of
-# its four quarters, down to levels splits. The sinks of each last box move
+# its four quarters, or of its two halves across a box more than twice as
+# long as it is wide, down to levels splits. The sinks of each last box move
 # to its buffer, which becomes a tap for the tree builder. Returns the tap
 # nets, and the node nets of every level in ::tree_levels.
 proc split_tree {name sinks box levels input_net master {depth 0}} {
@@ -104,19 +105,21 @@ proc split_tree {name sinks box levels input_net master {depth 0}} {
         move_sinks $sinks $net
         return [list $name]
     }
-    set x_middle [expr {($x0 + $x1) / 2.0}]
-    set y_middle [expr {($y0 + $y1) / 2.0}]
-    set quarters {}
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set x_middle [expr {$height > 2.0 * $width ? $x1 : ($x0 + $x1) / 2.0}]
+    set y_middle [expr {$width > 2.0 * $height ? $y1 : ($y0 + $y1) / 2.0}]
+    set parts {}
     foreach iterm $sinks {
         lassign [location_um [$iterm getInst]] x y
-        dict lappend quarters [expr {$x >= $x_middle}][expr {$y >= $y_middle}] $iterm
+        dict lappend parts [expr {$x >= $x_middle}][expr {$y >= $y_middle}] $iterm
     }
     set taps {}
-    dict for {quarter part} $quarters {
-        lassign [split $quarter ""] east north
+    dict for {part part_sinks} $parts {
+        lassign [split $part ""] east north
         set sub_box [list [expr {$east ? $x_middle : $x0}] [expr {$north ? $y_middle : $y0}] \
             [expr {$east ? $x1 : $x_middle}] [expr {$north ? $y1 : $y_middle}]]
-        lappend taps {*}[split_tree ${name}_$quarter $part $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}]]
+        lappend taps {*}[split_tree ${name}_$part $part_sinks $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}]]
     }
     return $taps
 }
