@@ -962,16 +962,35 @@ insertion is budgeted before the tree is built.
      - 350
 
 Clock cells on both trees are SLVT, a few hundred cells well inside the 35%
-SLVT ceiling. The root of ``clk_core`` is the mux beside the keep-out, and the
-core-domain sinks of the north band sit at its south edge. The tree builder
-builds everything below the trunk with all gated nets in its list, because a
-gated branch left out is not balanced. Registers that face a port use load
-enables instead of clock gates, so they stay within sign-off's window around
-their mean arrival. ``clk_host`` enters at the south and has a trunk of its
-own up the hub to the north band, where all its sinks are, and it spends the
-mux's 70 ps on that trunk. Skew and insertion are measured from the pins over
-all sinks of each tree, macros included, at the clock tree stage. A placed
-trunk at the floorplan stage proves the budget before the first full run.
+SLVT ceiling. The root of ``clk_core`` is the mux beside the keep-out. Its
+trunk buffer feeds the centre of the south half of the core and, through a
+second buffer at the middle of the core, the centre of the north half. In
+each half an H-tree splits in fours, twice, down to sixteen register taps
+(boxes of about 52 x 36 um, 150 to 300 registers each). The clock gates of
+each half have an H-tree of their own beside it, fed from the same trunk
+net, so that a gated branch starts one stage earlier and the gate's delay is
+paid ahead of its gated tree. The tree builder builds below every tap and
+every gated net, all listed, because a gated branch left out is not built
+or balanced. ``clk_host`` enters at the south and has a trunk of its own up
+the hub to its sinks, which end in an H-tree over their box. Registers that
+face a port use load enables instead of clock gates, so they stay within
+sign-off's window around their mean arrival.
+
+After the tree builder, the macro clock pins are hung on the register trees
+(next section), and every leaf group (a clock gate with the leaves below it,
+or one leaf buffer) is moved towards the median latency of its tree: an
+early group gets delay buffers in front of it, and a late clock gate is
+clocked from a net higher up its tree. Three rounds are run, each legalized.
+
+The budget above does not hold as built. The pin buffer and the mux take
+about 55 ps, but the trunk to the north half takes about 100 ps and the two
+H-tree levels about 90 ps, and the tree builder needs three levels below
+each tap, so the north registers arrive at about 400 ps at SS (estimated
+before routing). Skew and insertion are measured from the pins over all
+sinks of each tree, macros included, by ``tests/clock_tree_report.tcl`` at
+the tree stage (``make check-tree``, ``make check-clocks``) and on the routed
+layout with extracted parasitics (``make check-clocks-final``). A placed trunk
+at the floorplan stage was not built.
 
 Macro clock pins
 ----------------

@@ -1,0 +1,151 @@
+# Setup and hold repair on the routed database, with extracted parasitics
+source flow/config.tcl
+source flow/cts_kit.tcl
+read_kit_corners {slow SS fast FF}
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+set_clock_wire_parasitics
+set_thread_count $::env(NUM_THREADS)
+set start [clock seconds]
+
+# Parasitics
+# The route stage extracted them from this database. Extraction is not run
+# here, because it drops the router's patches from the wires it reads.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
+# Nets that the repair adds or changes get estimates from their placement,
+# with the kit's layer values.
+set_clock_wire_parasitics
+est::set_parasitics_src placement
+set ::clock_tree_built 1
+source flow/sdc_read.tcl
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $dont_use]
+
+proc slack_line {} {
+    set line {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend line [format "%s setup %.1f ps, hold %.1f ps" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    }
+    return [join $line "; "]
+}
+proc needs_repair {} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+            return 1
+        }
+    }
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+}
+set before [slack_line]
+puts "Before: $before"
+
+if {![needs_repair]} {
+    file copy -force $build_dir/route.odb $build_dir/eco_placed.odb
+    set report [open $build_dir/reports/eco.txt w]
+    puts $report "before: $before"
+    puts $report "nothing to repair, route.odb copied"
+    close $report
+    exit
+}
+
+# Cells and connections before the repair
+set masters {}
+set status {}
+set locations {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    dict set status $name [$inst getPlacementStatus]
+    dict set locations $name [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [net_pins $net]
+    }
+}
+
+# Repair
+set top_layer [lindex $routing_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+# Hold repair may stop at its buffer limit with endpoints left. That is
+# reported, not fatal, so that the routed database is still written.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+    puts "Hold repair stopped: $message"
+}
+set after [slack_line]
+puts "After repair, estimated: $after"
+
+# Placement of new and resized cells
+# Every other cell is locked while the placer runs, so that only the cells
+# that the repair added or changed can move.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "Cells new or resized: [llength $changed]"
+detailed_placement
+dict for {name placement} $status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $placement
+    }
+}
+check_placement -verbose
+
+# Nets routed again: those whose pins changed, or whose cells changed or moved
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        lappend touched $net
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {[dict get $masters $inst_name] ne [[$inst getMaster] getName] \
+                || [dict get $locations $inst_name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            lappend touched $net
+            break
+        }
+    }
+}
+puts "Nets routed again: [llength $touched]"
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+write_db $build_dir/eco_placed.odb
+
+set report [open $build_dir/reports/eco.txt w]
+puts $report "before: $before"
+puts $report "after repair, estimated: $after"
+puts $report "cells new or resized: [llength $changed], nets routed again: [llength $touched]"
+close $report
+puts "ECO repair in [expr {[clock seconds] - $start}] s"
