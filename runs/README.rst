@@ -99,3 +99,47 @@ stay empty until the flow routes.
      -
      - 71,568
      - not read
+   * - `cts-12-9 <cts-12.rst>`_
+     - 40e1f5d
+     - 12
+     - clock trees, repair
+     - -35.2
+     - -1.89
+     - 0 (FF: 0)
+     -
+     -
+     - 63,708
+     - 33,968 (design area)
+   * - `route-12-1 <route-12.rst>`_
+     - 74e57c3, trees of cts-12-6
+     - 12
+     - detailed route
+     - -45.3
+     - -1.40
+     - -2.8 (FF: -18.8)
+     - 0
+     - 2
+     - 62,222
+     - 33,832 (design area)
+   * - `route-12-2 <route-12.rst>`_
+     - 40e1f5d
+     - 12
+     - detailed route, signoff-12-1
+     - -79.9
+     - -3.43
+     - -22.4 (FF: -30.3)
+     - 0
+     - 2
+     - 63,708
+     - 33,968 (design area)
+   * - `route-12-2 ECO <route-12.rst>`_
+     - 7c63e96
+     - 12
+     - ECO, final, GDS, signoff-12-2
+     - -2.8 (signoff)
+     - -0.004
+     - +1.9 (FF, signoff)
+     - 0
+     - 2
+     - 68,173
+     - 34,302 (design area)

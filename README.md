@@ -10,67 +10,79 @@ redirected. The block is SystemVerilog, hardened flat as `isonoe_rpf` in
 ASAP7 at 900 MHz (SS) with 18 SRAM macros, on our own Yosys and OpenROAD
 flow driven by make.
 
-<img src="runs/place_12slots.png" alt="placed layout, 12 slots" width="300">
+<img src="runs/final_12slots.png" alt="routed layout, 12 slots" width="300">
 
-Placed layout of run place-12-3 (commit e9fa9f9): the six staging macros in
-two columns at the south flanking the hub, the page table in two facing pairs
-under the north band, the response crossing in the north band, and the
-keep-out at the middle of the south edge.
+Routed and filled layout of run route-12-2 after its ECO (commit 7c63e96):
+the six staging macros in two columns at the south flanking the hub, the
+page table in the middle band, the eight response crossing macros in the
+north band, the M8 and M9 supply straps over everything, and the keep-out
+at the middle of the south edge.
 
-**Status: not signed off.** The flow in CI reaches detailed placement. A first
-pass of the clock trees (`flow/cts.tcl`, run by hand at 16 slots) misses its
-skew and insertion budget; routing, GDS and the full sign-off run are not
-built yet.
+**Status: not signed off.** The flow runs from RTL to GDS and the hand-off
+views. The full sign-off run on the routed database (signoff-12-2) ends in
+SIGNOFF FAIL. Its misses are listed in `signoff/pending`: setup at SS in 400g
+by 2.8 ps on three endpoints, six pins over the slew limit, static IR drop
+of 3.9% against 3%, two M4 spacing markers at a staging macro's pin, and the
+clock tree's skew and insertion for `clk_core`, with clock-pin slew at TT.
 
 ## Targets and results
 
-Bench and layout figures are from `make test` on a clean clone at commit
-e9fa9f9 (12 slots): `signoff run signoff/isonoe_rpf.toml --only
-lock,design,bench,coverage,mutants`, then run place-12-3 (`make place`), at SS
-in 400g with ideal clocks. Clock tree figures are from run cts-16-1. Timing
-figures rest on the kit's typical-only fakeram and fakeregfile views (derated
-10%), so they are estimates.
+Figures are from commit 7c63e96: the routed database of run route-12-2 after
+its ECO, judged by `signoff run signoff/isonoe_rpf.toml -D flow=build/flow_c`
+(run signoff-12-2, recorded in `runs/signoff.csv`), by
+`make check-clocks-final` and by `make own-checks` on the final database.
+Timing figures rest on the kit's typical-only fakeram and fakeregfile views
+(derated 10%), so they are estimates.
 
 | Target (the specification's) | Limit | Result | Status |
 |---|---|---|---|
 | Fill lines per 1,000 core cycles | at least 995 | 999 | met (bench) |
 | Retire lines per 1,000 core cycles | at least 995 | 1000 | met (bench) |
 | Miss to get, first miss on an idle block | at most 7 cycles | 7 | met (bench) |
-| Bench runs | 12 pass | 12 of 12 | met |
-| Coverage, lines and branches | 90% | passes | met |
-| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | met at the default seed; 25 of 30 at seed 2 (tb/pending) |
-| Setup at SS, 400g, placed | within about 5% of the period before the trees | -22.3 ps, TNS -0.54 ns (`ret_ready` to `retire.ret_data`) | within 5%; not met |
-| Setup at SS, 200g and shift, placed | no worse than 400g | +84.5 ps and +425 ps, hold +10.8 ps (shift leaves the gated registers untimed in OpenSTA) | met before clock trees |
-| Setup and hold, 3 modes, SS and FF, routed | slack >= 0 | not run | open |
-| Outline | 1.4:1 | 207.09 x 289.98 um, 1.400:1 | met |
-| Starting utilization | 53% | 53%, 55.6% after placement | met |
-| Keep-out 30 x 30 um, south middle | no cells, no M1 to M5 | 0 cells, 0 shapes | met (tests/check_floorplan.tcl) |
-| Pin edges | per interface | 0 pins off their edge | met |
-| Scan chains | at most 2,000 flops | 5 x 1,844 core, 2 x 910 host, 1 x 212 ring | met |
-| SLVT share | at most 35% of cells | 5.0% placed | met before clock trees |
-| Placed cells | about 50,000 | 51,652 at 12 slots (57,733 at 16) | 12 slots chosen as nearest |
-| Clock skew and insertion | 80 ps, 350 ps | clk_core 296 ps and 491 ps at SS, clk_host 64 and 345 (cts-16-1) | open |
-| Static IR drop | 3% per rail | not run | open |
-| Signal routing | M1 to M7 | no nets above M7 (placed) | routing open |
-| Mode-switch simulation | no pulse < 0.555 ns, no lost line | bench run mode_switch passes; the script-measured simulation is not written | open |
+| Bench on RTL and on both netlists | 12 runs pass | 12 of 12; gate simulation 24 of 24 | met |
+| Coverage and mutants | signoff's bars | pass | met |
+| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | worst -2.8 ps at SS in 400g (`ret_ready` to `retire.ret_data`, 3 endpoints, TNS -4.1 ps); every other mode and corner met | not met |
+| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | met in every mode and corner | met |
+| Slew, capacitance, fanout | Liberty and SDC | 6 pins over the 320 ps slew limit at SS (worst 391 ps) | not met |
+| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 124 ps, 423 ps (extracted); FF 93 and 311 | not met |
+| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 69 ps, 331 ps; FF 48 and 240 | met |
+| Clock-pin slew at TT (signoff's clocks check) | 60 ps | see `signoff/pending` | open |
+| Static IR drop | 3% per rail | 3.89% VDD, 3.73% VSS, at a response crossing macro | not met |
+| Signal routing | M1 to M7 | no signal above M7, 0 global-route overflow | met |
+| Detailed routing | no marker | 2 M4 spacing markers at staging macro pins | not met |
+| DRC, LVS, equivalence, crossings | signoff | pass | met |
+| Outline | 1.4:1 | 207.14 x 290.25 um | met |
+| Starting utilization | 53% | 53%, 57.5% after the ECO (cells, taps and macros) | met |
+| Keep-out 30 x 30 um, south middle | no cells, no M1 to M5 | 0 cells, 0 shapes | met |
+| Scan chains | at most 2,000 flops | 5 x 1,844 core, 2 x 910 host, 1 x 212 ring, all shifted on the final netlist | met (own check) |
+| SLVT share | at most 35% of cells | 6.9% | met (own check) |
+| Four-state reset simulation | no control output unknown | passes, three runs | met (own check) |
+| Mode-switch simulation, RTL | no phase < 555.5 ps, no lost or duplicated line | shortest phase 555.5 ps in 28 switches, 14,599 fills and 14,042 retire lines accounted | met on RTL (own check); routed netlist not simulated |
+| Placed cells | about 50,000 | 52,006 placed, 63,708 after the trees (9,222 hold buffers), 68,173 after the ECO | planned size; hold buffers on top |
+| Power at TT, workload | reported | 151.3 mW (macros 128.0 mW) | reported |
+
+The block is one flat level, so there is no hierarchy whose flat timing
+needs its own check.
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the design review table
-(R1 to R16), the two Murphi models (`make model`, outside CI), the full RTL
-with its reference model and twelve-run bench, the constraints for the three
-modes, and the flow through detailed placement with scan stitched and placed
-timing within 5% of the period at SS in 400g. The slot count is 12, the
-value whose placement lands nearest 50,000 cells (51,652 against 57,733 at
-16 slots).
+Closed: the interface and specification, the design review table, the two
+Murphi models (`make model`, outside CI), the RTL with its reference model
+and twelve-run bench, the constraints of the three modes, the flow from
+synthesis through placement, clock trees, routing, a scripted ECO, the final
+files, the GDS and the hand-off views, and the project's own checks (scan
+shift, four-state reset, mode-switch pulses and lines, SLVT share, clock
+skew and insertion), each seen to fail on a bad input (`make
+own-checks-bad`). Hold closes in every mode and corner.
 
-Open: the last 22 ps of placed setup (`ret_ready` into the retire data
-registers), clock trees within their budget (the first pass and its report
-script are in `flow/cts.tcl` and `tests/clock_tree_report.tcl`), routing, GDS, the
-hand-off views, the full sign-off run in every mode, the own scripts of
-sign-off (scan shift simulation, four-state reset simulation, mode-switch
-pulse measurement, SLVT share at the end), and RTL freeze. Known misses are
-listed in `tb/pending`.
+Open, each in `signoff/pending` with its figure: the last 2.8 ps of setup,
+six slew misses, the IR drop at the north band, two M4 spacing markers, and
+the `clk_core` tree, whose insertion is about 70 ps over its budget
+because the mux sits at the south edge and the farthest registers are about
+390 um of wire away (`runs/cts-12.rst`). The mode-switch simulation has not
+been run on the routed netlist with delays. The RTL is not frozen: the
+outline and RTL freeze wait on the `clk_core` tree and the power grid, which
+may move cells. `tb/pending` lists the open bench items.
 
 ## Layout
 
@@ -81,7 +93,7 @@ listed in `tb/pending`.
 | `model/` | reference model (`rpf_ref_pkg.sv`) and the Murphi models |
 | `constraints/` | one SDC per mode (400g, 200g, shift) and the shared part |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `mk/` | make fragments for the flow and the models |
+| `mk/` | make fragments for the flow, sign-off, own checks and models |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interfaces, design review, integration notes, flow, models |
 | `tests/` | CI checks, the floorplan check, unit benches, test cases |
@@ -97,9 +109,19 @@ It runs `signoff run signoff/isonoe_rpf.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement (`make
 place`), the early sign-off on the placed database and the floorplan check,
 and ends with a line `N passed, M failed`. It takes about 16 minutes on four
-threads. Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make report-modes` (placed timing in 200g and shift), `make cts` and `make check-clocks` (first pass, outside CI), `make bench`, `make model` (rumur, outside CI),
-`tests/run_unit_tests.sh` (unit benches of the periphery).
+threads. The full run, outside CI, is
+
+    make signoff
+
+which rebuilds every stage to GDS and the views, runs `signoff run
+signoff/isonoe_rpf.toml` in every mode and corner, the clock tree report on
+the routed layout (`make check-clocks-final`) and the own checks (`make
+own-checks`). It takes about three hours on eight threads. Stage targets:
+`make synth floorplan place cts-tree cts route eco final gds views`, with
+`make check-floorplan`, `make check-tree`, `make check-clocks` and
+`make report-modes` to judge a stage. Also `make own-checks-bad`, `make
+model` (rumur), `make bench` and `tests/run_unit_tests.sh` (unit benches of
+the periphery).
 
 `build/` holds every result and is rebuilt from the committed files; point
 it at a cache folder if you like (`ln -s /var/cache/isonoe-build build`).
