@@ -1039,8 +1039,8 @@ Test
 
 Scan chains are per clock domain, at most 2,000 flops each, and are stitched
 after placement. Their number is fixed by the eight scan ports. The plan's
-estimates are at 16 slots, and the counts are those of the flow's placement at
-16 slots.
+estimates are at 16 slots. The placed counts are those of the 12-slot design,
+from the scan shift check on the final netlist of run route-12-2.
 
 .. list-table::
    :header-rows: 1
@@ -1055,8 +1055,8 @@ estimates are at 16 slots, and the counts are those of the flow's placement at
      - 5
      - 0 to 4
      - about 8,900
-     - 9,771
-     - 1,955 (1,951 in chain 4)
+     - 9,220
+     - 1,844
    * - host
      - 2
      - 5, 6
@@ -1071,8 +1071,8 @@ estimates are at 16 slots, and the counts are those of the flow's placement at
      - 212
 
 The core count includes the core side of the response crossing, whose header
-FIFO is written on ``clk_core``. At 16 slots the core is 229 flops short of the
-10,000 that five chains allow. Each slot adds its tag, bitmap and get state,
+FIFO is written on ``clk_core``. At 12 slots the core is 780 flops short of the
+10,000 that five chains allow, and at 16 slots (9,771 placed) it was 229 short. Each slot adds its tag, bitmap and get state,
 so at 20 slots the core would not fit five chains (estimate).
 
 The clock mux's four flops stay out of the chains. They run on ``clk_fast``

@@ -16,7 +16,6 @@ foreach corner {slow fast} {
 }
 # Nets that the repair adds or changes get estimates from their placement,
 # with the kit's layer values.
-set_clock_wire_parasitics
 est::set_parasitics_src placement
 set ::clock_tree_built 1
 source flow/sdc_read.tcl

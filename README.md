@@ -82,14 +82,14 @@ because the mux sits at the south edge and the farthest registers are about
 390 um of wire away (`runs/cts-12.rst`). The mode-switch simulation has not
 been run on the routed netlist with delays. The RTL is not frozen: the
 outline and RTL freeze wait on the `clk_core` tree and the power grid, which
-may move cells. `tb/pending` lists the open bench items.
+may move cells. The open bench items are listed in `signoff/pending` too.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/macros/` our simulation models of the kit macros |
-| `tb/` | self-checking top-level testbench; `tb/pending` lists open bench items |
+| `tb/` | self-checking top-level testbench |
 | `model/` | reference model (`rpf_ref_pkg.sv`) and the Murphi models |
 | `constraints/` | one SDC per mode (400g, 200g, shift) and the shared part |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
