@@ -1,6 +1,7 @@
 # Setup and hold repair on the routed database, with extracted parasitics
 source flow/config.tcl
 source flow/cts_kit.tcl
+source flow/route_kit.tcl
 read_kit_corners {slow SS fast FF}
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
@@ -22,15 +23,6 @@ source flow/sdc_read.tcl
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use]
 
-proc slack_line {} {
-    set line {}
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        lappend line [format "%s setup %.1f ps, hold %.1f ps" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-            [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-    }
-    return [join $line "; "]
-}
 proc needs_repair {} {
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -40,7 +32,7 @@ proc needs_repair {} {
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
-set before [slack_line]
+set before [join [slack_lines] "; "]
 puts "Before: $before"
 
 if {![needs_repair]} {
@@ -88,7 +80,7 @@ repair_timing -setup -setup_margin 10
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
     puts "Hold repair stopped: $message"
 }
-set after [slack_line]
+set after [join [slack_lines] "; "]
 puts "After repair, estimated: $after"
 
 # Placement of new and resized cells

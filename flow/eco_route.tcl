@@ -4,6 +4,7 @@
 # the pin in eco_pins.txt and runs this again, and the wires of every net on
 # each listed pin's cell are destroyed first.
 source flow/config.tcl
+source flow/route_kit.tcl
 read_kit
 read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
@@ -33,24 +34,12 @@ if {[file exists $pins_file]} {
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 
 # Fill
-set fill_cells {}
-foreach tag $vt_tags {
-    foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${kind}_ASAP7_75t_$tag
-    }
-}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 check_placement
 global_connect
 write_db $build_dir/eco.odb
 
-set violations 0
-if {[file exists $build_dir/reports/eco_drc.rpt]} {
-    set file [open $build_dir/reports/eco_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
 set report [open $build_dir/reports/eco.txt a]
-puts $report "detailed route violations: $violations"
+puts $report "detailed route violations: [route_violations $build_dir/reports/eco_drc.rpt]"
 close $report
 puts "ECO route in [expr {[clock seconds] - $start}] s"

@@ -1,6 +1,7 @@
 # Final database, DEF, netlists and parasitics
 source flow/config.tcl
 source flow/cts_kit.tcl
+source flow/route_kit.tcl
 read_kit_corners {slow SS fast FF}
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
@@ -46,11 +47,7 @@ set_propagated_clock [all_clocks]
 # Report
 file mkdir $build_dir/reports
 utl::redirectFileBegin $build_dir/reports/final.txt
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s setup %.1f ps, hold %.1f ps" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
+puts [join [slack_lines] \n]
 report_tns -max
 report_tns -min
 report_design_area

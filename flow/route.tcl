@@ -1,6 +1,7 @@
 # Global route, antennas, detailed route and fill
 source flow/config.tcl
 source flow/cts_kit.tcl
+source flow/route_kit.tcl
 read_kit_corners {slow SS fast FF}
 read_db $build_dir/cts.odb
 set block [ord::get_db_block]
@@ -80,13 +81,7 @@ puts "Nets over the antenna ratio after detailed route: $antenna_nets"
 
 # Fill
 # Every row is filled, since the n-wells must reach a tap through it.
-set fill_cells {}
-foreach tag $vt_tags {
-    foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${kind}_ASAP7_75t_$tag
-    }
-}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 check_placement
 global_connect
 write_db $build_dir/route.odb
@@ -102,20 +97,10 @@ foreach corner {slow fast} {
 }
 
 # Report
-set violations 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-    set file [open $build_dir/reports/route_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
 utl::redirectFileBegin $build_dir/reports/route.txt
-puts "detailed route violations $violations"
+puts "detailed route violations [route_violations $build_dir/reports/route_drc.rpt]"
 puts "antenna nets $antenna_nets"
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s setup %.1f ps, hold %.1f ps" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
+puts [join [slack_lines] \n]
 report_tns -max
 report_tns -min
 report_design_area

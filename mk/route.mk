@@ -15,7 +15,7 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: $(FLOW_DIR)/views/isonoe_rpf.lef $(VIEW_LIBS)
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
 		flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl > $(FLOW_DIR)/logs/route.out \
@@ -26,7 +26,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl fl
 # The router can stop on a pin without an access point (DRT-1231). Its pin is
 # then listed in eco_pins.txt, and the route runs again with the wires of
 # that cell's nets destroyed, at most four times.
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_route.tcl flow/cts_kit.tcl \
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_route.tcl flow/route_kit.tcl flow/cts_kit.tcl \
 		flow/sdc_read.tcl flow/config.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl > $(FLOW_DIR)/logs/eco.out \
 		|| (tail -n 5 $(FLOW_DIR)/logs/eco.out; exit 1)
@@ -42,7 +42,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow
 	@cat $(FLOW_DIR)/reports/eco.txt
 
 # The final database, DEF, netlists and one SPEF a corner
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_CONSTRAINTS) flow/finish.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_CONSTRAINTS) flow/finish.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
 		flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/finish.log flow/finish.tcl > $(FLOW_DIR)/logs/finish.out \
