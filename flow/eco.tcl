@@ -73,13 +73,21 @@ set top_layer [lindex $routing_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10
+
+# New and moved nets are timed from their placement, which reads shorter than
+# the route that they get. With margins of 10 ps and no slew margin, the first
+# routed ECO left 3 setup endpoints at -2.8 ps and 6 pins over the slew limit
+# (up to 391 ps against 320), on wire buffers that this step had added.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20
 # Hold repair may stop at its buffer limit with endpoints left. That is
 # reported, not fatal, so that the routed database is still written.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
     puts "Hold repair stopped: $message"
 }
+
+# Hold buffers load the nets that they split, so slew is repaired again.
+repair_design -slew_margin 20 -cap_margin 20
 set after [join [slack_lines] "; "]
 puts "After repair, estimated: $after"
 

@@ -27,6 +27,11 @@ set channel $macro_channel
 # the side margin and the inner one, mirrored, the hub.
 set staging_width 33.25
 set staging_height 84.0
+
+# Rows of a column are one cell row apart. Stacked edge to edge, the lower
+# macro's M4 obstruction came within 48 nm of the upper macro's first read
+# data pin, under the 72 nm that the wide-metal spacing rule wants there.
+set staging_pitch [expr {$staging_height + 0.27}]
 set west [lsearch -all -inline [macros_of fakeram7_256x256] *west*]
 set east [lsearch -all -inline [macros_of fakeram7_256x256] *east*]
 set banks [llength $west]
@@ -35,7 +40,7 @@ if {$banks == 0 || [llength $east] != $banks} {
 }
 set east_inner_x [expr {$core_width - $side_margin - 2 * $staging_width}]
 for {set bank 0} {$bank < $banks} {incr bank} {
-    set y [expr {($bank / 2) * $staging_height}]
+    set y [expr {($bank / 2) * $staging_pitch}]
     if {$bank % 2 == 0} {
         put_macro [lindex $west $bank] $side_margin $y R0
         put_macro [lindex $east $bank] [expr {$east_inner_x + $staging_width}] $y MY
@@ -44,8 +49,8 @@ for {set bank 0} {$bank < $banks} {incr bank} {
         put_macro [lindex $east $bank] $east_inner_x $y R0
     }
 }
-set staging_top [expr {(($banks + 1) / 2) * $staging_height}]
-set inner_top [expr {($banks / 2) * $staging_height}]
+set staging_top [expr {(($banks + 1) / 2 - 1) * $staging_pitch + $staging_height}]
+set inner_top [expr {$banks < 2 ? 0.0 : ($banks / 2 - 1) * $staging_pitch + $staging_height}]
 
 # Page table
 # A row at the north-east of the middle band, pins facing west to the lookup
