@@ -139,8 +139,8 @@ MY, and its pin side faces a channel of at least 10 um.
      - Two columns, two macros wide, at the south edge, 15 um from the west
        and east core edges. Bank b is in row b / 2, even banks outside and
        odd banks inside, so with three banks the third sits above the outer
-       macro of the first. Outer macros face the side margin, inner macros
-       face the hub.
+       macro of the first, one cell row (0.27 um) higher than abutting.
+       Outer macros face the side margin, inner macros face the hub.
    * - Page table, ``lookup.table_bank[b]``
      - A row at the north-east of the middle band, 12 um above the staging
        columns, pins facing west with a 10 um channel each, ending 15 um from
@@ -183,11 +183,22 @@ top level.
    * - South, east of the keep-out
      - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
 
-The grid has rails on M1 and M2, straps on M5 (5.4 um pitch, 2.7 um over the
-staging macros, where most of the macro power is drawn) and M6 (5.4 um),
-straps on M7, M8 and M9 at 21.6 um, and the block's supply pins on M9. The
-M6 to M7 and M8 to M9 vias are given a cut pitch, because pdngen's default
-arrays break the kit's via spacing. Taps are 25 um apart.
+A row gap is left between stacked staging macros because, abutted, the lower
+macro's M4 obstruction came within 48 nm of the upper macro's lowest read
+data pin, and the router left two M4 spacing markers there (run route-12-2).
+
+The grid has rails on M1 and M2, straps on M5 (5.4 um pitch, 2.7 um over
+every macro) and M6 (5.4 um), straps on M7, M8 and M9 at 10.8 um, and the
+block's supply pins on M9. The M6 to M7 and M8 to M9 vias are given a cut
+pitch, because pdngen's default arrays break the kit's via spacing. Taps are
+25 um apart.
+
+The first routed run had M7 to M9 at 21.6 um and 5.4 um of M5 over the table
+and crossing macros. Its static drop was 3.9% on VDD at a read data macro in
+the north band, where the host logic runs at 1 GHz beside eight macros of
+1.5 mW each. The same routed database with the denser grid, judged by the
+signoff ir check alone, dropped 2.0% on VDD and 1.6% on VSS. The M7 straps
+take about 15% of its tracks, and M7 carries little else.
 
 Placement
 =========

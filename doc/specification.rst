@@ -1023,9 +1023,9 @@ Power
 =====
 
 Rails are on M1 and M2, with a mesh on M5 and M6 over core and macros. The M5
-straps connect the macros' M4 pins. Straps on M8 and M9 carry the block's
-supply pins, where the drop analysis feeds the grid. Signals route on M1 to M7
-only.
+straps connect the macros' M4 pins. Straps on M7, M8 and M9, 10.8 um apart,
+carry the block's supply pins, where the drop analysis feeds the grid.
+Signals route on M1 to M7 only.
 
 The macros draw 8 x 6 + 4 x 3 + 8 x 1.5 = 72 mW, of which 48 mW is in the
 staging columns, so the mesh is densest there. At 0.63 V that is 114 mA for
