@@ -179,3 +179,110 @@ proc median_leaf_latency {roots} {
     set values [lsort -real [dict values [leaf_latencies $roots]]]
     return [lindex $values [expr {[llength $values] / 2}]]
 }
+
+# Leaves over a wide box
+# The tree builder keeps to its cluster diameter on the register tree, but a
+# gated net's few registers can lie 40 um apart, and its one leaf buffer then
+# drives them over a long wire (78 ps of clock slew at TT on the routed
+# layout, against 60). Such a leaf is split across its longer side: a copy of
+# its buffer, on the same input net, takes the far half of the sinks, and each
+# buffer moves to its half's centre. The depth of the leaf does not change.
+proc split_wide_leaves {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set split 0
+    foreach pass {1 2 3} {
+        set wide {}
+        foreach inst [$block getInsts] {
+            if {![string match BUF*_SL [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            set sinks {}
+            set leaf 1
+            set clocked 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 0
+                    break
+                }
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    incr clocked
+                }
+                lappend sinks $iterm
+            }
+            if {!$leaf || $clocked < 4} continue
+            set xs {}
+            set ys {}
+            foreach iterm $sinks {
+                lassign [location_um [$iterm getInst]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$width + $height > $limit} {
+                lappend wide [list $inst $sinks [expr {$width >= $height ? 0 : 1}]]
+            }
+        }
+        if {![llength $wide]} break
+        foreach entry $wide {
+            lassign $entry inst sinks axis
+            set keyed {}
+            foreach iterm $sinks {
+                lappend keyed [list [lindex [location_um [$iterm getInst]] $axis] $iterm]
+            }
+            set ordered {}
+            foreach pair [lsort -real -index 0 $keyed] {
+                lappend ordered [lindex $pair 1]
+            }
+            set half [expr {[llength $ordered] / 2}]
+            set near [lrange $ordered 0 [expr {$half - 1}]]
+            set far [lrange $ordered $half end]
+            set name [[[$inst findITerm Y] getNet] getName]_part$split
+            set input [[$inst findITerm A] getNet]
+            set net [clock_buffer $name [[$inst getMaster] getName] {*}[centroid $far] $input]
+            move_sinks $far $net
+            lassign [free_point {*}[centroid $near]] x y
+            $inst setLocation [um $x] [um $y]
+            incr split
+        }
+    }
+    return $split
+}
+
+# Leaf buffers off their sinks
+# The tree builder leaves a few leaf buffers up to 60 um from the registers
+# that they drive, so their clock slew is set by that wire. Each leaf buffer
+# more than 10 um from its sinks' centre moves there, and its input wire
+# grows instead, driven by a larger buffer one level up.
+proc center_leaf_buffers {distance} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF*_SL [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+        if {!$leaf || [llength $sinks] < 2} continue
+        lassign [centroid $sinks] sink_x sink_y
+        lassign [location_um $inst] x y
+        if {abs($x - $sink_x) + abs($y - $sink_y) > $distance} {
+            lassign [free_point $sink_x $sink_y] x y
+            $inst setLocation [um $x] [um $y]
+            incr moved
+        }
+    }
+    return $moved
+}

@@ -150,6 +150,8 @@ clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf BUF
 puts "Tree built in [expr {[clock seconds] - $start}] s"
 
 puts "Clock buffers resized: [size_clock_buffers]"
+puts "Leaf buffers moved to their sinks: [center_leaf_buffers 10.0]"
+puts "Wide leaves split: [split_wide_leaves 40.0]"
 
 # The trunk and tap buffers went in at free points, not on rows, so they are
 # legalized before their delays are measured.
