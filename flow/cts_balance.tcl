@@ -180,6 +180,31 @@ proc median_leaf_latency {roots} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+# The sinks of a clock buffer that drives no other buffer: its clock pins,
+# then every sink. Both lists are empty for any other cell.
+proc leaf_sinks {inst} {
+    if {![string match BUF*_SL [[$inst getMaster] getName]]} {
+        return {{} {}}
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return {{} {}}
+    }
+    set clocked {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return {{} {}}
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend clocked $iterm
+        }
+        lappend sinks $iterm
+    }
+    return [list $clocked $sinks]
+}
+
 # Leaves over a wide box
 # The tree builder keeps to its cluster diameter on the register tree, but a
 # gated net's few registers can lie 40 um apart, and its one leaf buffer then
@@ -189,29 +214,12 @@ proc median_leaf_latency {roots} {
 # buffer moves to its half's centre. The depth of the leaf does not change.
 proc split_wide_leaves {limit} {
     set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
     set split 0
     foreach pass {1 2 3} {
         set wide {}
         foreach inst [$block getInsts] {
-            if {![string match BUF*_SL [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm Y] getNet]
-            if {$net eq "NULL"} continue
-            set sinks {}
-            set leaf 1
-            set clocked 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                    set leaf 0
-                    break
-                }
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    incr clocked
-                }
-                lappend sinks $iterm
-            }
-            if {!$leaf || $clocked < 4} continue
+            lassign [leaf_sinks $inst] clocked sinks
+            if {[llength $clocked] < 4} continue
             set xs {}
             set ys {}
             foreach iterm $sinks {
@@ -260,22 +268,8 @@ proc center_leaf_buffers {distance} {
     set block [ord::get_db_block]
     set moved 0
     foreach inst [$block getInsts] {
-        if {![string match BUF*_SL [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} continue
-        set sinks {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 0
-                break
-            }
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend sinks $iterm
-            }
-        }
-        if {!$leaf || [llength $sinks] < 2} continue
+        set sinks [lindex [leaf_sinks $inst] 0]
+        if {[llength $sinks] < 2} continue
         lassign [centroid $sinks] sink_x sink_y
         lassign [location_um $inst] x y
         if {abs($x - $sink_x) + abs($y - $sink_y) > $distance} {

@@ -88,3 +88,61 @@ balancing, the north registers arrive at 370 to 420 ps and the south ones at
 leaves and the macro clocks, which are hung 30 to 60 ps early on purpose.
 
 The clock-pin slew was not measured, since the SDC sets no clock slew limit.
+
+Clock-pin slew and hold delay cells
+===================================
+
+Sign-off of route-12-2 failed its clocks check on slew at TT: 78.5 ps
+against 60 at 30 of 11,256 pins, all leaves of clock-gated registers. The
+leaves were read on the routed layout with the TT parasitics. The leaf of
+``order.entry[4]`` has 13 registers within 11 x 17 um, but its buffer
+(``clkbuf_3_7__f_order.entry_clock[4]``) sat about 60 um away, so the slew
+was set by that wire. At cts-12-9, 128 leaf buffers were more than 10 um from
+the centre of their registers.
+
+Two runs of ``flow/cts_tree.tcl`` on the placed database of cts-12-9 followed,
+and then one run of ``flow/cts.tcl``. Slew is the worst at any register clock
+pin at TT, with placement parasitics and M5 clock wires; insertion and skew
+are from ``make check-tree`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Register pins over 60 ps at TT
+     - Worst slew (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - cts-12-9
+     - none
+     - 45
+     - 73.7
+     - 427
+     - 106
+   * - cts-12-11
+     - wide leaves (sinks over 40 um of half perimeter) split in two at the
+       same depth
+     - 23
+     - 72.4
+     - 424
+     - 101
+   * - cts-12-12
+     - as 11, and each leaf buffer more than 10 um from its registers'
+       centre moved there first
+     - 0
+     - 24.3
+     - 424
+     - 101
+
+cts-12-12 is the tree of commit 3675b33. Five clock-gate pins of the gates'
+own H-tree stay over 60 ps (worst 67.6 ps), because the tap buffer
+``core_gates_1_10_buffer`` has 98 ps at its input from the H-tree level
+above. These are not register pins.
+
+The repair stage was also tried on cts-12-11 with the kit's hold buffers
+(``HB1xp67`` to ``HB4xp67``) freed from the ``*xp*`` don't-use pattern. Hold
+repair then needed 4,356 buffers instead of 9,222, but the repair stage's
+own report (both corners in one session) gave setup of -47.8 ps (TNS
+-5.72 ns) against -4.4 ps (TNS -8.5 ps) for cts-12-9. The cause was not
+traced, and the change was not kept.
