@@ -3,7 +3,12 @@ source flow/config.tcl
 source flow/cts_kit.tcl
 source flow/route_kit.tcl
 read_kit_corners {slow SS fast FF}
-read_db $build_dir/route.odb
+
+# The first round starts from the route stage, the second from the first
+# round's routed database.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "route" : "eco"}]
+read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 set_clock_wire_parasitics
 set_thread_count $::env(NUM_THREADS)
@@ -13,7 +18,7 @@ set start [clock seconds]
 # The route stage extracted them from this database. Extraction is not run
 # here, because it drops the router's patches from the wires it reads.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$source.spef
 }
 # Nets that the repair adds or changes get estimates from their placement,
 # with the kit's layer values.
@@ -35,11 +40,17 @@ proc needs_repair {} {
 set before [join [slack_lines] "; "]
 puts "Before: $before"
 
+set report [open $build_dir/reports/eco.txt [expr {$round == 1 ? "w" : "a"}]]
+puts $report "round $round, before: $before"
+close $report
 if {![needs_repair]} {
-    file copy -force $build_dir/route.odb $build_dir/eco_placed.odb
-    set report [open $build_dir/reports/eco.txt w]
-    puts $report "before: $before"
-    puts $report "nothing to repair, route.odb copied"
+    file delete $build_dir/eco_placed.odb
+    if {$round == 1} {
+        file copy -force $build_dir/route.odb $build_dir/eco.odb
+        file copy -force $build_dir/route.spef $build_dir/eco.spef
+    }
+    set report [open $build_dir/reports/eco.txt a]
+    puts $report "nothing to repair, $source.odb kept"
     close $report
     exit
 }
@@ -142,8 +153,7 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 write_db $build_dir/eco_placed.odb
 
-set report [open $build_dir/reports/eco.txt w]
-puts $report "before: $before"
+set report [open $build_dir/reports/eco.txt a]
 puts $report "after repair, estimated: $after"
 puts $report "cells new or resized: [llength $changed], nets routed again: [llength $touched]"
 close $report

@@ -42,4 +42,10 @@ write_db $build_dir/eco.odb
 set report [open $build_dir/reports/eco.txt a]
 puts $report "detailed route violations: [route_violations $build_dir/reports/eco_drc.rpt]"
 close $report
+
+# Parasitics for the next round
+# Extracted after the database is written, as in the route stage.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
 puts "ECO route in [expr {[clock seconds] - $start}] s"

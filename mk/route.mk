@@ -23,22 +23,33 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl fl
 	@grep -A 12 'Final congestion report' $(FLOW_DIR)/logs/route.log | grep -E '^(Layer|Total)'
 	@head -n 4 $(FLOW_DIR)/reports/route.txt
 
+# Two rounds of repair on the routed database. The second starts from the
+# first's routed wires and parasitics, because the first round's estimates
+# for its new nets leave a few misses once they are routed. A round with
+# nothing to repair writes no eco_placed.odb and routes nothing.
 # The router can stop on a pin without an access point (DRT-1231). Its pin is
 # then listed in eco_pins.txt, and the route runs again with the wires of
-# that cell's nets destroyed, at most four times.
+# that cell's nets destroyed, at most six times a round.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_route.tcl flow/route_kit.tcl flow/cts_kit.tcl \
 		flow/sdc_read.tcl flow/config.tcl
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl > $(FLOW_DIR)/logs/eco.out \
-		|| (tail -n 5 $(FLOW_DIR)/logs/eco.out; exit 1)
-	rm -f $(FLOW_DIR)/eco_pins.txt
-	@for attempt in 1 2 3 4; do \
-		if $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_route.log flow/eco_route.tcl \
-			> $(FLOW_DIR)/logs/eco_route_$$attempt.out; then exit 0; fi; \
-		pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(FLOW_DIR)/logs/eco_route.log); \
-		[ -n "$$pins" ] || { tail -n 5 $(FLOW_DIR)/logs/eco_route_$$attempt.out; exit 1; }; \
-		echo "ECO route attempt $$attempt stopped on: $$pins"; \
-		echo "$$pins" >> $(FLOW_DIR)/eco_pins.txt; \
-	done; exit 1
+	@mkdir -p $(FLOW_DIR)/logs
+	@fail() { rm -f $@; exit 1; }; \
+	for round in 1 2; do \
+		ECO_ROUND=$$round $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_$$round.log flow/eco.tcl \
+			> $(FLOW_DIR)/logs/eco_$$round.out || { tail -n 5 $(FLOW_DIR)/logs/eco_$$round.out; fail; }; \
+		[ -f $(FLOW_DIR)/eco_placed.odb ] || continue; \
+		rm -f $(FLOW_DIR)/eco_pins.txt; \
+		routed=0; \
+		for attempt in 1 2 3 4 5 6; do \
+			if $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_route_$$round.log flow/eco_route.tcl \
+				> $(FLOW_DIR)/logs/eco_route_$${round}_$$attempt.out; then routed=1; break; fi; \
+			pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(FLOW_DIR)/logs/eco_route_$$round.log); \
+			[ -n "$$pins" ] || { tail -n 5 $(FLOW_DIR)/logs/eco_route_$${round}_$$attempt.out; fail; }; \
+			echo "ECO round $$round, route attempt $$attempt stopped on: $$pins"; \
+			echo "$$pins" >> $(FLOW_DIR)/eco_pins.txt; \
+		done; \
+		[ $$routed -eq 1 ] || fail; \
+	done
 	@cat $(FLOW_DIR)/reports/eco.txt
 
 # The final database, DEF, netlists and one SPEF a corner
