@@ -1040,7 +1040,7 @@ Test
 Scan chains are per clock domain, at most 2,000 flops each, and are stitched
 after placement. Their number is fixed by the eight scan ports. The plan's
 estimates are at 16 slots. The placed counts are those of the 12-slot design,
-from the scan shift check on the final netlist of run route-12-2.
+from the scan shift check on the final netlist of run route-12-4.
 
 .. list-table::
    :header-rows: 1

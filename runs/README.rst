@@ -143,3 +143,47 @@ stay empty until the flow routes.
      - 2
      - 68,173
      - 34,302 (design area)
+   * - `cts-12-12 <cts-12.rst>`_
+     - 3675b33, placement of cts-12-9
+     - 12
+     - clock trees (leaf buffers moved and split)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `route-12-3 <route-12-full.rst>`_
+     - 4b8eb32, make signoff
+     - 12
+     - ECO round 1, final, GDS, views, signoff
+     - +18.8 (signoff)
+     - 0
+     - -0.7 (FF, signoff)
+     - 0
+     - 0
+     - 68,545
+     - 34,337 (design area)
+   * - `route-12-3 round 2 <route-12-full.rst>`_
+     - 4366555 scripts on route-12-3
+     - 12
+     - ECO round 2, final
+     - +6.9 (flow)
+     - 0
+     - +6.5 (FF, flow)
+     - 0
+     - 0
+     - not read
+     - 34,340 (design area)
+   * - `route-12-4 <route-12-full.rst>`_
+     - 3675b33, make signoff
+     - 12
+     - ECO round 1, final, GDS, views, signoff-12-4
+     - +9.0 (signoff)
+     - 0
+     - +3.2 (FF, signoff)
+     - 0
+     - 0
+     - 65,803
+     - 34,149 (design area)

@@ -1,0 +1,148 @@
+=======================================
+Full runs of make signoff from checkouts
+=======================================
+
+Two runs of ``make signoff NUM_THREADS=7`` were started from fresh clones,
+each with an empty ``build/``, so that every stage from synthesis to the
+verdict was rebuilt from committed files. route-12-3 is commit 4b8eb32: the
+staging macros of a column one cell row apart, the grid twice as dense on M7
+to M9 and on the macros' M5, and a 20 ps slew and setup margin in the ECO.
+route-12-4 is commit 3675b33, which adds the clock leaf changes of cts-12-12
+(``runs/cts-12.rst``). They ran side by side on seven threads each. In both
+clones ``signoff lock`` had no locked folder to compare with, so its check
+reads "not applicable" there; it passes in the working checkout.
+
+route-12-3
+==========
+
+.. list-table:: Stages of route-12-3, 400g, SS unless stated (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold SS
+     - Hold FF
+     - Notes
+   * - placement, ideal clocks
+     - -37.4
+     - +10.8
+     -
+     - 52,002 cells
+   * - trees and repair
+     - -33.0
+     - 0
+     - 0
+     - 11,239 hold buffers
+   * - detailed route
+     - -29.6
+     - -6.1
+     - -26.9
+     - 0 overflow, 0 violations, 42 minutes of detailed routing
+   * - ECO round 1, extracted
+     - +18.8
+     - +23.6
+     - -0.7
+     - 3,158 cells changed, 6,033 nets routed again
+
+Global route (``GRT-0096``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              846358        187715           22.18%             0 /  0 /  0
+    M3             1206203        442479           36.68%             0 /  0 /  0
+    M4             1034237        156937           15.17%             0 /  0 /  0
+    M5             1288148        297561           23.10%             0 /  0 /  0
+    M6             1265482        287046           22.68%             0 /  0 /  0
+    M7             1286452        101963            7.93%             0 /  0 /  0
+
+The row gap removed both M4 markers of route-12-2, and the denser grid took
+the drop from 3.89% to 1.93% (13.5 mV). The ECO route stopped twice on
+``DRT-1231`` (``response.rsp_data[318]/SE``, then ``lookup.c1[33]/SE``) and
+routed clean on the third attempt.
+
+The verdict was SIGNOFF FAIL, with 23 checks passing::
+
+    FAIL  slack  hold/400g/FF: -0.000692 ns (at least 0), response.rsp_data[269]$_DFF_P_/QN to
+          host_if.response_fifo.g_bank[4].data_bank.macro/wdata_in[13]; 1 of 25338 endpoints miss
+    OPEN  electrical  slew/400g/SS: 3 pins over; worst host_reset_sync.reset_stage[2]$_DFF_P_/SE 0.3623 ns (at most 0.32)
+    OPEN  clocks  slew/400g/TT: 73.767 ps (at most 60), response.rsp_data[4]$_DFF_P_/CLK; 2 of 11256 pins over
+    SIGNOFF FAIL isonoe_rpf (not signed off): 23 passed; failed: routing, ir, slack; open: clocks, electrical
+
+The routing and ir checks failed only because their pending rows no longer
+had anything under them. Setup met at every mode and corner (worst +18.8 ps
+at SS in 400g). The three slew pins are the scan enable inputs of the host
+reset synchronizer. The tree stage moves those flops to the centre of the
+``clk_host`` sinks in the north band, and their ``scan_en`` net is then
+driven from the input buffer at the south edge, 270 um away, with 45 fF of
+wire. Neither repair stage changes that net, so the fix belongs before the
+trees are routed (a buffer beside the moved flops).
+
+Second ECO round on route-12-3
+==============================
+
+The second ECO round (commit 4366555) was run by hand on the round-one
+database of route-12-3, with that run's extracted SPEF, followed by the
+final stage. It changed 50 cells and routed 108 nets again, with no
+router violation. Its own final report::
+
+    slow setup 6.9 ps, hold 23.6 ps
+    fast setup 186.0 ps, hold 6.5 ps
+    host_reset_sync.reset_stage[2]$_DFF_P_/SE  320.00  363.69  -43.69 (VIOLATED)
+
+So the hold miss closed and the scan enable slew stayed. The signoff command
+was not run on this database.
+
+route-12-4
+==========
+
+.. list-table:: Stages of route-12-4, 400g, SS unless stated (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold SS
+     - Hold FF
+     - Notes
+   * - placement, ideal clocks
+     - -37.4
+     - +10.8
+     -
+     - 52,002 cells, the same placement as route-12-3
+   * - trees and repair
+     - -22.9
+     - 0
+     - 0
+     - 29 leaf buffers moved, 21 leaves split, 9,827 hold buffers
+   * - detailed route
+     - -38.9
+     - -9.4
+     - -27.1
+     - 0 overflow, 0 violations, 41 minutes of detailed routing
+   * - ECO round 1, extracted (signoff)
+     - +9.0
+     - +11.7
+     - +3.2
+     - 1,660 cells changed, 3,137 nets routed again
+
+The verdict was::
+
+    OPEN  electrical  slew/400g/SS: 3 pins over; worst host_reset_sync.reset_stage[2]$_DFF_P_/SE 0.3467 ns (at most 0.32)
+    PASS  clocks ... slew/400g/TT 35.414 ps (at most 60), host_if.response_fifo.header[46][12]$_DFFE_PP_/CLK; 0 of 11256 pins over
+    SIGNOFF FAIL isonoe_rpf (not signed off): 23 passed; failed: routing, ir, slack, clocks; open: electrical
+
+Routing, ir, slack and clocks failed only on pending rows with nothing left
+under them, which have since been removed. The leaf changes took the worst
+clock-pin slew at TT from 78.5 ps (route-12-2) to 35.4 ps. The static drop
+was 1.93% on VDD and 1.44% on VSS, and power 151.1 mW at TT. The clock tree
+report on the routed layout, with the extracted parasitics::
+
+    FAIL 400g  clk_fast  slow     sinks  9248  insertion   398 ps  skew  117 ps  mean   361 ps  macros 281 to 344
+    FAIL 400g  clk_fast  fast     sinks  9248  insertion   296 ps  skew   91 ps  mean   260 ps  macros 204 to 257
+    PASS 400g  clk_host  slow     sinks  1836  insertion   309 ps  skew   66 ps  mean   293 ps  macros 243 to 270
+
+The same three scan enable pins as in route-12-3 stay over the slew limit.
+
+The second ECO round was run by hand on route-12-4's round-one database, as
+for route-12-3. Round one had met timing, so the slew pins alone started it.
+It changed 36 cells, routed 76 nets again with no violation, and its own
+final report gave setup +16.5 ps at SS and hold +3.2 ps at FF, with the
+three pins still at 346.7 ps.

@@ -12,26 +12,29 @@ flow driven by make.
 
 <img src="runs/final_12slots.png" alt="routed layout, 12 slots" width="300">
 
-Routed and filled layout of run route-12-2 after its ECO (commit 7c63e96):
-the six staging macros in two columns at the south flanking the hub, the
-page table in the middle band, the eight response crossing macros in the
-north band, the M8 and M9 supply straps over everything, and the keep-out
-at the middle of the south edge.
+Routed and filled layout of run route-12-4 (commit 3675b33): the six staging
+macros in two columns at the south flanking the hub, the page table in the
+middle band, the eight response crossing macros in the north band, the M8
+and M9 supply straps over everything, and the keep-out at the middle of the
+south edge.
 
-**Status: not signed off.** The flow runs from RTL to GDS and the hand-off
-views. The full sign-off run on the routed database (signoff-12-2) ends in
-SIGNOFF FAIL. Its misses are listed in `signoff/pending`: setup at SS in 400g
-by 2.8 ps on three endpoints, six pins over the slew limit, static IR drop
-of 3.9% against 3%, two M4 spacing markers at a staging macro's pin, and the
-clock tree's skew and insertion for `clk_core`, with clock-pin slew at TT.
+**Status: not signed off.** `make signoff` has run from a fresh checkout at
+commit 3675b33 (run route-12-4) to its verdict, SIGNOFF FAIL. Every item of
+every check passed except the slew limit at three scan enable pins (346.7 ps
+against 320). The routing, ir, slack and clocks checks failed only on
+pending rows that had nothing left under them; those rows have been removed
+since, and no run has read the new list yet. The project's own clock tree
+check still misses the `clk_core` budget of 80 ps skew and 350 ps
+insertion.
 
 ## Targets and results
 
-Figures are from commit 7c63e96: the routed database of run route-12-2 after
-its ECO, judged by `signoff run signoff/isonoe_rpf.toml -D flow=build/flow_c`
-(run signoff-12-2, recorded in `runs/signoff.csv`), by
-`make check-clocks-final` and by `make own-checks` on the final database.
-Timing figures rest on the kit's typical-only fakeram and fakeregfile views
+Figures are from run route-12-4: `make signoff NUM_THREADS=7` in a fresh
+clone at commit 3675b33, which rebuilt every stage from synthesis and ran
+`signoff run signoff/isonoe_rpf.toml` (signoff-12-4; that run was not
+recorded in `runs/signoff.csv`, whose last row is signoff-12-2),
+`make check-clocks-final` and `make own-checks`. Timing
+figures rest on the kit's typical-only fakeram and fakeregfile views
 (derated 10%), so they are estimates.
 
 | Target (the specification's) | Limit | Result | Status |
@@ -40,49 +43,66 @@ Timing figures rest on the kit's typical-only fakeram and fakeregfile views
 | Retire lines per 1,000 core cycles | at least 995 | 1000 | met (bench) |
 | Miss to get, first miss on an idle block | at most 7 cycles | 7 | met (bench) |
 | Bench on RTL and on both netlists | 12 runs pass | 12 of 12; gate simulation 24 of 24 | met |
-| Coverage and mutants | signoff's bars | pass | met |
-| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | worst -2.8 ps at SS in 400g (`ret_ready` to `retire.ret_data`, 3 endpoints, TNS -4.1 ps); every other mode and corner met | not met |
-| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | met in every mode and corner | met |
-| Slew, capacitance, fanout | Liberty and SDC | 6 pins over the 320 ps slew limit at SS (worst 391 ps) | not met |
-| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 124 ps, 423 ps (extracted); FF 93 and 311 | not met |
-| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 69 ps, 331 ps; FF 48 and 240 | met |
-| Clock-pin slew at TT (signoff's clocks check) | 60 ps | see `signoff/pending` | open |
-| Static IR drop | 3% per rail | 3.89% VDD, 3.73% VSS, at a response crossing macro | not met |
+| Coverage and mutants | 90% lines and branches; signoff's mutant bars | lines 99.8%, branches 99.1%, mutants 90% | met |
+| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | worst +9.0 ps (SS, 400g) | met |
+| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | worst +3.2 ps (FF) | met |
+| Slew, capacitance, fanout | Liberty and SDC | 3 pins over the 320 ps slew limit (346.7 ps at SS), the scan enable of the host reset synchronizer | not met |
+| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 117 ps, 398 ps (extracted); FF 91 and 296 | not met |
+| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 66 ps, 309 ps; FF 45 and 220 | met |
+| Clock-pin slew at TT (signoff's clocks check) | 60 ps | 35.4 ps | met |
+| Static IR drop | 3% per rail | 1.93% VDD, 1.44% VSS | met |
 | Signal routing | M1 to M7 | no signal above M7, 0 global-route overflow | met |
-| Detailed routing | no marker | 2 M4 spacing markers at staging macro pins | not met |
+| Detailed routing | no marker | 0 | met |
 | DRC, LVS, equivalence, crossings | signoff | pass | met |
 | Outline | 1.4:1 | 207.14 x 290.25 um | met |
-| Starting utilization | 53% | 53%, 57.5% after the ECO (cells, taps and macros) | met |
+| Starting utilization | 53% | 53%, 57.8% at the end (cells, taps and macros) | met |
 | Keep-out 30 x 30 um, south middle | no cells, no M1 to M5 | 0 cells, 0 shapes | met |
 | Scan chains | at most 2,000 flops | 5 x 1,844 core, 2 x 910 host, 1 x 212 ring, all shifted on the final netlist | met (own check) |
-| SLVT share | at most 35% of cells | 6.9% | met (own check) |
+| SLVT share | at most 35% of cells | 6.8% (4,491 of 65,803) | met (own check) |
 | Four-state reset simulation | no control output unknown | passes, three runs | met (own check) |
 | Mode-switch simulation, RTL | no phase < 555.5 ps, no lost or duplicated line | shortest phase 555.5 ps in 28 switches, 14,599 fills and 14,042 retire lines accounted | met on RTL (own check); routed netlist not simulated |
-| Placed cells | about 50,000 | 52,006 placed, 63,708 after the trees (9,222 hold buffers), 68,173 after the ECO | planned size; hold buffers on top |
-| Power at TT, workload | reported | 151.3 mW (macros 128.0 mW) | reported |
+| Placed cells | about 50,000 | 52,002 placed, 65,803 at the end (9,827 hold buffers after the trees) | planned size; hold buffers on top |
+| Power at TT, workload | reported | 151.1 mW (macros 128.0 mW) | reported |
 
 The block is one flat level, so there is no hierarchy whose flat timing
 needs its own check.
+
+## RTL freeze
+
+The RTL is frozen at commit de9734a, the last commit that changed `rtl/`.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and the README names it. The frozen netlist at 53% starting
+utilization gives a die of 207.144 x 290.25 um (60,123.5 um2) and a core of
+204.984 x 288.09 um.
 
 ## What is closed and what is open
 
 Closed: the interface and specification, the design review table, the two
 Murphi models (`make model`, outside CI), the RTL with its reference model
 and twelve-run bench, the constraints of the three modes, the flow from
-synthesis through placement, clock trees, routing, a scripted ECO, the final
-files, the GDS and the hand-off views, and the project's own checks (scan
-shift, four-state reset, mode-switch pulses and lines, SLVT share, clock
-skew and insertion), each seen to fail on a bad input (`make
-own-checks-bad`). Hold closes in every mode and corner.
+synthesis through placement, clock trees, routing, a scripted two-round ECO,
+the final files, the GDS and the hand-off views, and the project's own
+checks (scan shift, four-state reset, mode-switch pulses and lines, SLVT
+share, clock skew and insertion), each seen to fail on a bad input (`make
+own-checks-bad`). Setup and hold close in every mode at SS, TT and FF, the
+static drop is under 2%, and the layout has no routing or DRC marker.
 
-Open, each in `signoff/pending` with its figure: the last 2.8 ps of setup,
-six slew misses, the IR drop at the north band, two M4 spacing markers, and
-the `clk_core` tree, whose insertion is about 70 ps over its budget
-because the mux sits at the south edge and the farthest registers are about
-390 um of wire away (`runs/cts-12.rst`). The mode-switch simulation has not
-been run on the routed netlist with delays. The RTL is not frozen: the
-outline and RTL freeze wait on the `clk_core` tree and the power grid, which
-may move cells. The open bench items are listed in `signoff/pending` too.
+Open, each in `signoff/pending` with its figure:
+
+- The slew at the three scan enable pins of the host reset synchronizer.
+  The tree stage moves those flops into the north band, and their `scan_en`
+  net still runs from the south edge; a buffer beside them is the fix.
+- The `clk_core` tree, whose insertion is about 50 ps over its budget
+  because the mux sits at the south edge and the farthest registers are
+  about 390 um of wire away (`runs/cts-12.rst`). It ends at 398 ps of
+  insertion and 117 ps of skew at SS.
+- Two bench items (a ring reset shorter than specified, and one mutant draw).
+
+The second ECO round (commit 4366555) came after route-12-4 started. It was
+run by hand on route-12-4's routed database (`runs/route-12-full.rst`): it
+changed 36 cells, kept setup and hold met and left the three slew pins, so a
+`make signoff` at the current commit has not yet run end to end. The
+mode-switch simulation has not been run on the routed netlist with delays.
 
 ## Layout
 
@@ -116,7 +136,7 @@ threads. The full run, outside CI, is
 which rebuilds every stage to GDS and the views, runs `signoff run
 signoff/isonoe_rpf.toml` in every mode and corner, the clock tree report on
 the routed layout (`make check-clocks-final`) and the own checks (`make
-own-checks`). It takes about three hours on eight threads. Stage targets:
+own-checks`). It took 2 hours 32 minutes on seven threads (route-12-4). Stage targets:
 `make synth floorplan place cts-tree cts route eco final gds views`, with
 `make check-floorplan`, `make check-tree`, `make check-clocks` and
 `make report-modes` to judge a stage. Also `make own-checks-bad`, `make
