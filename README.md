@@ -100,8 +100,9 @@ Open, each in `signoff/pending` with its figure:
 
 The second ECO round (commit 4366555) came after route-12-4 started. It was
 run by hand on route-12-4's routed database (`runs/route-12-full.rst`): it
-changed 36 cells, kept setup and hold met and left the three slew pins, so a
-`make signoff` at the current commit has not yet run end to end. The
+changed 36 cells, and the signoff command on the result (signoff-12-5) gave
+setup +16.5 ps, hold +3.2 ps and the same three slew pins. A `make signoff`
+at the current commit has not yet run end to end. The
 mode-switch simulation has not been run on the routed netlist with delays.
 
 ## Layout
