@@ -20,8 +20,9 @@ south edge.
 
 **Status: not signed off.** `make signoff` has run from a fresh checkout at
 commit 3675b33 (run route-12-4) to its verdict, SIGNOFF FAIL. Every item of
-every check passed except the slew limit at three scan enable pins (346.7 ps
-against 320). The routing, ir, slack and clocks checks failed only on
+every check that ran passed except the slew limit at three scan enable pins
+(346.7 ps against 320). The lock check was not applicable in that clone,
+which had no locked limits beside it, and passes in the working checkout. The routing, ir, slack and clocks checks failed only on
 pending rows that had nothing left under them; those rows have been removed
 since, and no run has read the new list yet. The project's own clock tree
 check still misses the `clk_core` budget of 80 ps skew and 350 ps
