@@ -206,12 +206,11 @@ proc leaf_sinks {inst} {
 }
 
 # Leaves over a wide box
-# The tree builder keeps to its cluster diameter on the register tree, but a
-# gated net's few registers can lie 40 um apart, and its one leaf buffer then
-# drives them over a long wire (78 ps of clock slew at TT on the routed
-# layout, against 60). Such a leaf is split across its longer side: a copy of
-# its buffer, on the same input net, takes the far half of the sinks, and each
-# buffer moves to its half's centre. The depth of the leaf does not change.
+# Some leaves' sinks span more than 40 um of half perimeter, and their one
+# buffer then drives them over a long wire. Such a leaf is split across its
+# longer side: a copy of its buffer, on the same input net, takes the far
+# half of the sinks, and each buffer moves to its half's centre. The depth of
+# the leaf does not change.
 proc split_wide_leaves {limit} {
     set block [ord::get_db_block]
     set split 0
@@ -263,7 +262,8 @@ proc split_wide_leaves {limit} {
 # The tree builder leaves a few leaf buffers up to 60 um from the registers
 # that they drive, so their clock slew is set by that wire. Each leaf buffer
 # more than 10 um from its sinks' centre moves there, and its input wire
-# grows instead, driven by a larger buffer one level up.
+# grows instead. On the routed layout of route-12-2 one such buffer, 60 um
+# from its 13 registers, gave 78 ps of clock slew at TT, against 60.
 proc center_leaf_buffers {distance} {
     set block [ord::get_db_block]
     set moved 0
