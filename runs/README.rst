@@ -143,6 +143,39 @@ stay empty until the flow routes.
      - 2
      - 68,173
      - 34,302 (design area)
+   * - `cts-12-11 <cts-12.rst>`_
+     - placement of cts-12-9
+     - 12
+     - clock trees (wide leaves split)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `cts-12-11 hold cells <cts-12.rst>`_
+     - placement of cts-12-9, HB cells freed, not kept
+     - 12
+     - clock trees, repair
+     - -47.8 (both corners)
+     - -5.72
+     - +6.9 (both corners; 4,356 hold buffers)
+     -
+     -
+     - 58,954
+     - 33,761 (design area)
+   * - `grid trial <route-12-full.rst>`_
+     - route-12-2 with the grid of 4b8eb32
+     - 12
+     - ir check only, drop 2.03% VDD, 1.57% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `cts-12-12 <cts-12.rst>`_
      - 3675b33, placement of cts-12-9
      - 12

@@ -12,6 +12,21 @@ route-12-4 is commit 3675b33, which adds the clock leaf changes of cts-12-12
 clones ``signoff lock`` had no locked folder to compare with, so its check
 reads "not applicable" there; it passes in the working checkout.
 
+Grid trial on route-12-2
+========================
+
+Before these runs, the grid change was judged on the routed database of
+route-12-2 alone. Its supply straps were taken up (``pdngen -ripup``) and
+built again with M7 to M9 at 10.8 um and the table and crossing macros' M5
+at 2.7 um, and ``signoff run --only ir`` read the result (the signal wires
+that the new straps cross do not enter the drop analysis)::
+
+    drop/VDD  2.0313 % (at most 3), 14.2 mV at host_tree_buffer (102.168, 243.27)
+    drop/VSS  1.5736 % (at most 3), 11 mV at clkbuf_0_host_tree_01_11_00 (65.556, 270.54)
+
+against 3.89% and 3.73% with the old grid (signoff-12-2). pdngen removed
+the same 29 M2 to M5 via arrays (``PDN-0195``) as in the floorplan stage.
+
 route-12-3
 ==========
 

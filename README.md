@@ -12,7 +12,8 @@ flow driven by make.
 
 <img src="runs/final_12slots.png" alt="routed layout, 12 slots" width="300">
 
-Routed and filled layout of run route-12-4 (commit 3675b33): the six staging
+Routed and filled layout of run route-12-4 (commit 3675b33), drawn from its
+DEF by `flow/layout_image.py`: the six staging
 macros in two columns at the south flanking the hub, the page table in the
 middle band, the eight response crossing macros in the north band, the M8
 and M9 supply straps over everything, and the keep-out at the middle of the
