@@ -96,3 +96,9 @@ min = 995
 [[goal]]
 figure = "bench_miss_to_get_cycles"
 max = 7
+
+# Outline at RTL freeze: the frozen netlist's cells and macros at 53%
+# starting utilization, 1.4:1 (207.144 x 290.25 um die).
+[[goal]]
+figure = "die_area_um2"
+max = 60124
