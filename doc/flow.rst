@@ -245,9 +245,16 @@ the outline ratio, the utilization, the keep-out (blockage, obstructions, no
 instance and no M1 to M5 shape inside), the edge of every pin, the
 orientation and pin channel of every macro, no signal wire or pin above M7,
 and the scan chains, which it follows from each ``scan_in`` to its
-``scan_out``. ``tests/cases/pin_on_wrong_edge.tcl`` writes a copy of the
-placed database with one host pin moved to the west edge, which the check
-must reject.
+``scan_out``. CI runs it on the placed database (``make check-floorplan``)
+and ``make signoff`` again on the final one (``make check-floorplan-final``),
+where it reads every routed wire, via and patch through the database's wire
+decoder. Filler and decap cells are left out of the utilization.
+
+Each bad input must be rejected. ``tests/cases/pin_on_wrong_edge.tcl`` moves
+one host pin of a placed database to the west edge,
+``tests/cases/wire_in_keepout.tcl`` adds an M3 wire inside the keep-out of a
+routed one, and ``tests/cases/wire_above_m7.tcl`` lifts a ring net onto M8.
+``make own-checks-bad`` runs the two routed cases.
 
 Clock tree
 ==========

@@ -66,4 +66,10 @@ own-checks-bad: checks-netlist
 	expect scan "^FAIL scan chain 3 .*never repeats"; \
 	tests/slvt_share.py tests/cases/slvt_share/slvt_heavy.v > $(CHECKS_BAD)/slvt.out 2>&1; \
 	expect slvt "^FAIL slvt: 40.0%"; \
+	for case in wire_in_keepout wire_above_m7; do \
+		GOOD_DB=$(FLOW_DIR)/final.odb BAD_DB=$(CHECKS_BAD)/$$case.odb $(CHECKS_OPENROAD) tests/cases/$$case.tcl > /dev/null; \
+		CHECK_DB=$(CHECKS_BAD)/$$case.odb $(CHECKS_OPENROAD) tests/check_floorplan.tcl > $(CHECKS_BAD)/$$case.out 2>&1; \
+	done; \
+	expect wire_in_keepout "^FAIL keepout/shapes: 1 "; \
+	expect wire_above_m7 "^FAIL routing/layers: 1 "; \
 	exit $$status

@@ -1,6 +1,6 @@
-# Holds a placed database and the flow settings to the floorplan and scan
-# targets of the specification. Run in OpenROAD with CHECK_DB set to the
-# database; every failed check is listed and the script ends in an error.
+# Holds a placed or routed database and the flow settings to the floorplan
+# and scan targets of the specification. Run in OpenROAD with CHECK_DB set to
+# the database; every failed check is listed and the script ends in an error.
 source flow/config.tcl
 read_db $::env(CHECK_DB)
 
@@ -46,14 +46,120 @@ set ratio [expr {$die_height / $die_width}]
 result outline [expr {abs($ratio - 1.4) <= 0.005}] [format "%.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
 
 # Utilization
+# Filler and decap cells (CORE_SPACER) of the routed database are left out
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 result utilization [expr {$utilization >= 0.525 && $utilization <= 0.65}] \
     [format "%.1f%% of the core, from a start of 53%%, at most 65%%" [expr {100 * $utilization}]]
+
+# Routed wires
+# This OpenROAD has no getShapes on dbWire, so every routed wire is read with
+# the wire decoder. Its getRect takes references that Tcl cannot pass, so the
+# four offsets of a RECT patch are read from the wire's data, where the last
+# three sit under operand opcodes (11).
+set decoder [odb::dbWireDecoder]
+set opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+set via_boxes {}
+
+proc wire_width {layer rule} {
+    if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            return [$layer_rule getWidth]
+        }
+    }
+    return [$layer getWidth]
+}
+
+proc segment {layer width from to} {
+    lassign $from x1 y1 extension1
+    lassign $to x2 y2 extension2
+    set half [expr {$width / 2}]
+    if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x1 $y1 $extension1 $x2 $y2 $extension2] x2 y2 extension2 x1 y1 extension1
+    }
+    if {$y1 == $y2} {
+        return [list $layer [expr {$x1 - $extension1}] [expr {$y1 - $half}] [expr {$x2 + $extension2}] [expr {$y2 + $half}]]
+    }
+    if {$x1 == $x2} {
+        return [list $layer [expr {$x1 - $half}] [expr {$y1 - $extension1}] [expr {$x2 + $half}] [expr {$y2 + $extension2}]]
+    }
+    error "diagonal wire from $x1 $y1 to $x2 $y2"
+}
+
+# Shapes of one wire as {layer x1 y1 x2 y2}, vias as their metal and cut boxes
+proc wire_shapes {wire} {
+    global decoder opcodes via_boxes
+    set shapes {}
+    $decoder begin $wire
+    while {[set opcode [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+        switch $opcode {
+            PATH - SHORT - VWIRE - JUNCTION {
+                set layer [$decoder getLayer]
+                set rule NULL
+                set width [$layer getWidth]
+                set point {}
+                if {$opcode eq "JUNCTION"} {
+                    set point [list {*}[$wire getCoord [$decoder getJunctionValue]] [expr {$width / 2}]]
+                }
+            }
+            RULE {
+                set rule [[$decoder getRule] getNonDefaultRule]
+                set width [wire_width $layer $rule]
+            }
+            POINT - POINT_EXT {
+                if {$opcode eq "POINT"} {
+                    set next [list {*}[$decoder getPoint] [expr {$width / 2}]]
+                } else {
+                    set next [$decoder getPoint_ext]
+                }
+                if {[llength $point]} {
+                    lappend shapes [segment $layer $width $point $next]
+                }
+                set point $next
+            }
+            VIA - TECH_VIA {
+                set via [expr {$opcode eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+                if {![dict exists $via_boxes $via]} {
+                    dict set via_boxes $via [lmap box [$via getBoxes] {
+                        list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    }]
+                }
+                lassign $point x y
+                foreach box [dict get $via_boxes $via] {
+                    lassign $box box_layer x1 y1 x2 y2
+                    lappend shapes [list $box_layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+                }
+                set bottom [$via getBottomLayer]
+                set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+                set width [wire_width $layer $rule]
+                set point [list $x $y [expr {$width / 2}]]
+            }
+            RECT {
+                set index [$decoder getJunctionId]
+                foreach i {1 2 3} {
+                    if {[$wire getOpcode [expr {$index + $i}]] != 11} {
+                        error "RECT patch at opcode $index of [[$wire getNet] getName] without its three operands"
+                    }
+                }
+                set offsets [lmap i {0 1 2 3} {$wire getData [expr {$index + $i}]}]
+                lassign $point x y
+                lassign $offsets x1 y1 x2 y2
+                lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            }
+            ITERM - BTERM {}
+        }
+    }
+    return $shapes
+}
 
 # Keep-out
 set keepout_x1 [expr {round(($die_width - 30.0) / 2 * $dbu)}]
@@ -83,8 +189,12 @@ foreach inst [$block getInsts] {
     }
 }
 result keepout/cells [expr {![llength $intruders]}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
+# The routed wires are decoded once, here, for the keep-out and for the
+# routing layers below.
 set low_layers {M1 M2 M3 M4 M5}
 set shapes 0
+set routed_shapes 0
+set high {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
@@ -104,13 +214,22 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getName] in $low_layers && [overlaps $shape $keepout_x1 0 $keepout_x2 $keepout_y2]} {
-                incr shapes
-            }
+    if {$wire eq "NULL"} continue
+    set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+    set above 0
+    foreach shape [wire_shapes $wire] {
+        lassign $shape layer x1 y1 x2 y2
+        set level [$layer getRoutingLevel]
+        if {$level >= 1 && $level <= 5 && $x1 < $keepout_x2 && $keepout_x1 < $x2 && $y1 < $keepout_y2 && 0 < $y2} {
+            incr shapes
         }
+        if {$level > 7} {
+            set above 1
+        }
+        incr routed_shapes
+    }
+    if {$signal && $above} {
+        lappend high [$net getName]
     }
 }
 foreach bterm [$block getBTerms] {
@@ -122,7 +241,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-result keepout/shapes [expr {$shapes == 0}] "$shapes wire, via or pin shapes on M1 to M5 inside"
+result keepout/shapes [expr {$shapes == 0}] "$shapes wire, via or pin shapes on M1 to M5 inside, of $routed_shapes routed shapes read"
 
 # Pin edges
 proc pin_edge {bterm} {
@@ -198,15 +317,22 @@ foreach inst $macros {
 result macros/orientation [expr {![llength $blocked]}] "[llength $macros] macros, [llength $blocked] with a blocked pin edge [lrange $blocked 0 3]"
 
 # Routing layers
-set high {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-            lappend high [$net getName]
-            break
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getBlockVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$wire getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > 7} {
+                lappend high [$net getName]
+            }
         }
     }
 }
@@ -220,7 +346,8 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-result routing/layers [expr {![llength $high]}] "[llength $high] signal nets or pins above M7"
+set high [lsort -unique $high]
+result routing/layers [expr {![llength $high]}] "[llength $high] signal nets or pins above M7 [lrange $high 0 4]"
 
 # Scan chains
 # Each chain is followed from its scan_in pin through buffers to one SI pin,
