@@ -2,16 +2,29 @@
 Isonoe-RPF integration notes
 =============================
 
-The NIC carries two Isonoe-RPF engines, one per port. Each is a flat hard block,
-``isonoe_rpf``, of 226.58 x 317.25 um at 16 slots after placement (the
-final outline is in the LEF). The
-host port faces north, the RDMA get and fill ports east, the retire port west,
-and the ring, clock, reset and test pins are on the south edge on either side
-of a 30 x 30 um keep-out at the middle of that edge. The keep-out is left free
-of cells and of M1 to M5 shapes for the NIC's process and thermal monitor,
-which can be reached from the south on those layers. Signals inside the block
-use M1 to M7, and the supply pins are on the M8 and M9 straps. Ports, registers
-and behaviour are specified in *Isonoe-RPF interfaces*.
+The NIC carries two Isonoe-RPF engines, one per port. Each is a flat hard
+block, ``isonoe_rpf``, of 207.144 x 290.25 um at 12 slots (run route-12-4).
+The host port faces north, the RDMA get and fill ports east, the retire port
+west, and the ring, clock, reset and test pins are on the south edge on
+either side of a 30 x 30 um keep-out at the middle of that edge. Signals
+inside the block use M1 to M7, and the supply pins are straps on M9. Ports,
+registers and behaviour are specified in *Isonoe-RPF interfaces*.
+
+The block is not signed off yet. The figures below are from run route-12-4
+and will be replaced by those of the signed-off run.
+
+Placement
+=========
+
+The block may be placed in R0 or mirrored about its vertical axis (MY).
+Both keep the host port on the north edge and the keep-out at the middle of
+the south edge, since the keep-out is centred. MY swaps the east and west
+ports and reverses the bit order along the north and south edges. Its pins
+stay on the M5 tracks, because that track grid is symmetric about the
+block's vertical centre line. Only R0 has been built and checked. R90, R270,
+MX and R180 are not allowed, because they move the host port off the north
+edge or the keep-out away from the monitor, and they take the east and west
+M4 pins off their tracks.
 
 Clocks
 ======
@@ -47,11 +60,80 @@ reset is asserted, because the block's resets are synchronous.
 
 The get, fill and retire ports are timed on the block's core clock, which is
 ``clk_fast`` in 400G mode and ``clk_slow`` in 200G mode. The transport and the
-DRAM controller must run on the same PLL output as the block in each mode. Both
-``clk_core`` and ``clk_host`` reach their sinks at most 350 ps after the pin at
-SS (with at most 80 ps of skew), and the Liberty models include that insertion.
-The port budgets of the NIC side are these shares of the period, counted from
-the mean clock arrival at the block's port registers.
+DRAM controller must run on the same PLL output as the block in each mode.
+
+The top balances its own clock tree against the block's insertion, measured
+from the block's clock pin to its registers and macro clock pins on the
+routed layout (``make check-clocks-final``, run route-12-4). The mean is the
+arrival that the port budgets count from. The ``clk_core`` tree misses its
+budget of 350 ps insertion and 80 ps skew at SS, and this is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS mean / latest (ps)
+     - TT mean / latest (ps)
+     - FF mean / latest (ps)
+   * - 400g
+     - ``clk_fast``
+     - 361 / 398
+     - 294 / 329
+     - 260 / 296
+   * - 200g
+     - ``clk_slow``
+     - 361 / 397
+     - 294 / 329
+     - 259 / 295
+   * - shift
+     - ``scan_clk``
+     - 364 / 392
+     - 296 / 322
+     - 261 / 285
+   * - every mode
+     - ``clk_host``
+     - 293 / 309
+     - 238 / 250
+     - 210 / 220
+   * - every mode
+     - ``clk_ring``
+     - 133 / 145
+     - 103 / 114
+     - 88 / 97
+
+Constraints at the top
+======================
+
+Each mode is timed with its own constraints. The top must give the block the
+clocks, the constant test inputs and the outside part of every port budget
+below, and it must time every mode at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks (period)
+     - Constant inputs
+   * - 400g
+     - ``clk_fast`` 1.111 ns, ``clk_slow`` 1.667 ns, ``clk_host`` 1.0 ns,
+       ``clk_ring`` 10 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - 200g
+     - as 400g
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - shift
+     - ``scan_clk``, ``clk_host`` and ``clk_ring`` 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+
+The select of the clock mux is held in two of the block's own flops, so the
+block's constraints fix the mode on their outputs. The top needs no case
+analysis inside the block when it uses the Liberty model of the mode. The
+block is timed with 3% of each period as setup uncertainty, 8 ps as hold
+uncertainty and 5% on-chip variation (10% on its typical-only macros).
+
+The port budgets give the NIC side these shares of the period, counted from
+the mean clock arrival at the block's port registers (the table above).
 
 .. list-table::
    :header-rows: 1
@@ -66,14 +148,36 @@ the mean clock arrival at the block's port registers.
      - 45% of the core clock (500 ps in 400G, 750 ps in 200G)
    * - ``ring_*``
      - 40% of ``clk_ring``
+   * - ``scan_in``, ``scan_out``
+     - 40% of the chain's clock (chains 0 to 4 core, 5 and 6 ``clk_host``,
+       7 ``clk_ring``)
+
+The block's constraints assume a BUFx4 driver at each input and 4 fF at each
+output. The reset pins are asynchronous, and the block bounds each of them
+at 1 ns into its own synchronizer.
 
 Resets
 ======
 
 ``rst_core_n``, ``rst_host_n`` and ``rst_ring_n`` are active low and may be
-asserted asynchronously. Each is synchronized inside the block. Their minimum
-lengths and what each does alone are given in *Isonoe-RPF interfaces*, section
-Resets.
+asserted asynchronously. Each is synchronized inside the block and takes
+effect four cycles of its own clock after the pin falls. What each does alone
+is given in *Isonoe-RPF interfaces*, section Resets, with these minimum
+lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Held low for at least
+   * - ``rst_core_n``
+     - 32 cycles of the core clock
+   * - ``rst_host_n``
+     - 32 ``clk_host`` cycles and 32 core clock cycles
+   * - ``rst_ring_n``
+     - 32 ``clk_ring`` cycles
+   * - all three together (full reset)
+     - 32 ``clk_ring`` cycles (320 ns)
 
 At power-up, start all four functional clocks first, then assert the three
 resets together for at least 32 ``clk_ring`` cycles (320 ns). Only this full
@@ -176,35 +280,128 @@ arriving word by four ring cycles and holds up to two commands (four words),
 and a command that finds no room is dropped. Software must keep at most one
 command in flight on the ring. A command cut by a ring reset is dropped whole.
 
-Hand-off views
-==============
+Keep-out
+========
 
-The Makefile builds the hand-off views from the final layout.
+The keep-out for the NIC's process and thermal monitor is x 88.572 to
+118.572 um and y 0 to 30 um from the block's lower left corner. The block has
+no cells there and no shapes on M1 to M5, and the LEF leaves those layers
+open over it, so the top can place the monitor against the south edge and
+route to it on M1 to M5. M6 to M9 belong to the block there as everywhere
+else (the M6 mesh, M7 signals and the M8 and M9 straps cross it), so nothing
+of the top may be routed over the block on those layers.
+
+Power
+=====
+
+The supply pins are ``VDD`` and ``VSS``, 20 straps each on M9, 1.6 um wide,
+running the full height of the block 10.8 um apart, with ``VSS`` 3.2 um west
+of each ``VDD``. The NIC's grid must reach every strap. The block's own
+static drop, fed at those straps, uses 1.93% on ``VDD`` and 1.44% on ``VSS``
+of the specification's 3% per rail (run route-12-4). The drops of the two
+levels add, so the NIC's grid up to the straps has 1.07% on ``VDD`` and 1.56%
+on ``VSS`` left.
+
+Pin order of the wide ports
+===========================
+
+The three 512-bit buses are placed in bit order by the floorplan, on the
+kit's tracks, 0.288 um apart. The order of every bit, with its edge, layer
+and position, is in ``doc/pin_order.csv``, written by ``flow/pin_order.tcl``
+from the final database of run route-12-4 (``make pin-order`` writes it
+again). Positions are the centres of the pins in R0, from the lower left
+corner of the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout of ``isonoe_rpf``.
-   * - LEF
-     - Abstract with outline, pins, the keep-out and routing obstructions.
-   * - Liberty
-     - Timing model for each mode (400g, 200g, shift) at SS and FF.
-   * - Verilog
-     - Final netlist, with scan chains stitched.
-   * - SPEF
-     - Extracted parasitics of the final layout.
-   * - SDC
-     - The block's constraints for each mode.
-   * - pin order
-     - ``handoff/pins.csv``, generated by the flow.
+   * - Bus
+     - Edge, layer
+     - Order
+     - Pitch (um)
+     - First and last bit (um)
+   * - ``host_rsp_data[255:0]``
+     - north, M5
+     - bit 0 at the west
+     - 0.288
+     - 1.932, 75.372
+   * - ``host_rsp_data[511:256]``
+     - north, M5
+     - bit 256 at the west
+     - 0.288
+     - 131.484, 204.924
+   * - ``fill_data[511:0]``
+     - east, M4
+     - bit 0 at the south
+     - 0.288
+     - 7.068, 154.236
+   * - ``ret_data[511:0]``
+     - west, M4
+     - bit 0 at the south
+     - 0.288
+     - 5.100, 152.268
 
-The pin order of the three wide ports (``host_rsp_data``, ``fill_data`` and
-``ret_data``) is set by the flow. Each bus is placed in bit order, from south to
-north on the east and west edges and from west to east on the north edge, and
-the two halves of ``host_rsp_data`` sit on either side of the other host pins,
-each over its own crossing macros. The order is listed, one row per pin with
-its edge and position, in the generated file ``handoff/pins.csv``, which the
-NIC's routing to each engine follows.
+The host request, snoop and response control pins sit between the two halves
+of ``host_rsp_data``, over the block's hub. ``fill_tag``, ``fill_valid`` and
+``fill_ready`` follow ``fill_data`` to the north, and ``ret_addr``,
+``ret_last``, ``ret_valid`` and ``ret_ready`` follow ``ret_data``.
+
+Hand-off views
+==============
+
+``make views`` builds every view from the final database into
+``build/flow/views`` (one OpenROAD session for each Liberty model and each
+mode's constraints, about seven minutes on two threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``isonoe_rpf.gds``
+     - Layout, with the kit's cells and the SRAM macros as black boxes.
+   * - ``isonoe_rpf.lef``
+     - Abstract: outline, pins, obstructions on M1 to M9 with the keep-out
+       open on M1 to M5.
+   * - ``isonoe_rpf_MODE_CORNER.lib``
+     - Timing model for each mode (400g, 200g, shift) at SS, FF and TT.
+   * - ``isonoe_rpf.v``
+     - Final netlist, with the scan chains stitched.
+   * - ``isonoe_rpf_CORNER.spef``
+     - Parasitics of the final layout, one file for each corner (the kit
+       has one extraction corner, so the three are the same extraction).
+   * - ``isonoe_rpf_MODE.sdc``
+     - The block's constraints of each mode as read on the final layout,
+       with the reference pins of the port budgets written out.
+   * - ``isonoe_rpf_pin_order.csv``
+     - Pin order of the wide ports, as ``doc/pin_order.csv``.
+
+The Liberty models are written by OpenROAD's ``write_timing_model``, each in
+a session with one corner, because with several corners loaded the fast model
+gets the slow clock-to-output delays. The driving cell of the constraints is
+left out when the models are written, because ``write_timing_model`` would
+count it into every arc, through the clock pins too, which hides hold at the
+top. Each model has one clock-to-output delay for each output, so the top
+times hold from the block's outputs with that late delay.
+
+What was not checked
+====================
+
+* The SRAM macros have typical views only, so every timing figure of the
+  block and its models rests on them with a 10% derate and is an estimate.
+* The Liberty models do not agree with the block's own timing within 1%
+  (``tests/liberty_check.sh`` on the views of run route-12-4, 12 inputs and
+  13 outputs in each of 400g, 200g and shift at SS and FF). Every figure of the models
+  is below the block's: setup by 6 to 38 ps, hold by 6 to 27 ps and
+  clock-to-output by 3 to 28 ps (1% to 4%). The setup and hold values equal
+  the block's timing with its on-chip variation left out (``fill_valid`` in
+  400g at SS: -162.8 and 217.2 ps, against -140.3 and 240.1 ps with it).
+  Until the models carry that variation, the top must keep the differences
+  seen here (38 ps of setup and 27 ps of hold) as margin at the block's
+  ports, and note that other ports were not compared.
+* The shift model has no arc for ``scan_in[0]`` to ``scan_in[2]`` nor for
+  ``scan_out[0]`` and ``scan_out[1]``. For ``scan_in[0]`` and ``scan_out[0]``
+  the block's own timing in shift has no ``scan_clk`` path either. The others
+  were not looked at.
+* Placement in MY, and any top-level timing with these models.
+* The mode-switch simulation has not been run on the routed netlist.

@@ -1,5 +1,5 @@
-# Hand-off views of the final block: the LEF abstract, or the Liberty model
-# of one mode at one corner
+# Hand-off views of the final block: the LEF abstract, the constraints of a
+# mode, or the Liberty model of one mode at one corner
 source flow/config.tcl
 source flow/cts_kit.tcl
 set view $::env(VIEW)
@@ -51,6 +51,22 @@ if {$view eq "lef"} {
     exit
 }
 
+# Constraints of a mode
+# Both corners are loaded, so that the port budgets count from the register
+# nearest the mean clock arrival at SS and at FF, as in the final report.
+if {[string match sdc_* $view]} {
+    set mode [string range $view 4 end]
+    read_kit_corners {slow SS fast FF}
+    read_db $build_dir/final.odb
+    read_spef -corner slow $build_dir/final_SS.spef
+    read_spef -corner fast $build_dir/final_FF.spef
+    set ::clock_tree_built 1
+    source flow/sdc_read.tcl
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp -digits 3 $build_dir/views/${design_name}_$mode.sdc
+    exit
+}
+
 # One corner a session
 # With several corners loaded, the fast model gets the slow corner's clock
 # to output times.
@@ -59,14 +75,28 @@ read_kit_corners [list [string tolower $corner] $corner]
 read_db $build_dir/final.odb
 read_spef $build_dir/final_$corner.spef
 
-# Ports without their driving cell
-# write_timing_model counts the SDC's input driver into every arc of the
-# model, which would hide hold at the top, so the command is void here.
-proc ::sta::set_driving_cell {args} {}
-proc ::set_driving_cell {args} {}
-
+# Constraints without port drivers
+# write_timing_model counts the driving cell of an input into every arc of
+# the model, through the clock pins too, which would hide hold at the top.
+# set_driving_cell is void while the SDC is read, under both of its names.
+foreach command {::sta::set_driving_cell ::set_driving_cell} {
+    rename $command ${command}_kept
+    proc $command {args} {}
+}
 set ::clock_tree_built 1
 source flow/sdc_read.tcl
+foreach command {::sta::set_driving_cell ::set_driving_cell} {
+    rename $command {}
+    rename ${command}_kept $command
+}
 set_propagated_clock [all_clocks]
+
+# An input with a driver has a slew at the port, so stop if one is left.
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_property $port slew_max] > 0} {
+        error "[get_full_name $port] still has a driving cell"
+    }
+}
+
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
     $build_dir/views/${design_name}_$view.lib

@@ -1,19 +1,22 @@
 # Routing, the ECO on the routed database, the final files and the hand-off views
 
 FLOW_DIR ?= $(BUILD)/flow
+VIEW_DIR = $(FLOW_DIR)/views
 VIEW_MODES = 400g 200g shift
 VIEW_CORNERS = SS FF TT
-VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/isonoe_rpf_$(mode)_$(corner).lib))
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/isonoe_rpf_$(mode)_$(corner).lib))
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/isonoe_rpf_$(mode).sdc)
+VIEW_COPIES = $(VIEW_DIR)/isonoe_rpf.gds $(VIEW_DIR)/isonoe_rpf.v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/isonoe_rpf_$(corner).spef)
 GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 GDS_CELLS = $(addprefix $(GDS_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-.PHONY: route eco final gds views
+.PHONY: route eco final gds views pin-order
 
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-views: $(FLOW_DIR)/views/isonoe_rpf.lef $(VIEW_LIBS)
+views: $(VIEW_DIR)/isonoe_rpf.lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_DIR)/isonoe_rpf_pin_order.csv
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
 		flow/config.tcl
@@ -69,15 +72,47 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream_gds.py
 	@grep -E '^(Black boxes|Keep-out)' $(FLOW_DIR)/logs/gds.log
 
 # Views, one session for each mode and corner
-$(FLOW_DIR)/views/isonoe_rpf.lef: $(FLOW_DIR)/final.odb flow/views.tcl
+$(VIEW_DIR)/isonoe_rpf.lef: $(FLOW_DIR)/final.odb flow/views.tcl
 	@mkdir -p $(FLOW_DIR)/logs
-	VIEW=lef $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/view_lef.log flow/views.tcl > /dev/null \
-		|| (tail -n 5 $(FLOW_DIR)/logs/view_lef.log; exit 1)
+	VIEW=lef $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/view_lef.log flow/views.tcl > $(FLOW_DIR)/logs/view_lef.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/view_lef.out; exit 1)
 
-$(FLOW_DIR)/views/isonoe_rpf_%.lib: $(FLOW_DIR)/final.odb $(wildcard constraints/*.sdc) flow/views.tcl flow/cts_kit.tcl \
+$(VIEW_DIR)/isonoe_rpf_%.lib: $(FLOW_DIR)/final.odb $(wildcard constraints/*.sdc) flow/views.tcl flow/cts_kit.tcl \
 		flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	VIEW=$* $(FLOW_ENV) SDC_FILE=constraints/isonoe_rpf_$(firstword $(subst _, ,$*)).sdc \
-		$(OPENROAD) -log $(FLOW_DIR)/logs/view_$*.log flow/views.tcl > /dev/null \
-		|| (tail -n 5 $(FLOW_DIR)/logs/view_$*.log; exit 1)
+		$(OPENROAD) -log $(FLOW_DIR)/logs/view_$*.log flow/views.tcl > $(FLOW_DIR)/logs/view_$*.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/view_$*.out; exit 1)
 	@echo "$@: $$(grep -c " pin(" $@) pins"
+
+# The constraints as read on the final layout, with the reference pins of the
+# port budgets resolved, so that they stand without the signoff helpers
+$(VIEW_DIR)/isonoe_rpf_%.sdc: $(FLOW_DIR)/final.odb $(wildcard constraints/*.sdc) flow/views.tcl flow/cts_kit.tcl \
+		flow/sdc_read.tcl flow/config.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	VIEW=sdc_$* $(FLOW_ENV) SDC_FILE=constraints/isonoe_rpf_$*.sdc \
+		$(OPENROAD) -log $(FLOW_DIR)/logs/view_sdc_$*.log flow/views.tcl > $(FLOW_DIR)/logs/view_sdc_$*.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/view_sdc_$*.out; exit 1)
+
+$(VIEW_DIR)/isonoe_rpf.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/isonoe_rpf.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEW_DIR)/isonoe_rpf_%.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final_$*.spef $@
+
+# Pin order of the wide ports. make pin-order copies it to doc/pin_order.csv,
+# which is committed.
+$(VIEW_DIR)/isonoe_rpf_pin_order.csv: $(FLOW_DIR)/final.odb flow/pin_order.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(@D)
+	PIN_ORDER_DB=$< PIN_ORDER_FILE=$@ PIN_ORDER_RUN="$(if $(RUN_NAME),run $(RUN_NAME),$<)" \
+		$(OPENROAD) -log $(FLOW_DIR)/logs/view_pin_order.log flow/pin_order.tcl > $(FLOW_DIR)/logs/view_pin_order.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/view_pin_order.out; exit 1)
+
+pin-order: $(VIEW_DIR)/isonoe_rpf_pin_order.csv
+	cp $< doc/pin_order.csv

@@ -28,6 +28,7 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	tests/liberty_check.sh $(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad CHECKS_DB=$(FLOW_DIR)/final.odb || status=1; \
 	exit $$status
