@@ -17,7 +17,9 @@ set_propagated_clock [all_clocks]
 
 # Timing repair at both corners
 estimate_parasitics -placement
-repair_design
+with_constant_inputs_free {
+    repair_design
+}
 repair_timing -setup -setup_margin 0
 # Hold repair may stop at its buffer limit with endpoints left. That is
 # reported, not fatal, so that the tree and its timing can be judged.

@@ -89,7 +89,9 @@ global_route -start_incremental
 # the route that they get. With margins of 10 ps and no slew margin, the first
 # routed ECO left 3 setup endpoints at -2.8 ps and 6 pins over the slew limit
 # (up to 391 ps against 320), on wire buffers that this step had added.
-repair_design -slew_margin 20 -cap_margin 20
+with_constant_inputs_free {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin 20
 # Hold repair may stop at its buffer limit with endpoints left. That is
 # reported, not fatal, so that the routed database is still written.
@@ -98,7 +100,9 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]
 }
 
 # Hold buffers load the nets that they split, so slew is repaired again.
-repair_design -slew_margin 20 -cap_margin 20
+with_constant_inputs_free {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 set after [join [slack_lines] "; "]
 puts "After repair, estimated: $after"
 

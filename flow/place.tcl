@@ -24,21 +24,12 @@ source flow/scan_stitch.tcl
 write_db $build_dir/global_place.odb
 
 # Port buffers, electrical repair and detailed placement
-# scan_en and test_mode are constant in every mode's case analysis, and both
-# buffer_ports and repair_design pass over constant nets, which would leave
-# scan_en unbuffered on every SE pin. The case is lifted while they run.
-set held {}
-foreach port {scan_en test_mode} {
-    lappend held $port [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]]
+with_constant_inputs_free {
+    buffer_ports -inputs -outputs
+    estimate_parasitics -placement
+    repair_design
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
-buffer_ports -inputs -outputs
-estimate_parasitics -placement
-repair_design
 detailed_placement
-foreach {port value} $held {
-    set_case_analysis $value [get_ports $port]
-}
 optimize_mirroring
 check_placement -verbose
 global_connect
