@@ -153,14 +153,37 @@ puts "Clock buffers resized: [size_clock_buffers]"
 puts "Leaf buffers moved to their sinks: [center_leaf_buffers 10.0]"
 puts "Wide leaves split: [split_wide_leaves 40.0]"
 
+# Spaced trunk and H-tree wires
+# From the mux to the taps a clock net runs up to 160 um between buffers, so
+# a large part of its delay is wire. At twice the spacing it loses much of
+# its coupling capacitance. A wider wire would also cut the resistance, but
+# the kit allows no even multiple of the minimum width on M4 to M7, and a via
+# must be as wide as the wire it lands on.
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
+set spaced_rule [$block findNonDefaultRule clock_spaced]
+set spaced_nets [list $trunk $north_trunk]
+foreach name {host_pin host_trunk_0 host_trunk_1} {
+    lappend spaced_nets [$block findNet $name]
+}
+dict for {depth nets} $::tree_levels {
+    lappend spaced_nets {*}$nets
+}
+foreach net $spaced_nets {
+    $net setNonDefaultRule $spaced_rule
+}
+puts "Trunk and H-tree nets at double spacing: [llength $spaced_nets]"
+
 # The trunk and tap buffers went in at free points, not on rows, so they are
 # legalized before their delays are measured.
 detailed_placement
 
 # Macro clock pins, early
+# Hung at a 30 ps lead, the macros of run route-12-4 came out 17 to 80 ps
+# ahead of the register mean once routed, which set the skew. They now aim
+# 15 ps ahead.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets core_tree*] clk_host $host_taps]
+hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets core_tree*] clk_host $host_taps] 15e-12
 
 # Leaf balance
 # The tree builder balances each listed net on its own, so the gated trees
@@ -174,6 +197,9 @@ foreach round {1 2 3} {
     }
     detailed_placement
 }
+
+# Scan chains by tap and leaf
+source flow/scan_restitch.tcl
 check_placement
 write_db $build_dir/cts_tree.odb
 
