@@ -2,9 +2,10 @@
 
 FLOW_DIR ?= $(BUILD)/flow
 CTS_MODES = 400g 200g shift
-CTS_TREE_SCRIPTS = flow/cts_tree.tcl flow/cts_kit.tcl flow/cts_trunk.tcl flow/cts_hang.tcl flow/cts_balance.tcl
+CTS_TREE_SCRIPTS = flow/cts_tree.tcl flow/cts_kit.tcl flow/cts_trunk.tcl flow/cts_hang.tcl flow/cts_balance.tcl \
+	flow/scan_restitch.tcl
 
-.PHONY: cts-tree cts check-clocks check-tree
+.PHONY: cts-tree cts check-clocks check-tree report-hold
 
 cts-tree: $(FLOW_DIR)/cts_tree.odb
 cts: $(FLOW_DIR)/cts.odb
@@ -37,4 +38,18 @@ check-clocks: $(FLOW_DIR)/cts.odb
 			$(OPENROAD) -log $(FLOW_DIR)/logs/clock_tree_$$mode.log tests/clock_tree_report.tcl \
 			> $(FLOW_DIR)/logs/clock_tree_$$mode.out || status=1; \
 		grep -E '^(PASS|FAIL|NOTE)' $(FLOW_DIR)/logs/clock_tree_$$mode.out || tail -n 3 $(FLOW_DIR)/logs/clock_tree_$$mode.out; \
+	done; exit $$status
+
+# Hold endpoints before repair by path class, at FF in each mode, with the
+# hold buffers that the repair stage put on each class. In shift the clock
+# gates' scan enable is left free, since OpenSTA passes no edge through a
+# gate whose enable is held at 1.
+report-hold: $(FLOW_DIR)/cts_tree.odb $(FLOW_DIR)/cts.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	@status=0; for mode in $(CTS_MODES); do \
+		gates=; [ $$mode = shift ] && gates=HOLD_GATES_OPEN=1; \
+		env $$gates HOLD_DB=$(FLOW_DIR)/cts_tree.odb HOLD_REPAIRED_DB=$(FLOW_DIR)/cts.odb HOLD_MODE=$$mode \
+			SDC_FILE=constraints/isonoe_rpf_$$mode.sdc $(OPENROAD) -log $(FLOW_DIR)/logs/hold_$$mode.log \
+			tests/hold_classes.tcl > $(FLOW_DIR)/reports/hold_classes_$$mode.txt || status=1; \
+		grep -E '^(PASS|FAIL)' $(FLOW_DIR)/reports/hold_classes_$$mode.txt; \
 	done; exit $$status

@@ -146,3 +146,239 @@ repair then needed 4,356 buffers instead of 9,222, but the repair stage's
 own report (both corners in one session) gave setup of -47.8 ps (TNS
 -5.72 ns) against -4.4 ps (TNS -8.5 ps) for cts-12-9. The cause was not
 traced, and the change was not kept.
+
+The clk_core path, read on the routed layout
+============================================
+
+Run route-12-4's latest ``clk_core`` sink at SS, extracted, is a register
+behind a clock gate of the north half (``sequencer.remote_store[5]``). Its
+clock path, from ``report_checks -format full_clock_expanded``::
+
+    clk_fast (in)                            2.5    2.5
+    clk_fast_pin_buffer/Y   BUFx6f          15.2   17.7
+    clock_mux/clk_fast_gate/Y AND2x2        17.1   34.8
+    clock_mux/clk_core_combine/Y OR3x2      19.4   54.3
+    core_trunk_0_buffer/Y   BUFx16f         20.6   74.8
+    core_trunk_1_buffer/Y   BUFx16f         69.1  143.9
+    core_gates_1_buffer/Y   BUFx24          46.4  190.4
+    core_gates_1_10_buffer/Y BUFx16f        59.6  250.0
+    core_gates_1_10_11_buffer/Y BUFx16f     62.4  312.4
+    sequencer.remote_store[5].gate.gate/GCLK ICGx2  41.6  354.0
+    clkbuf_0_sequencer.remote_clock[5]/Y    19.1  373.1
+    clkbuf_1_0__f_sequencer.remote_clock[5]/Y 21.2  394.2
+    sequencer.remote_store[5].rpage[0]/CLK   3.7  397.9
+
+The sinks spread as follows (ps, SS, extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min
+     - 1%
+     - Median
+     - 99%
+     - Max
+   * - registers
+     - 9,220
+     - 313
+     - 319
+     - 361
+     - 394
+     - 398
+   * - macro clock pins
+     - 28
+     - 281
+     - 281
+     - 319
+     - 344
+     - 344
+
+Of the 1,001 sinks over 380 ps, 922 are behind clock gates (the scoreboard
+bitmaps, the order entries, the sequencer's remote store and the response
+data lanes). The skew of 117 ps is the latest gated register against the
+earliest macro, which was hung 80 ps ahead of the register mean against a
+planned 30.
+
+The trunk and the first H-tree levels were routed mostly on M5 (the trunk
+net ``core_trunk_0``: 139 um on M5 and 18 um on M4), at the minimum width.
+At M5's 19.3 ohm/um and 0.17 fF/um, 100 um of trunk driven by a BUFx16f
+into a 4 fF load takes about 21 ps (0.38 RC of the wire, 0.69 R times the
+load, and the driver's share), and the 158 um of ``core_trunk_0`` about
+38 ps of its 69 ps stage.
+
+Attempt a: wire
+---------------
+
+The plan was double width and spacing on M4 to M7 for the trunk and H-tree
+nets, which would halve the resistance and take the trunk's 100 um from
+about 21 ps to about 12 ps. The kit's rules forbid it: its DRC deck flags any
+M4 to M7 wire whose width is an even multiple of the minimum (rules M4.W.3 to
+M7.W.3), its LEF allows only 1, 5 and 9 times the minimum width on M4 and
+M5, and a via must be exactly as wide as the wire it lands on
+(V3.M4.AUX.2). A first trial with a double-width rule was stopped as its routing began,
+for that reason.
+
+What stays is double spacing, with the minimum width, on the 97 trunk and
+H-tree nets (``clock_spaced`` in ``flow/cts_tree.tcl``). It removes much of
+the coupling capacitance: if half of M5's 0.17 fF/um is coupling to the
+neighbours, and double spacing halves that, the wire loses about a quarter
+of its capacitance, so about 9 ps of the trunk's 38 ps of wire delay and 5
+to 8 ps of each of the three gate H-tree stages, or some 25 ps on the
+latest path. The tree stage cannot show it, since it estimates every clock
+net at M5's RC, so it is judged after routing. In the same run the macros
+aim 15 ps ahead of the register mean instead of 30.
+
+Trial route-12-5t (the placed database of route-12-4, the tree of this
+section, routed and extracted, before the ECO) read with
+``tests/clock_tree_report.tcl`` on its route SPEF, 400g:
+
+.. list-table:: ``clk_core`` from the pin (ps)
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Insertion
+     - Skew
+     - Register mean
+     - Macros
+   * - route-12-4 (final, after the ECO)
+     - SS
+     - 398
+     - 117
+     - 361
+     - 281 to 344
+   * - route-12-5t (route stage)
+     - SS
+     - 387
+     - 111
+     - 346
+     - 276 to 324
+   * - route-12-4 (final, after the ECO)
+     - FF
+     - 296
+     - 91
+     - 260
+     - 204 to 257
+   * - route-12-5t (route stage)
+     - FF
+     - 289
+     - 87
+     - 248
+     - 202 to 249
+
+Double spacing took 11 ps off the latest path at SS, under half of the 25 ps
+estimated, and 15 ps off the register mean. The macros still came out 22 to
+70 ps ahead of the mean against the 15 ps aimed for at the tree stage, so
+the skew is still set by the earliest macro and the latest gated register.
+The route stage's own slack improved as well (setup -25.3 against -38.9 ps
+at SS, hold -16.1 against -27.1 ps at FF, before the ECO). The change is
+kept. ``clk_core`` stays over both limits.
+
+Attempts b (one buffered level fewer, gates fed from the last H-tree level)
+and c (a landscape outline) were not run.
+
+Scan hops and hold buffers
+==========================
+
+Hold repair after the trees of route-12-4 added 9,827 buffers.
+``tests/hold_classes.tcl`` (``make report-hold``) counts the hold endpoints
+of the tree database before repair by class, at FF with placement
+parasitics, and follows each hold buffer of the repaired database to the
+endpoints that it delays. In 400g (200g is the same apart from the ports):
+
+.. list-table:: route-12-4's tree database, 400g, FF, margin 10 ps
+   :header-rows: 1
+
+   * - Class
+     - Below 0
+     - Below the margin
+     - Worst (ps)
+     - Hold buffers
+   * - scan hop across H-tree taps
+     - 1,210
+     - 1,718
+     - -50.2
+     - 4,787 (every scan hop)
+   * - scan hop under one tap, across leaves
+     - 123
+     - 945
+     - -10.0
+     -
+   * - scan hop under one leaf
+     - 0
+     - 0
+     -
+     -
+   * - functional path across taps
+     - 58
+     - 348
+     - -31.4
+     - 151
+   * - into a macro
+     - 246
+     - 473
+     - -24.7
+     - 838
+   * - from an input port (mostly ``fill_data``)
+     - 544
+     - 704
+     - -40.5
+     - 4,021
+   * - total
+     - 2,181
+     - 4,217
+     - -50.2
+     - 9,827
+
+A scan hop has no logic: at FF its clock to QN is 33 ps, against 5.3 ps of
+hold, 8 ps of uncertainty and the 10 ps margin, so the capture clock may be
+at most about 10 ps later than the launch clock, plus the common path
+credit. The chains were stitched along rows at placement, before any tree
+existed, so 2,434 hops joined flops under different H-tree taps, whose early
+arrivals at FF differ by up to 60 ps (south taps 223 to 226 ps, north ones
+254 to 259 ps). For example ``lookup.c4[22]/SI`` is fed from a flop 5.4 um
+away across the half boundary: launch through the gated tree at 215.5 ps,
+capture through ``core_tree_1_10_00`` at 291.7 ps, a common path of the
+trunk only, slack -50.2 ps.
+
+The fix is ``flow/scan_restitch.tcl``, at the end of the tree stage: each
+domain's flops are ordered by tap, then by leaf, then by position, and cut
+into the same chains of the same lengths, never ending on a synchronizer's
+first stage. Buffers that the old hops left without a load are removed (24).
+On a copy of route-12-4's placed database, through the repair stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - route-12-4
+     - restitched (cts-12-14)
+   * - hops under one leaf, one tap, across taps
+     - 3,277, 5,533, 2,434
+     - 10,316, 867, 61
+   * - scan hops below the margin (below 0)
+     - 2,663 (1,333)
+     - 69 (9)
+   * - hold buffers
+     - 9,827
+     - 5,341
+   * - cells after the repair stage
+     - 64,176
+     - 59,679
+   * - setup, hold after the repair stage (ps, estimated)
+     - +4.3, +7.0
+     - +1.9, +7.0
+
+The chain check of ``tests/check_floorplan.tcl`` passes on cts-12-14's
+database (5 x 1,844, 2 x 910, 212 flops, every scan flop on a chain).
+``tests/hold_classes.tcl`` fails when its endpoint search is cut short
+(``HOLD_PATH_LIMIT=1000``: "classes hold 1189 and 1300 endpoints, the design
+2181 and 4217"). The port class (4,021 buffers, with the input delay's
+minimum at 0 from the clock's mean arrival) is the largest left, and its
+cause was not analysed. Freeing the kit's HB hold cells was traced on the
+same database: the repair stage used 4,714 HB4xp67, whose 119 ps at SS
+(against 45 ps for the BUFx2 it replaced) took a 512-bit enable path of the
+host response from +16.8 to -42.9 ps, so the resizer's hold repair does not
+seem to charge an HB cell's slow-corner delay to setup. They stay barred.
