@@ -5,7 +5,8 @@ Isonoe-RPF design review
 The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
 review. R11 to R16 come from a second reading of the plan and the
-requirements, in which nothing was run. Every fix is part of *Isonoe-RPF
+requirements, in which nothing was run. R17 and R18 come from the reset tests
+of the frozen RTL. Every fix is part of *Isonoe-RPF
 specification*. The last column names the Murphi runs of *Isonoe-RPF protocol
 models* (the passing runs and the variant that fails without the fix), the
 testbench runs (``+test=NAME``), the unit testbenches in ``tests/unit`` and
@@ -70,7 +71,11 @@ the flow's checks. A clock tree check that is not written yet is marked so.
        advances at the end of each core reset alone and stale fills are
        dropped unwritten. The credit count is kept and keeps counting.
      - ``messages``, ``messages-epoch-drop``, ``messages-credits-kept``,
-       ``+test=core_reset``
+       ``+test=core_reset`` (minimum length under traffic, with a fill, a
+       credit and a request offered in the first cycle after it),
+       ``+test=resets_together`` (a core reset at every core cycle across a
+       read and a snoop, answered without and with data through the response
+       crossing)
    * - R6
      - A core reset alone with 16 pages filling leaves the table saying
        filling while the slots are clear. Reads wait on slots that no get will
@@ -88,8 +93,11 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - serious
      - A drained switch sequence with status on the ring. The live select is
        held in the core and changes only on the ring command.
-     - ``+test=mode_switch``, ``+test=ring_reset``, ``rpf_clock_mux_tb``
-       (phase widths at the mux output)
+     - ``+test=mode_switch``, ``+test=ring_reset`` (minimum length under
+       traffic, a command in the first cycle after it), ``+test=resets_together``
+       (a ring reset at every ring cycle and a core reset at every core cycle
+       of a ring command's core access), ``rpf_clock_mux_tb`` (phase widths at
+       the mux output)
    * - R8
      - ``clk_core`` insertion at SS with LVT cells, from the pin to a gated
        north-band sink: pin buffer 21, three-level mux 118, trunk about 200,
@@ -148,7 +156,12 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - serious
      - A host reset alone discards every host request held in the core, and
        the request ports stay not ready until the core acknowledges the flush.
-     - ``+test=host_reset``, ``+test=resets_together``, ``rpf_host_if_tb``
+     - ``+test=host_reset`` (minimum length with reads waiting, and under
+       traffic with a request and a snoop offered in the first cycle after
+       it), ``+test=resets_together`` (a host reset at every host cycle across
+       a read and a snoop, a core reset at every core cycle of the flush
+       handshake, a second host reset at every host cycle of it),
+       ``rpf_host_if_tb``
    * - R14
      - The live select has no workable reset. If the core reset sets it, a
        core reset alone in 200G switches to 400G under a transport still on
@@ -158,7 +171,10 @@ the flow's checks. A clock tree check that is not written yet is marked so.
        a full reset, which the core recognises when all three resets are
        asserted at once.
      - ``+test=core_reset`` (200G kept), ``+test=ring_reset``,
-       ``+test=resets_together``
+       ``+test=resets_together`` (a full reset at its minimum length from
+       200G, the first one from the state that random inputs leave without a
+       reset, and each pair of resets together at their minimum lengths),
+       ``rpf_host_reset_copies_tb`` (from a random state of every flop)
    * - R15
      - An eviction of filling page P is held, and a later read of P passes it.
        Once P has retired the read finds it local and is redirected to DRAM,
@@ -180,3 +196,23 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - the skew and insertion report at the clock tree stage (macro arrival
        against the register mean), not written yet, then sign-off hold at FF
        after routing
+   * - R17
+     - The host reset reaches ``clk_core`` through two synchronizers, one for
+       the full reset detection and one for the host flush. A metastable
+       first flop puts them a core cycle apart at either edge.
+     - none found
+     - None needed. Each decision reads one copy and a level that lasts tens
+       of core cycles, so a cycle's shift changes no outcome (*Isonoe-RPF
+       specification*, Host reset in the core domain).
+     - ``rpf_host_reset_copies_tb`` (16 offsets of the top copy, from one
+       cycle ahead to two behind at each edge, and ``+stuck_copy``, which
+       must fail)
+   * - R18
+     - A ring reset of one cycle, below the specified 32, stops a node
+       between a forwarded header and its data word. The next node takes the
+       following command's header as that data word, so that command is lost
+       and its data word is read as a header.
+     - minor (outside the specified reset)
+     - None in the RTL. *Isonoe-RPF specification* states that a ring reset
+       shorter than about six cycles can break the framing.
+     - ``rpf_ring_node_tb`` with ``+reset_cycles=1``, a listed miss

@@ -210,7 +210,9 @@ Response port (north, ``clk_host``)
 
 Every accepted request and every accepted snoop gets exactly one response,
 unless a reset discards it (see Resets). Responses may leave in any order,
-and the host matches them by tag. The host should not reuse a tag while it is
+and the host matches them by tag. No bound is set on when a response leaves,
+after its request or after ``host_rsp_ready`` has made room in the response
+crossing, so the host must not depend on that latency. The host should not reuse a tag while it is
 outstanding. If it does, the two responses are told apart only by order of
 arrival, which is then free.
 
@@ -595,7 +597,13 @@ filling, nothing is written and ``TBL_CMD`` bit 14 is set. A ``TBL_CMD`` read
 returns the entry as the pipeline sees it (the newest write included).
 While a table command is busy, a ring access to any ``TBL_*`` register is
 held and completes after the command, so the ring command simply takes
-longer.
+longer. With one command in flight on the ring this cannot be seen. A table
+command ends within about a dozen core cycles of its ``TBL_CMD`` write
+(waiting at most for the queued turns to local and one bank conflict), while
+the next command reaches the core no sooner than nine ring cycles after that
+write has been carried out: two to bring the done state to the ring side, two
+to send the answer, four of arrival delay and one to raise the request. That
+is 54 core cycles in 200G and 81 in 400G.
 
 Where requests meet
 -------------------

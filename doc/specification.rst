@@ -673,7 +673,11 @@ Minimum lengths
        the synchronizer takes to release, and are kept only if the reset seen
        then is low. A command sent in the first cycle after ``rst_ring_n``
        rises is therefore taken whole, and a shorter reset can leave a command
-       that is still in the delay alive.
+       that is still in the delay alive. A reset of fewer than about six ring
+       cycles can also stop a node between a forwarded header and its data
+       word, and the next node then takes the following command's header as
+       that data word. The ring node's unit testbench loses framing this way
+       at 1 to 5 cycles and keeps it from 6 to 31 (three seeds each).
    * - full reset
      - all three overlapping for 320 ns
      - The ring reset reaching the core (30 ns plus two core cycles), the
@@ -704,6 +708,43 @@ A core reset during the handshake drops the acknowledge, and the core
 acknowledges again after its reset. After a full reset the ready outputs
 therefore wait for the acknowledge too. Fetches already under way are not
 affected.
+
+Host reset in the core domain
+-----------------------------
+
+The synchronized host reset is brought into ``clk_core`` twice, each time
+through its own two-flop ``rpf_sync``. The copy at the top of the block feeds
+only the full reset detection in ``rpf_mode_ctrl``, and the copy in
+``rpf_host_if`` feeds only the host flush and the clearing of the three
+crossings. A metastable first flop can put the two copies one core cycle apart
+at either edge of the host reset. Neither decision reads both copies, and
+each one looks at a level that lasts much longer than that cycle:
+
+* The flush starts on the first cycle that its copy is high and ends only
+  after its copy is low again and the acknowledge has been seen. The host
+  side waits for the flush to be seen busy and then idle, whichever cycle
+  that is.
+* A full reset is recognised in every cycle in which the core reset and both
+  copies of the other resets are high. A full reset overlaps the three resets
+  for 320 ns, about 290 core cycles in 400G, so a shift of one cycle at either
+  end changes nothing. The persistent registers are initialised in every one
+  of those cycles, and the flag that keeps the epoch from advancing is set in
+  the first of them.
+* A host reset alone, or with a core reset alone, never meets a high ring
+  reset, so its copy never makes a full reset.
+
+Resets that overlap for only a cycle or two are taken as a full reset or not
+depending on where each synchronizer resolves. A single synchronizer would
+leave the same choice, so the two copies add no case of their own. The unit
+testbench ``rpf_host_reset_copies_tb`` drives the copy at the top from the
+``rpf_host_if`` copy moved by one core cycle ahead to two behind, separately
+at the rising and the falling edge (16 offsets), from a random state of every
+flop. At each offset it runs a host reset alone, a host reset together with a
+core reset, and a full reset, all at their minimum lengths, and checks the
+flush, the ready outputs within 64 host cycles, a snoop answered after the
+reset, and the persistent registers (epoch, credits and the select). Every
+offset passes. With ``+stuck_copy`` the top copy never sees the host reset and
+the testbench fails, because the full reset is not recognised.
 
 Link restart after a core reset
 -------------------------------

@@ -153,6 +153,9 @@ module isonoe_rpf_tb;
   event host_sampled;
   event ring_sampled;
 
+  // random inputs on every port, before the first reset
+  bit scramble;
+
   // reset windows in which the ports must be quiet
   bit core_reset_quiet;
   bit host_reset_quiet;
@@ -294,6 +297,14 @@ module isonoe_rpf_tb;
   task automatic core_drive();
     int pick;
     int due_index;
+    if (scramble) begin
+      get_credit = rng.chance(50);
+      fill_valid = rng.chance(50);
+      fill_tag = 15'(rng.next());
+      for (int i = 0; i < 16; i++) fill_data[32*i +: 32] = rng.next();
+      ret_ready = rng.chance(50);
+      return;
+    end
     get_credit = 0;
     due_index = -1;
     if (!credit_stall)
@@ -454,6 +465,14 @@ module isonoe_rpf_tb;
   endfunction
 
   task automatic host_drive();
+    if (scramble) begin
+      host_req_valid = rng.chance(50);
+      host_req_data = {rng.next(), rng.next(), rng.next()};
+      host_snp_valid = rng.chance(50);
+      host_snp_data = 67'({rng.next(), rng.next(), rng.next()});
+      host_rsp_ready = rng.chance(50);
+      return;
+    end
     if (!req_presenting && request_queue.size() > 0 && model.outstanding.size() < host_max_outstanding &&
         host_cycle >= last_request_cycle + request_queue[0].delay) begin
       host_op_t op;
@@ -544,7 +563,10 @@ module isonoe_rpf_tb;
       @(posedge clk_ring);
       ring_cycle++;
       #(1.0);
-      if (ring_tx.size() > 0) begin
+      if (scramble) begin
+        ring_in_valid = rng.chance(50);
+        ring_in_data = 16'(rng.next());
+      end else if (ring_tx.size() > 0) begin
         ring_in_valid = 1;
         ring_in_data = ring_tx.pop_front();
         if (trace) $display("%0.3f ring in  %04h", $realtime, ring_in_data);
@@ -890,7 +912,7 @@ module isonoe_rpf_tb;
       return 6.0 * core_period() + 6.0 * host_period_ns;
     endfunction
 
-    task reset_core(int cycles, bit offer_request = 0, logic [39:0] offer_page = '0);
+    task reset_core(int cycles, bit offer_request = 0, logic [39:0] offer_page = '0, bit offer_core = 0);
       realtime t_assert;
       realtime hold_ns;
       bit exempt_before;
@@ -907,6 +929,19 @@ module isonoe_rpf_tb;
       tbl_shadow_valid = 0;
       core_reset_quiet = 1;
       if ($realtime < t_assert + hold_ns) #(t_assert + hold_ns - $realtime);
+
+      // a fill and a credit offered in the first core cycle after the reset
+      if (offer_core) begin
+        if (!fill_presenting && transport_pool.size() > 0) begin
+          fill_current = transport_pool.pop_front();
+          fill_presenting = 1;
+        end
+        if (credit_due.size() > 0) begin
+          credit_due.sort();
+          credit_due[0] = core_cycle + 1;
+        end
+        if (!fill_presenting || credit_due.size() == 0) fail("nothing to offer on the core ports after a core reset");
+      end
       core_reset_quiet = 0;
       rst_core_n = 1;
       model.core_reset_end($realtime);
@@ -915,7 +950,8 @@ module isonoe_rpf_tb;
       fill_ready_exempt = exempt_before;
     endtask
 
-    task reset_host(int cycles, bit offer_request = 0, logic [39:0] offer_page = '0);
+    task reset_host(int cycles, bit offer_request = 0, logic [39:0] offer_page = '0, bit offer_snoop = 0,
+                    bit check_ready = 1);
       realtime t_assert;
       realtime hold_ns;
       realtime released;
@@ -932,10 +968,22 @@ module isonoe_rpf_tb;
       rst_host_n = 1;
       released = $realtime;
       if (offer_request) host_read(offer_page, 0);
+      if (offer_snoop) host_snoop(offer_page);
+      if (!check_ready) return;
       wait_host(1);
       while (!host_req_ready && $realtime < released + 72.0 * host_period_ns) @(host_sampled);
       if (!host_req_ready && rst_core_n)
         fail("host_req_ready still low 72 host cycles after the host reset ended");
+    endtask
+
+    // After resets that overlap, ready returns within the interface's 64 host cycles of the last
+    task ready_after_resets(string what);
+      realtime released;
+      released = $realtime;
+      wait_host(1);
+      while (!(host_req_ready && host_snp_ready) && $realtime < released + 72.0 * host_period_ns) @(host_sampled);
+      if (!(host_req_ready && host_snp_ready))
+        fail($sformatf("%s: host ports still not ready 72 host cycles after the last reset ended", what));
     endtask
 
     task reset_ring(int cycles, bit offer_command = 0);
@@ -1911,7 +1959,7 @@ module isonoe_rpf_tb;
           if (model.slot_owner[slot] != null) filling.push_back(model.slot_owner[slot].page);
         if (filling.size() == 0) fail("no page filling at the core reset");
 
-        reset_core(MIN_RESET_CYCLES + round, 1, pool[47]);
+        reset_core(MIN_RESET_CYCLES + round, 1, pool[47], 1);
         expect_reg(REG_RKEY_LO, 16'h0000, "RKEY_LO after a core reset");
         expect_reg(REG_RKEY_HI, 16'h0000, "RKEY_HI after a core reset");
         expect_reg(REG_TBL_INDEX, 16'h0000, "TBL_INDEX after a core reset");
@@ -1982,6 +2030,20 @@ module isonoe_rpf_tb;
       rsp_hold_low = 0;
       for (int i = 0; i < 20; i++) host_read(pool[24 + i % 8], 63 - i);
       wait_quiet(20000.0, "second host reset");
+
+      // a host reset under running traffic, with a request and a snoop offered in the first cycle after it
+      traffic_defaults();
+      mix_hit = 10;
+      mix_redirect = 10;
+      mix_snoop = 15;
+      mix_evict_filling = 3;
+      rsp_ready_percent = 70;
+      traffic_on = 1;
+      wait_core(800);
+      reset_host(MIN_RESET_CYCLES, 1, pool[26], 1);
+      wait_core(800);
+      traffic_on = 0;
+      wait_quiet(40000.0, "host reset under traffic");
       check_registers("end of host_reset");
     endtask
 
@@ -2034,18 +2096,46 @@ module isonoe_rpf_tb;
       check_registers("end of ring_reset");
     endtask
 
-    // One reset asserted a given number of cycles after a read of a local page is offered
-    task reset_across_transfer(int kind, int offset, logic [39:0] local_page);
-      host_read(local_page, offset % 64);
+    // One reset asserted a given number of cycles after a read and a snoop are offered. The read is
+    // of a local page (a redirect) or of a landed line of a filling page (data through the response
+    // macros). Line 63 of the filling page is withheld so that it stays filling; after a core reset
+    // its stale get is let through at once, so that no stale fill outlives the epoch's range.
+    task reset_across_transfer(int kind, int offset, logic [39:0] page, int line, bit filling);
+      host_read(page, line);
+      host_snoop(page);
       if (kind == 0) begin
         wait_core(offset);
         reset_core(MIN_RESET_CYCLES);
+        if (filling) begin
+          release_line(page, 63);
+          wait_core(60);
+          withhold(page, 63);
+        end
       end else begin
         wait_host(offset);
         reset_host(MIN_RESET_CYCLES);
       end
-      host_read(local_page, 1);
+      host_read(page, line);
       wait_responses(5000.0, "read after a reset");
+    endtask
+
+    // Two resets asserted together, each for its minimum length
+    task reset_pair(int kind);
+      case (kind)
+        0: fork
+          reset_core(MIN_RESET_CYCLES);
+          reset_host(MIN_RESET_CYCLES, 0, '0, 0, 0);
+        join
+        1: fork
+          reset_core(MIN_RESET_CYCLES);
+          reset_ring(MIN_RESET_CYCLES);
+        join
+        default: fork
+          reset_host(MIN_RESET_CYCLES, 0, '0, 0, 0);
+          reset_ring(MIN_RESET_CYCLES);
+        join
+      endcase
+      ready_after_resets("resets in pairs");
     endtask
 
     task test_resets_together();
@@ -2104,13 +2194,66 @@ module isonoe_rpf_tb;
       traffic_on = 0;
       wait_quiet(40000.0, "traffic after the full reset");
 
-      // each reset alone at every offset across a request and its response
-      for (int kind = 0; kind < 2; kind++)
-        for (int offset = 0; offset < 20; offset++)
-          reset_across_transfer(kind, offset, local_pages[0]);
+      // resets in pairs at their minimum lengths, with traffic in flight
+      for (int kind = 0; kind < 3; kind++) begin
+        traffic_on = 1;
+        wait_core(rng.range(200, 600));
+        traffic_on = 0;
+        reset_pair(kind);
+        wait_quiet(40000.0, "resets in pairs");
+      end
+      check_registers("after resets in pairs");
 
-      // ring and core resets at every offset across a ring command's core access
-      for (int offset = 0; offset < 24; offset += 2) begin
+      // each reset alone at every offset across a read, a snoop and their responses, with the
+      // response of the read carried without data and with data
+      begin
+        logic [39:0] data_page;
+        data_page = pool[0];
+        if (model.page_status(data_page) != PS_REMOTE) host_evict(data_page);
+        wait_quiet(20000.0, "data page");
+        withhold(data_page, 63);
+        host_read(data_page, 5);
+        wait_lines(data_page, 8);
+        for (int kind = 0; kind < 2; kind++)
+          for (int offset = 0; offset < 25; offset++) begin
+            reset_across_transfer(kind, offset, local_pages[0], offset % 64, 0);
+            reset_across_transfer(kind, offset, data_page, 5, 1);
+          end
+        release_line(data_page, 63);
+        wait_quiet(20000.0, "crossing sweeps");
+      end
+
+      // a core reset at every core cycle of the host flush handshake, from the host reset to the
+      // acknowledge falling after it
+      for (int offset = 0; offset < 56; offset++) begin
+        host_read(local_pages[1], offset % 64);
+        fork
+          reset_host(MIN_RESET_CYCLES, 0, '0, 0, 0);
+          begin
+            wait_core(offset);
+            reset_core(MIN_RESET_CYCLES);
+          end
+        join
+        ready_after_resets("core reset in the flush handshake");
+        host_read(local_pages[1], 2);
+        host_snoop(local_pages[1]);
+        wait_responses(5000.0, "read after a core reset in the flush handshake");
+      end
+
+      // a second host reset at every host cycle of the first one's flush handshake
+      for (int offset = 0; offset < 16; offset++) begin
+        host_read(local_pages[1], offset % 64);
+        reset_host(MIN_RESET_CYCLES, 0, '0, 0, 0);
+        wait_host(offset);
+        reset_host(MIN_RESET_CYCLES, 0, '0, 0, 0);
+        ready_after_resets("second host reset in the flush handshake");
+        host_read(local_pages[1], 3);
+        wait_responses(5000.0, "read after two host resets");
+      end
+      check_registers("after the flush handshake sweeps");
+
+      // ring and core resets at every cycle across a ring command's core access
+      for (int offset = 0; offset < 24; offset++) begin
         fork
           ring_command(0, REG_MODE_STATUS, 16'h0, result, ok, 0, 1);
           begin
@@ -2120,7 +2263,7 @@ module isonoe_rpf_tb;
         join
         expect_reg(REG_MODE_STATUS, 16'(switches_expected << 8), "MODE_STATUS after a ring reset");
       end
-      for (int offset = 0; offset < 16; offset++) begin
+      for (int offset = 0; offset < 48; offset++) begin
         fork
           begin
             ring_command(0, REG_MODE_STATUS, 16'h0, result, ok);
@@ -2129,7 +2272,7 @@ module isonoe_rpf_tb;
           end
           begin
             wait_ring(2);
-            wait_core(offset * 3);
+            wait_core(offset);
             reset_core(MIN_RESET_CYCLES);
           end
         join
@@ -2292,18 +2435,23 @@ module isonoe_rpf_tb;
 
   initial begin : main
     int unsigned seed;
+    bit random_start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     trace_gets = $test$plusargs("trace_gets");
-    watchdog_ns = test_name == "set_conflict" ? 200000.0 : 120000.0;
+    watchdog_ns = test_name == "set_conflict" || test_name == "resets_together" ? 200000.0 : 120000.0;
     rng = new(seed);
     model = new();
     mapping_counter = 27'(seed * 32'h0001_9E37);
 
-    rst_core_n = 0;
-    rst_host_n = 0;
-    rst_ring_n = 0;
+    // The reset run starts from the state that random inputs leave without any reset,
+    // and its first full reset has the minimum length.
+    random_start = test_name == "resets_together";
+    scramble = random_start;
+    rst_core_n = scramble;
+    rst_host_n = scramble;
+    rst_ring_n = scramble;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2351,7 +2499,16 @@ module isonoe_rpf_tb;
     bench.traffic_defaults();
     #(0.02);
 
-    bench.full_reset(0);
+    if (random_start) begin
+      #(1000.0 + rng.range(0, 1000));
+      scramble = 0;
+      host_req_valid = 0;
+      host_snp_valid = 0;
+      fill_valid = 0;
+      get_credit = 0;
+      ring_in_valid = 0;
+    end
+    bench.full_reset(random_start);
     case (test_name)
       "workload": bench.test_workload();
       "basic": bench.test_basic();

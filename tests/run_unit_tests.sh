@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lint, elaboration and unit testbenches of the periphery modules
+# Lint and elaboration of the periphery modules, and the unit testbenches
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -39,7 +39,7 @@ run_bench() {
   local files=$1
   shift
   local dir="$out/$bench"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if ! verilator --binary --timing -j "${NUM_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
       "tests/unit/$bench.sv" $files -Mdir "$dir" -o sim >"$dir.build.log" 2>&1; then
     echo "FAIL: build $bench"
     failed=1
@@ -74,6 +74,24 @@ run_bench rpf_host_if_tb "$host_files" \
 run_bench rpf_ring_node_tb "rtl/rpf_ring_node.sv rtl/rpf_sync.sv rtl/rpf_reset_sync.sv" \
   "+verilator+seed+1 +verilator+rand+reset+2" "+verilator+seed+2 +verilator+rand+reset+2" \
   "+reset_cycles=1 +verilator+seed+3 +verilator+rand+reset+2"
+
+# Host reset copies, on the whole block
+block_files=$(sed -n '/"files"/,/]/p' design.json | grep -o '"rtl/[^"]*"' | tr -d '"' | tr '\n' ' ')
+run_bench rpf_host_reset_copies_tb "$block_files" \
+  "+verilator+seed+1 +verilator+rand+reset+2" "+verilator+seed+2 +verilator+rand+reset+2" \
+  "+verilator+seed+3 +verilator+rand+reset+2"
+
+# The same bench with the copy held low must fail
+log="$out/rpf_host_reset_copies_tb/run_stuck_copy.log"
+if [ -x "$out/rpf_host_reset_copies_tb/sim" ]; then
+  timeout 600 "$out/rpf_host_reset_copies_tb/sim" +stuck_copy +verilator+seed+1 +verilator+rand+reset+2 >"$log" 2>&1
+  if grep -q "^UNIT FAIL" "$log"; then
+    echo "pass: rpf_host_reset_copies_tb +stuck_copy fails as it must"
+  else
+    echo "FAIL: rpf_host_reset_copies_tb +stuck_copy did not fail (see $log)"
+    failed=1
+  fi
+fi
 
 # Four-state reset check
 if iverilog -g2012 -o "$out/periph_reset" -s rpf_periph_reset_tb tests/unit/rpf_periph_reset_tb.sv \

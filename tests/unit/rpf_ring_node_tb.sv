@@ -336,11 +336,16 @@ module rpf_ring_node_tb;
 
     // A ring reset abandons the command. The next command, on the first cycle after
     // the reset, gets its own answer even while the core still finishes the old one.
+    // A reset shorter than the specified 32 cycles may instead leave the command whole,
+    // so its answer, if any, is awaited and checked before the next command.
     for (int round = 0; round < 40; round++) begin
+      logic [9:0] cut_address;
+      cut_address = 10'($urandom_range(1023, 16));
       long_delays = round % 2 == 0;
+      received.delete();
       fork
         begin
-          send_word(header_word(1'b0, 1'b0, round % 2, 10'($urandom_range(1023, 16))));
+          send_word(header_word(1'b0, 1'b0, round % 2, cut_address));
           send_word(16'h0);
           send_idle();
         end
@@ -349,6 +354,21 @@ module rpf_ring_node_tb;
           ring_reset_pulse();
         end
       join
+      if (reset_cycles < 32) begin
+        repeat (200) @(posedge clk_ring);
+        #1;
+        if (received.size() == 2) begin
+          if (received[0] !== header_word(1'b1, 1'b0, 0, cut_address) ||
+              received[1] !== core_register[round % 2][cut_address]) begin
+            $display("ERROR: %0t command kept by a short ring reset answered %h %h", $time, received[0],
+                     received[1]);
+            errors++;
+          end
+        end else if (received.size() != 0) begin
+          $display("ERROR: %0t %0d words came back after a short ring reset", $time, received.size());
+          errors++;
+        end
+      end
       long_delays = 1'b0;
       check_access(1'($urandom), $urandom_range(1), random_address(), 16'($urandom));
       check_access(1'b0, $urandom_range(1), random_address(), 16'($urandom));
