@@ -171,10 +171,10 @@ foreach {domain ports} $scan_chains {
 
     # Chains cut to their old lengths
     # A chain must not end on a synchronizer's first stage.
-    set start 0
+    set first 0
     foreach port $ports size $sizes head $heads tail $tails {
-        set chain [lrange $ordered $start [expr {$start + $size - 1}]]
-        incr start $size
+        set chain [lrange $ordered $first [expr {$first + $size - 1}]]
+        incr first $size
         set last [expr {[llength $chain] - 1}]
         while {$last > 0 && [regexp {sync_stage|reset_stage} [[lindex $chain $last] getName]]} {
             incr last -1
