@@ -378,11 +378,39 @@ mode's constraints, about seven minutes on two threads).
 
 The Liberty models are written by OpenROAD's ``write_timing_model``, each in
 a session with one corner, because with several corners loaded the fast model
-gets the slow clock-to-output delays. The driving cell of the constraints is
-left out when the models are written, because ``write_timing_model`` would
-count it into every arc, through the clock pins too, which hides hold at the
-top. Each model has one clock-to-output delay for each output, so the top
-times hold from the block's outputs with that late delay.
+gets the slow clock-to-output delays. Left to itself, ``write_timing_model``
+gives a model that differs from the block's own timing, so the session
+changes three things.
+
+* The driving cell of the constraints is left out, because
+  ``write_timing_model`` would count it into every arc, through the clock pins
+  too, which hides hold at the top.
+* The output load of the constraints is left out as well.
+  ``write_timing_model`` takes the ``set_load`` off the outputs but keeps the
+  delays that were computed with it, and its load tables then add that load a
+  second time. Without it, the tables add the top's load once.
+* ``write_timing_model`` sets every ``set_timing_derate`` aside, which left
+  the models without the block's on-chip variation. The session therefore
+  writes its delays to SDF, scales them there by the derates of the
+  constraints (0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on
+  the SRAM macros), and reads them back as annotated delays before the model
+  is written. The SDF is a scratch file in ``build/flow/views_sdf`` and is
+  deleted again.
+
+The models therefore carry the block's 5% on-chip variation. The top must not
+derate the block's arcs a second time, so it sets a derate of 1.0 on the
+``isonoe_rpf`` cell of the model. Each model has one clock-to-output delay for
+each output, so the top times hold from the block's outputs with that late
+delay.
+
+``tests/liberty_check.sh`` (run by ``make signoff``) compares each model at SS
+and FF with the block's own timing on the final database, for 12 inputs and
+13 outputs of each mode, and fails on a difference above 1%. In shift both
+the model session and the check move the case on ``scan_en`` from the port
+to the scan flops' SE pins (``flow/shift_gates.tcl``), because OpenSTA passes
+no clock edge through a clock gate whose SE is held at 1 and would leave the
+registers behind the gates, the first flops of some chains among them,
+untimed.
 
 What was not checked
 ====================

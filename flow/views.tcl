@@ -75,21 +75,76 @@ read_kit_corners [list [string tolower $corner] $corner]
 read_db $build_dir/final.odb
 read_spef $build_dir/final_$corner.spef
 
-# Constraints without port drivers
+# Constraints without port drivers and loads
 # write_timing_model counts the driving cell of an input into every arc of
 # the model, through the clock pins too, which would hide hold at the top.
-# set_driving_cell is void while the SDC is read, under both of its names.
-foreach command {::sta::set_driving_cell ::set_driving_cell} {
+# It also lifts the set_load of the outputs but keeps the delays already
+# computed with it, so their load tables would count that load twice. Both
+# commands are void while the SDC is read, under both of their names, and
+# the model's load tables add the top's load once.
+set voided {::sta::set_driving_cell ::set_driving_cell ::sta::set_load ::set_load}
+foreach command $voided {
     rename $command ${command}_kept
     proc $command {args} {}
 }
+
+# Derates of the SDC, noted for the annotation below
+set derates {}
+proc note_derate {args} {
+    set side ""
+    set kinds {}
+    set factor ""
+    set cells {}
+    foreach arg $args {
+        switch -- $arg {
+            -early - -late {
+                set side [string range $arg 1 end]
+            }
+            -cell_delay {
+                lappend kinds cell
+            }
+            -net_delay {
+                lappend kinds net
+            }
+            default {
+                if {[string is double -strict $arg]} {
+                    set factor $arg
+                } elseif {[string match -* $arg]} {
+                    error "views: set_timing_derate $arg is not carried into the SDF annotation"
+                } else {
+                    set cells [lmap cell $arg {get_name $cell}]
+                }
+            }
+        }
+    }
+    if {$side eq "" || ![llength $kinds] || $factor eq ""} {
+        error "views: set_timing_derate $args needs -early or -late, -cell_delay or -net_delay, and a factor"
+    }
+    foreach kind $kinds {
+        if {$kind eq "net" && [llength $cells]} {
+            error "views: set_timing_derate -net_delay on cells is not carried into the SDF annotation"
+        }
+        foreach cell [expr {[llength $cells] ? $cells : "*"}] {
+            dict set ::derates $kind $cell $side $factor
+        }
+    }
+}
+foreach command {::sta::set_timing_derate ::set_timing_derate} {
+    rename $command ${command}_kept
+    proc $command {args} "note_derate {*}\$args\n${command}_kept {*}\$args"
+}
+
 set ::clock_tree_built 1
 source flow/sdc_read.tcl
-foreach command {::sta::set_driving_cell ::set_driving_cell} {
+foreach command [concat $voided {::sta::set_timing_derate ::set_timing_derate}] {
     rename $command {}
     rename ${command}_kept $command
 }
 set_propagated_clock [all_clocks]
+puts "Derates: $derates"
+if {[lindex [split $view _] 0] eq "shift"} {
+    source flow/shift_gates.tcl
+}
 
 # An input with a driver has a slew at the port, so stop if one is left.
 foreach port [get_ports -filter "direction == input"] {
@@ -97,6 +152,93 @@ foreach port [get_ports -filter "direction == input"] {
         error "[get_full_name $port] still has a driving cell"
     }
 }
+
+# Derated delays as annotation
+# write_timing_model sets every set_timing_derate aside while it builds the
+# model, so the model had the block's delays without on-chip variation. The
+# session's delays are written to SDF instead, scaled there by the SDC's
+# derates (early on the min value, late on the max value), and read back
+# without the derates. Timing checks stay calculated.
+set sdf_dir $build_dir/views_sdf
+file mkdir $sdf_dir
+set plain $sdf_dir/${design_name}_$view.sdf
+set derated $sdf_dir/${design_name}_${view}_derated.sdf
+write_sdf -digits 6 -no_timestamp $plain
+
+proc derate_of {kind cell side} {
+    foreach key [list $cell *] {
+        if {[dict exists $::derates $kind $key $side]} {
+            return [dict get $::derates $kind $key $side]
+        }
+    }
+    return 1.0
+}
+
+# The delays of one IOPATH or INTERCONNECT line scaled
+proc derate_line {line early late} {
+    set pattern {\(([-0-9.e]+):[-0-9.e]*:([-0-9.e]+)\)}
+    set scaled ""
+    set last 0
+    foreach {whole low high} [regexp -all -inline -indices $pattern $line] {
+        append scaled [string range $line $last [expr {[lindex $whole 0] - 1}]]
+        set low [expr {[string range $line {*}$low] * $early}]
+        set high [expr {[string range $line {*}$high] * $late}]
+        append scaled [format "(%.6f::%.6f)" $low $high]
+        set last [expr {[lindex $whole 1] + 1}]
+    }
+    if {!$last} {
+        error "views: no delay in the SDF line $line"
+    }
+    return $scaled[string range $line $last end]
+}
+
+set in [open $plain]
+set out [open $derated w]
+set in_checks 0
+set cell_type ""
+while {[gets $in line] >= 0} {
+    # Instance names with a hierarchy divider in them are escaped by the
+    # writer and then not found by the reader.
+    set line [string map {"\\/" /} $line]
+
+    if {$in_checks} {
+        if {[regexp {^\s*\)\s*$} $line]} {
+            set in_checks 0
+        }
+        continue
+    }
+    if {[regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
+        set in_checks 1
+    } elseif {[regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
+        puts $out $line
+    } elseif {[regexp {^(\s*\(COND )(.*)$} $line -> head condition] && ![string match "*IOPATH*" $condition]} {
+        # The reader splits a condition at its blanks and then matches no
+        # sdf_cond of the kit, so they are taken out.
+        puts $out $head[string map {" " ""} $condition]
+    } elseif {[regexp {^\s*\(IOPATH } $line]} {
+        puts $out [derate_line $line [derate_of cell $cell_type early] [derate_of cell $cell_type late]]
+    } elseif {[regexp {^\s*\(INTERCONNECT } $line]} {
+        puts $out [derate_line $line [derate_of net * early] [derate_of net * late]]
+    } elseif {[regexp {^\s*\((INCREMENT|PORT|DEVICE|PATHPULSE|COND|CONDELSE)\M} $line]} {
+        error "views: SDF line not understood: $line"
+    } else {
+        puts $out $line
+    }
+}
+close $in
+close $out
+
+unset_timing_derate
+sta::with_output_to_variable messages [list read_sdf $derated]
+if {[regexp {WARNING|ERROR} $messages]} {
+    error "views: read_sdf $derated\n$messages"
+}
+sta::with_output_to_variable report {report_annotated_delay}
+if {![regexp {\n\s+(\d+)\s+(\d+)\s+(\d+)\s*\n} $report -> total annotated missing] || $missing != 0 || $total == 0} {
+    error "views: not every delay is annotated from $derated\n$report"
+}
+puts "SDF annotation: $annotated of $total delays from $derated"
+file delete $plain $derated
 
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
     $build_dir/views/${design_name}_$view.lib

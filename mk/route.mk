@@ -78,7 +78,7 @@ $(VIEW_DIR)/isonoe_rpf.lef: $(FLOW_DIR)/final.odb flow/views.tcl
 		|| (tail -n 5 $(FLOW_DIR)/logs/view_lef.out; exit 1)
 
 $(VIEW_DIR)/isonoe_rpf_%.lib: $(FLOW_DIR)/final.odb $(wildcard constraints/*.sdc) flow/views.tcl flow/cts_kit.tcl \
-		flow/sdc_read.tcl flow/config.tcl
+		flow/shift_gates.tcl flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	VIEW=$* $(FLOW_ENV) SDC_FILE=constraints/isonoe_rpf_$(firstword $(subst _, ,$*)).sdc \
 		$(OPENROAD) -log $(FLOW_DIR)/logs/view_$*.log flow/views.tcl > $(FLOW_DIR)/logs/view_$*.out \

@@ -48,7 +48,7 @@ for mode in $modes; do
     CHECK_ROLE=model CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$run CHECK_LIB=$lib CHECK_LOAD=$load \
       timeout 600 sta -no_init -no_splash -exit tests/liberty_check.tcl >"$run/model.out" 2>&1
     model_status=$?
-    grep -E '^(PASS|FAIL|NOTE)' "$run/model.out"
+    grep -E '^(PASS|FAIL|NOTE|FIGURE)' "$run/model.out"
     if [ $model_status -ne 0 ]; then
       grep -q '^FAIL' "$run/model.out" || echo "FAIL liberty $mode $corner: the model session stopped (see $run/model.out)"
       status=1

@@ -52,6 +52,9 @@ if {$role eq "block"} {
         rename $command {}
         rename ${command}_kept $command
     }
+    if {$mode eq "shift"} {
+        source flow/shift_gates.tcl
+    }
     set_propagated_clock [all_clocks]
 
     # The SDC sets the output load after the parasitics were read, and such a
@@ -197,6 +200,7 @@ proc model_figure {kind port clock transition} {
 }
 
 set failed 0
+set kind_worst {}
 if {![llength [lsearch -all -index 0 [dict keys $figures] through]]} {
     puts "NOTE $mode $corner: the block has no path from an input to an output"
 }
@@ -226,6 +230,9 @@ dict for {key transitions} $figures {
         set worst_error [expr {max($worst_error, $error)}]
         lappend summary [format "%s %.2f/%.2f" $transition $block_value $model_value]
     }
+    if {$worst_error >= 0 && (![dict exists $kind_worst $kind] || $worst_error > [dict get $kind_worst $kind])} {
+        dict set kind_worst $kind $worst_error
+    }
     set label "$mode $corner $kind $port ($clock)"
     if {[llength $missing]} {
         puts "FAIL $label: [join $missing {, }]"
@@ -236,5 +243,8 @@ dict for {key transitions} $figures {
     } else {
         puts [format "PASS %s: block/model ps %s, within %.2f%%" $label [join $summary {, }] [expr {100 * $worst_error}]]
     }
+}
+dict for {kind worst} $kind_worst {
+    puts [format "FIGURE liberty_%s_%s_%s_worst_pct %.2f" $mode $corner $kind [expr {100 * $worst}]]
 }
 exit [expr {$failed ? 1 : 0}]
