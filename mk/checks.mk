@@ -7,11 +7,12 @@ CHECKS_NETLIST = $(CHECKS_DIR)/netlist/isonoe_rpf.v
 CHECKS_OPENROAD = openroad -exit -no_init -threads 1
 export CHECKS_DIR
 
-.PHONY: own-checks own-checks-bad check-reset-x check-mode-switch check-scan check-slvt checks-netlist
+.PHONY: own-checks own-checks-bad check-reset-x check-mode-switch check-mode-switch-routed check-scan check-slvt \
+	checks-netlist
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@status=0; for check in check-reset-x check-mode-switch check-scan check-slvt; do \
+	@status=0; for check in check-reset-x check-mode-switch check-mode-switch-routed check-scan check-slvt; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -20,6 +21,10 @@ check-reset-x:
 
 check-mode-switch:
 	tests/mode_switch_check.sh
+
+# Routed netlist at SS and FF with the clock mux path's SDF delays, from the flow folder's final files
+check-mode-switch-routed:
+	NUM_THREADS=3 tests/mode_switch_routed.sh $(FLOW_DIR)
 
 # The database is copied first, because the flow may be writing it
 checks-netlist:
@@ -59,6 +64,13 @@ own-checks-bad: checks-netlist
 	tests/mode_switch_check.py $(CHECKS_BAD)/mode_switch.log > $(CHECKS_BAD)/mode_switch.out 2>&1; \
 	expect mode_switch "^FAIL mode_switch pulses: high phase"; \
 	expect mode_switch "^FAIL mode_switch lines: .* retired twice"; \
+	[ -f $(CHECKS_DIR)/mode_switch_routed/run_SS.log ] || NUM_THREADS=3 tests/mode_switch_routed.sh $(FLOW_DIR) > /dev/null; \
+	awk -f tests/cases/mode_switch_check/short_pulse_and_duplicate_routed.awk $(CHECKS_DIR)/mode_switch_routed/run_SS.log \
+		> $(CHECKS_BAD)/mode_switch_routed.log; \
+	tests/mode_switch_check.py $(CHECKS_BAD)/mode_switch_routed.log --name mode_switch_routed_SS --open-end-ns 3000 \
+		> $(CHECKS_BAD)/mode_switch_routed.out 2>&1; \
+	expect mode_switch_routed "^FAIL mode_switch_routed_SS pulses: high phase"; \
+	expect mode_switch_routed "^FAIL mode_switch_routed_SS lines: .* retired twice"; \
 	tests/cases/scan_shift_check/break_chain.py $(CHECKS_NETLIST) $(CHECKS_BAD)/scan.v --cut --swap; \
 	tests/scan_shift_check.py $(CHECKS_BAD)/scan.v --out $(CHECKS_BAD)/scan > $(CHECKS_BAD)/scan.out 2>&1; \
 	expect scan "^FAIL scan: chain 3 does not reach scan_in"; \
@@ -72,4 +84,9 @@ own-checks-bad: checks-netlist
 	done; \
 	expect wire_in_keepout "^FAIL keepout/shapes: 1 "; \
 	expect wire_above_m7 "^FAIL routing/layers: 1 "; \
+	mkdir -p $(CHECKS_BAD)/views; \
+	tests/cases/liberty_check/scale_arc.sh $(FLOW_DIR)/views/isonoe_rpf_400g_SS.lib $(CHECKS_BAD)/views/isonoe_rpf_400g_SS.lib; \
+	LIBERTY_CHECK_MODES=400g LIBERTY_CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_BAD) tests/liberty_check.sh $(FLOW_DIR) $(CHECKS_BAD)/views \
+		> $(CHECKS_BAD)/liberty.out 2>&1; \
+	expect liberty "^FAIL 400g SS output get_valid .*off by 1[0-9]\."; \
 	exit $$status

@@ -10,6 +10,7 @@ HALF_FAST_PS = 555.5
 FAST_PS = 1111.0
 SLOW_PS = 1667.0
 PERIOD_TOLERANCE_PS = 0.5
+SWITCH_WINDOW_FS = 100_000_000
 LINES = 64
 STATUS_DATA = 0
 
@@ -25,12 +26,15 @@ class Fetch:
         self.retired = set()
         self.last_seen = False
         self.cut = False
+        self.last_retire = start
 
 
 class Check:
-    def __init__(self, report_path):
+    def __init__(self, report_path, open_end_fs=None):
         self.failures = defaultdict(list)
         self.report_path = report_path
+        self.open_end_fs = open_end_fs
+        self.last_time = 0
 
         self.clock = []
         self.selects = []
@@ -130,6 +134,7 @@ class Check:
             self.fail("lines", f"retire of page {page:010x} line {line} at {time} fs, a page not being fetched")
             return
         if line in fetch.retired:
+            self.counts["lines_duplicated"] += 1
             self.fail("lines", f"line {line} of page {page:010x} (slot {fetch.slot}) retired twice, "
                                f"again at {time} fs")
             return
@@ -139,6 +144,7 @@ class Check:
             self.fail("lines", f"line {line} of page {page:010x} retired at {time} fs with data other "
                                f"than its fill")
         fetch.retired.add(line)
+        fetch.last_retire = time
         if last != (len(fetch.retired) == LINES):
             self.fail("lines", f"page {page:010x} ret_last {int(last)} on its {len(fetch.retired)}th line "
                                f"at {time} fs")
@@ -191,12 +197,20 @@ class Check:
         if not highs or not lows:
             self.fail("pulses", "no clk_core edges in the log")
             return
+        # Phases that start within a switch window after a select change, and the rest
+        changes = [time for time, _ in self.selects[1:]]
+        near = lambda t: any(0 <= t - c < SWITCH_WINDOW_FS for c in changes)
+        self.window_phases = {
+            "switch": [w for w, t in highs + lows if near(t)],
+            "steady_high": [w for w, t in highs if not near(t)],
+            "steady_low": [w for w, t in lows if not near(t)],
+        }
         short = [(w, t, "high") for w, t in highs if w < HALF_FAST_PS] + \
                 [(w, t, "low") for w, t in lows if w < HALF_FAST_PS]
-        for width, start, level in sorted(short, key=lambda item: item[1])[:10]:
-            self.fail("pulses", f"{level} phase of {width:.1f} ps at {start} fs")
         if short:
             self.fail("pulses", f"{len(short)} phases shorter than {HALF_FAST_PS} ps")
+        for width, start, level in sorted(short)[:9]:
+            self.fail("pulses", f"{level} phase of {width:.1f} ps at {start} fs")
 
         # Periods, rise to rise, and the source changes that they show once the first reset is over
         start = self.first_reset_end or 0
@@ -239,16 +253,32 @@ class Check:
             self.fail("switches", f"{changes} select changes but {self.results['source_changes']} source "
                                   f"changes at clk_core")
 
+    def in_flight(self, start):
+        """True for a get or request still young when a run cut short ends."""
+        return self.open_end_fs is not None and start >= self.last_time - self.open_end_fs
+
+    def page_in_flight(self, fetch):
+        """True for a page of a run cut short that still waits for the retire port, or whose
+        retire or fetch is recent. Pages queue for the port, so a whole filled page can wait long."""
+        if self.open_end_fs is None:
+            return False
+        return not fetch.retired or self.in_flight(fetch.last_retire)
+
     def finish(self):
         for fetch in self.fetch_of_page.values():
             missing = LINES - len(fetch.retired)
+            if self.page_in_flight(fetch):
+                self.counts["lines_in_flight"] += missing
+                continue
+            self.counts["lines_lost"] += missing
             self.fail("lines", f"page {fetch.page:010x} in slot {fetch.slot} lost {missing} lines: "
                                f"{len(fetch.filled)} filled, {len(fetch.retired)} retired by the end")
-        live_gets = [tag for tag, fetch in self.gets_open.items() if not fetch.cut]
+        live_gets = [tag for tag, fetch in self.gets_open.items() if not fetch.cut and not self.in_flight(fetch.start)]
         if live_gets:
             self.fail("lines", f"{len(live_gets)} gets never filled")
-        if self.outstanding:
-            self.fail("host", f"{len(self.outstanding)} host requests never answered")
+        unanswered = [tag for tag, (_, _, time) in self.outstanding.items() if not self.in_flight(time)]
+        if unanswered:
+            self.fail("host", f"{len(unanswered)} host requests never answered")
         if self.counts["pages_retired"] == 0:
             self.fail("lines", "no page retired in the log")
 
@@ -270,9 +300,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--slots", default="/dev/null", help="file for the per-slot table")
+    parser.add_argument("--name", default="mode_switch", help="label of the PASS, FAIL and FIGURE lines")
+    parser.add_argument("--open-end-ns", type=float,
+                        help="the run was cut short: pages, gets and requests younger than this are in flight")
     args = parser.parse_args()
+    name = args.name
 
-    check = Check(args.slots)
+    check = Check(args.slots, None if args.open_end_ns is None else round(args.open_end_ns * 1e6))
     handlers = {
         "clock": lambda t, f: check.on_clock(t, f[0]),
         "select": lambda t, f: check.on_select(t, f[0]),
@@ -294,38 +328,46 @@ def main():
                 if handler is None:
                     raise ValueError(f"line {number}: unknown event {fields[1]}")
                 try:
+                    check.last_time = max(check.last_time, int(fields[2]))
                     handler(int(fields[2]), fields[3:])
                 except (IndexError, ValueError) as error:
                     raise ValueError(f"line {number} not understood: {line.strip()}") from error
     except (OSError, ValueError) as error:
-        print(f"FAIL mode_switch: {error}")
+        print(f"FAIL {name}: {error}")
         return 1
 
     check.pulses()
     if "pulses" in check.failures and not hasattr(check, "results"):
-        print("FAIL mode_switch pulses: no clk_core edges in the log")
+        print(f"FAIL {name} pulses: no clk_core edges in the log")
         return 1
     check.switches()
     check.finish()
 
     r = check.results
     c = check.counts
-    print(f"FIGURE mode_switch_pulse_min_high_ps {r['min_high']:.1f}")
-    print(f"FIGURE mode_switch_pulse_min_low_ps {r['min_low']:.1f}")
-    print(f"FIGURE mode_switch_longest_low_ps {r['longest_low']:.1f}")
-    print(f"FIGURE mode_switch_core_period_fast_ps {r['fast_period']:.1f}")
-    print(f"FIGURE mode_switch_core_period_slow_ps {r['slow_period']:.1f}")
-    print(f"FIGURE mode_switch_switches {r['select_changes']}")
-    for name in ("gets", "fills", "fills_stale", "retire_lines", "pages_retired", "fetches_cut", "requests",
-                 "snoops", "responses", "reads_answered", "host_discarded"):
-        print(f"FIGURE mode_switch_{name} {c[name]}")
+    print(f"FIGURE {name}_pulse_min_high_ps {r['min_high']:.1f}")
+    print(f"FIGURE {name}_pulse_min_low_ps {r['min_low']:.1f}")
+    print(f"FIGURE {name}_longest_low_ps {r['longest_low']:.1f}")
+    print(f"FIGURE {name}_core_period_fast_ps {r['fast_period']:.1f}")
+    print(f"FIGURE {name}_core_period_slow_ps {r['slow_period']:.1f}")
+    print(f"FIGURE {name}_switches {r['select_changes']}")
+    for phases, label in (("switch", "switch_min"), ("steady_high", "steady_min_high"),
+                          ("steady_low", "steady_min_low")):
+        values = check.window_phases[phases]
+        print(f"FIGURE {name}_pulse_{label}_ps {min(values):.1f}" if values else
+              f"FIGURE {name}_pulse_{label}_ps none")
+    for count in ("gets", "fills", "fills_stale", "retire_lines", "pages_retired", "fetches_cut", "requests",
+                  "snoops", "responses", "reads_answered", "host_discarded", "lines_lost", "lines_duplicated",
+                  "lines_in_flight"):
+        print(f"FIGURE {name}_{count} {c[count]}")
 
     messages = {
         "pulses": f"{r['high_count']} high and {r['low_count']} low phases, none under {HALF_FAST_PS} ps",
         "clocks": f"clk_core at {r['fast_period']:.1f} ps on clk_fast and {r['slow_period']:.1f} ps on clk_slow",
         "switches": f"{r['select_changes']} select changes, each seen as a source change at clk_core",
         "lines": f"{c['fills']} fills and {c['retire_lines']} retire lines, {c['pages_retired']} whole pages, "
-                 f"no line lost or duplicated",
+                 f"no line lost or duplicated" +
+                 (f", {c['lines_in_flight']} lines in flight at the end" if args.open_end_ns is not None else ""),
         "host": f"{c['requests'] + c['snoops']} requests and snoops, each answered once or discarded by a reset",
     }
     status = 0
@@ -333,11 +375,11 @@ def main():
         if check.failures[kind]:
             status = 1
             for text in check.failures[kind][:10]:
-                print(f"FAIL mode_switch {kind}: {text}")
+                print(f"FAIL {name} {kind}: {text}")
             if len(check.failures[kind]) > 10:
-                print(f"FAIL mode_switch {kind}: {len(check.failures[kind]) - 10} more")
+                print(f"FAIL {name} {kind}: {len(check.failures[kind]) - 10} more")
         else:
-            print(f"PASS mode_switch {kind}: {message}")
+            print(f"PASS {name} {kind}: {message}")
     return status
 
 
