@@ -113,10 +113,18 @@ synchronizers of one signal, and the constraints name each of them.
 
 ``rpf_clock_gate`` is read as a black box and mapped onto
 ``ICGx2_ASAP7_75t_SL``, with ``test_enable`` on ``SE``. ``rpf_clock_mux`` is
-kept as its own module and mapped gate for gate in SLVT, one AND gate for
-each source and one OR3 (``clk_core_combine``) that combines them, so that
-its structure is the one in the RTL and the case analysis on its enables
-stops the idle sources at a gate.
+kept as its own module and mapped gate for gate in SLVT, one gate for each
+source and one three-input cell (``clk_core_combine``) that combines them, so
+that its structure is the one in the RTL and the case analysis on its enables
+stops the idle sources at a gate. The RTL's AND gates and OR3 are then
+swapped for NAND2 gates and a NAND3, which is the same function because each
+gate feeds only the combining cell. The OR3 passed a falling edge about 19 ps
+later than a rising one at SS, so every low phase of ``clk_core`` was that
+much short of the source's. The mode-switch simulation of the netlist
+(``runs/mode-switch-routed.rst``) showed low phases of 537.8 ps on
+``clk_fast`` at SS. With the NAND cells the two edges differ by 1 to 3 ps in
+a small OpenSTA test at the mux output's load, and the rising edge arrives
+about 10 ps sooner.
 
 Floorplan
 =========
@@ -287,9 +295,10 @@ placed trunk before the first full run. That step needs:
 Own checks
 ==========
 
-Four scripts of our own cover what ``signoff`` does not measure: a four-state
+Our own scripts cover what ``signoff`` does not measure: a four-state
 reset simulation, the mode-switch simulation with its pulse and line
-accounting, a scan shift simulation through every chain, and the SLVT share.
+accounting on the RTL and on the routed netlist, a scan shift simulation
+through every chain, and the SLVT share.
 They run in ``make signoff``, outside CI. Each prints ``PASS`` and ``FAIL``
 lines and exits non-zero on a failure, and a check that cannot run (a missing
 tool or file, a crash, a time-out, a line it cannot read) fails. Results go
@@ -308,6 +317,10 @@ to ``build/checks/`` (``CHECKS_DIR``).
      - ``tests/mode_switch_check.sh``, then ``tests/mode_switch_check.py``
        on the event log
      - the RTL and the testbench
+   * - ``make check-mode-switch-routed``
+     - ``tests/mode_switch_routed.sh``, then ``tests/mode_switch_check.py``
+       on each corner's log
+     - ``final.v``, ``final.odb`` and the SS and FF SPEF of ``FLOW_DIR``
    * - ``make check-scan``
      - ``tests/scan_shift_check.py NETLIST``
      - ``CHECKS_DB`` (default ``build/flow/place.odb``)
@@ -315,7 +328,7 @@ to ``build/checks/`` (``CHECKS_DIR``).
      - ``tests/slvt_share.py DB_OR_NETLIST``
      - ``CHECKS_DB``
    * - ``make own-checks``
-     - all four, each run even when another fails
+     - all five, each run even when another fails
      -
    * - ``make own-checks-bad``
      - each check on its bad input, which it must reject
@@ -388,8 +401,35 @@ half periods of 555.5 ps and 833.5 ps.
 
 The mux output is observed in the RTL with zero delay. Verilator settles each
 time step before the log sees it, so a glitch inside one time step would not
-show. The pulse widths of the routed netlist with its delays are not
-measured yet.
+show.
+
+Mode switch on the routed netlist
+---------------------------------
+
+``make check-mode-switch-routed`` (``tests/mode_switch_routed.sh``) runs the
+same test on the final netlist, once at SS and once at FF, and ends 1,000
+``clk_core`` cycles after the first switch to 200G and back, with traffic
+still on. ``flow/sdf.tcl`` writes the SDF of each corner from the final
+database and its extracted SPEF, with the case analysis of the mode lifted
+from the mux's enables so that both gates get their delays. Verilator does
+not read SDF, so ``tests/mode_switch_routed.py`` does three things with it.
+It matches the whole SDF against the netlist (every instance and cell type,
+every connected output with a delay), it turns the cell and wire delays of
+the clock mux path, from the clock pins through the pin buffers to the
+output of ``clk_core_combine``, into inertial delay elements in a copy of
+the netlist, and it writes those delays as a table that the run loads and
+checks by its sum. The slow run takes the SDF's late values and the fast run
+its early ones. The rest of the netlist runs at zero delay with the kit's
+cell models, so the run measures the mux output with its real delays and
+the line accounting of the netlist's logic, but not the data paths' timing,
+which static timing covers.
+
+``tests/mode_switch_check.py`` reads the run's log as it reads the RTL run's,
+with ``--open-end-ns 3000``, so that pages, gets and requests younger than
+3 us at the cut are counted as in flight and not as lost. It prints, besides
+the shortest high and low phase, the shortest phase within 100 ns after a
+select change and the shortest steady high and low phases, so that a short
+phase at a switch can be told from a duty-cycle distortion of the path.
 
 Scan shift
 ----------
@@ -475,6 +515,14 @@ check rejects it with the line below.
        run's log
      - ``FAIL mode_switch pulses: high phase of 533.5 ps ...`` and ``FAIL
        mode_switch lines: line ... retired twice ...``
+   * - Mode switch, routed
+     - ``tests/cases/mode_switch_check/short_pulse_and_duplicate_routed.awk``
+       on the slow run's log
+     - ``FAIL mode_switch_routed_SS pulses: high phase ...`` and ``FAIL
+       mode_switch_routed_SS lines: ... retired twice ...``
+   * - Liberty models
+     - ``tests/cases/liberty_check/scale_arc.sh`` on the 400g SS model
+     - ``FAIL 400g SS output get_valid ... off by 1x.xx%``
    * - Scan shift
      - ``tests/cases/scan_shift_check/break_chain.py --cut --swap`` on the
        netlist

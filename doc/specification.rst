@@ -527,9 +527,11 @@ source's rising edge and an enable flop on its falling edge, each side waiting
 until the other side's enable has dropped. The first flop samples on the rising
 edge because the select comes from a ``clk_core`` register at the end of the
 tree, and a falling-edge flop would leave that path half a period less the
-tree's insertion. On the clock path each source passes one AND gate, with its enable
+tree's insertion. On the clock path each source passes one gate, with its enable
 and ``test_mode`` low, and the three inputs (``scan_clk`` with ``test_mode``
-high) are combined by one OR3. Synthesis maps this gate for gate, so each
+high) are combined by one cell. The RTL writes AND gates and an OR, and the
+netlist has NAND2 gates and a NAND3, whose rising and falling delays match
+more closely. Synthesis maps this gate for gate, so each
 clock appears once and no restructuring can make a hazard. The old clock
 stops two or three of its falling edges after the select changes, and the new
 one starts two or three of its own falling edges after the old enable has
@@ -993,7 +995,7 @@ insertion is budgeted before the tree is built.
      - Budget at SS (ps)
    * - pin buffer
      - 20
-   * - ``rpf_clock_mux`` (an AND gate and an OR3)
+   * - ``rpf_clock_mux`` (a NAND2 gate and a NAND3)
      - 70
    * - trunk from the mux up the hub, double-width M7
      - 170

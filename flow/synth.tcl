@@ -86,6 +86,24 @@ yosys cd [lindex [split $gate /] 0]
 yosys rename [lindex [split $gate /] 1] clk_core_combine
 yosys cd ..
 
+# Inverting gates on the clock path
+# The OR3 passes a falling edge about 19 ps later than a rising one at SS,
+# which takes as much off every low phase of clk_core. The gates become NAND2
+# and the combining cell a NAND3, which is the same function as long as each
+# gate feeds the combining cell alone. Both edges then pass within about
+# 2 ps of each other, and a rising edge about 10 ps sooner.
+set module [lindex [split $gate /] 0]
+foreach source {clk_fast clk_slow scan_clk} {
+    set loads [string trim [tee -q -s result.string select -list $module/${source}_gate %co2 $module/t:* %i $module/${source}_gate %d]]
+    if {$loads ne "$module/clk_core_combine"} {
+        error "clock mux: ${source}_gate drives $loads, not the combining cell alone"
+    }
+}
+yosys cd $module
+chtype -set NAND2x2_ASAP7_75t_SL clk_fast_gate clk_slow_gate scan_clk_gate
+chtype -set NAND3x2_ASAP7_75t_SL clk_core_combine
+yosys cd ..
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
