@@ -276,8 +276,78 @@ The route stage's own slack improved as well (setup -25.3 against -38.9 ps
 at SS, hold -16.1 against -27.1 ps at FF, before the ECO). The change is
 kept. ``clk_core`` stays over both limits.
 
-Attempts b (one buffered level fewer, gates fed from the last H-tree level)
-and c (a landscape outline) were not run.
+Attempt b: levels
+-----------------
+
+Attempt b was judged at the tree stage only (``make check-tree``, SS, 400g,
+clock nets at M5's RC), on the placed database of the release build of
+commit b35004c, with the tree scripts changed in a scratch checkout. Counted
+from the mux on that database, the latest sinks pass eight buffered levels:
+two trunk buffers, three gate H-tree levels, the clock gate and two levels of
+the tree builder (north gated registers, 356 to 424 ps), and the north
+ungated registers pass three register H-tree levels and three tree-builder
+levels (386 to 414 ps).
+
+The arithmetic before the first run, from the baseline's own stage delays:
+feeding the north clock gates from the second gate H-tree level takes about
+30 ps off the latest gated sink (424 to 394 ps), and taking the tree
+builder's first buffer out below a register tap about 14 ps, or 8 to 10 ps
+below a clock gate. The mux cells could gain at most 1.2 ps by upsizing
+(AND2x4), so they were left. The expected result was an insertion of about
+400 ps, which misses 350 by itself, and a skew of 60 to 70 ps once the early
+south sinks are raised to the late tenth of the leaves.
+
+.. list-table:: Attempt b at the tree stage, SS, 400g (ps)
+   :header-rows: 1
+
+   * - Run
+     - Insertion
+     - Skew
+     - Macros
+     - Clock buffers
+     - Worst clock gate input slew
+   * - baseline
+     - 424
+     - 97
+     - 327 to 369
+     - 1,688
+     - 75
+   * - b1: north gates on the second level, first tree-builder buffer out below 7 register taps
+     - 409
+     - 102
+     - 328 to 361
+     - 2,016
+     - 37
+   * - b2: b1, gate taps kept out of the leaf split, balance from the trunk, macros 30 ps ahead
+     - 408
+     - 55
+     - 353 to 370
+     - 2,162
+     - 148 (32 gates over 60)
+   * - b3: b2, first buffer out below all 100 clock gates (ICGx4)
+     - 412
+     - 56
+     - 356 to 380
+     - 2,204
+     - 127 (17 gates over 60)
+
+In b1 the register tap that lost its first buffer drives four branch
+buffers itself, and its stage grew from 37 to 50 ps, so it gained only 5 ps.
+Its skew rose because the gate taps, now driving clock gates alone, were
+split as leaves outside the balance roots, and 643 south gated registers
+stayed at 308 to 364 ps. b2 balanced every leaf from the trunk and brought
+the skew to 55 ps, but one north gate tap (``core_gates_1_10``, BUFx24) then
+drove 32 clock gates (97 fF) directly, which made the latest path and a
+148 ps slew at the gates. b3 raised the balance target and was worse.
+
+Attempt b misses the insertion limit at the tree stage by 58 ps, so it was
+neither routed nor kept. What is left is distance, not levels: the second
+trunk buffer's stage takes 80 ps and the first two north H-tree stages 57
+and 68 ps. At the tree stage, b2 shows that the skew limit can be reached by
+balancing from the trunk, once the gate taps are split again so that the gates' slew holds;
+that run was not made. Attempt c (a landscape outline) is a change of the
+floorplan that needs its own review against the requirements first, and it
+was not run either.
 
 Scan hops and hold buffers
 ==========================
