@@ -2,12 +2,19 @@
 source flow/config.tcl
 source flow/cts_kit.tcl
 source flow/route_kit.tcl
-read_kit_corners {slow SS fast FF}
 
 # The first round starts from the route stage, the second from the first
 # round's routed database.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set source [expr {$round == 1 ? "route" : "eco"}]
+
+# The third round repairs setup with the slow corner alone. The port budgets
+# count from the register nearest the mean clock arrival, and with both
+# corners loaded that register is chosen for both at once, so the first two
+# rounds judged the port paths at SS against another register than sign-off
+# does (route-12-7 read +0.8 ps there and -3.5 ps in sign-off, on ret_ready).
+set corners [expr {$round == 3 ? {slow} : {slow fast}}]
+read_kit_corners [dict filter {slow SS fast FF} key {*}$corners]
 read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 set_clock_wire_parasitics
@@ -17,7 +24,7 @@ set start [clock seconds]
 # Parasitics
 # The route stage extracted them from this database. Extraction is not run
 # here, because it drops the router's patches from the wires it reads.
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $build_dir/$source.spef
 }
 # Nets that the repair adds or changes get estimates from their placement,
@@ -28,8 +35,8 @@ source flow/sdc_read.tcl
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use]
 
-proc needs_repair {} {
-    foreach corner {slow fast} {
+proc needs_repair {corners} {
+    foreach corner $corners {
         set scene [sta::find_scene $corner]
         if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
             return 1
@@ -37,13 +44,13 @@ proc needs_repair {} {
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
-set before [join [slack_lines] "; "]
+set before [join [slack_lines $corners] "; "]
 puts "Before: $before"
 
 set report [open $build_dir/reports/eco.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $report "round $round, before: $before"
 close $report
-if {![needs_repair]} {
+if {![needs_repair $corners]} {
     file delete $build_dir/eco_placed.odb
     if {$round == 1} {
         file copy -force $build_dir/route.odb $build_dir/eco.odb
@@ -95,7 +102,7 @@ with_constant_inputs_free {
 repair_timing -setup -setup_margin 20
 # Hold repair may stop at its buffer limit with endpoints left. That is
 # reported, not fatal, so that the routed database is still written.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+if {"fast" in $corners && [catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
     puts "Hold repair stopped: $message"
 }
 
@@ -103,7 +110,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]
 with_constant_inputs_free {
     repair_design -slew_margin 20 -cap_margin 20
 }
-set after [join [slack_lines] "; "]
+set after [join [slack_lines $corners] "; "]
 puts "After repair, estimated: $after"
 
 # Placement of new and resized cells

@@ -26,10 +26,11 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl fl
 	@grep -A 12 'Final congestion report' $(FLOW_DIR)/logs/route.log | grep -E '^(Layer|Total)'
 	@head -n 4 $(FLOW_DIR)/reports/route.txt
 
-# Two rounds of repair on the routed database. The second starts from the
+# Three rounds of repair on the routed database. The second starts from the
 # first's routed wires and parasitics, because the first round's estimates
-# for its new nets leave a few misses once they are routed. A round with
-# nothing to repair writes no eco_placed.odb and routes nothing.
+# for its new nets leave a few misses once they are routed. The third repairs
+# setup at the slow corner alone, as sign-off times it. A round with nothing
+# to repair writes no eco_placed.odb and routes nothing.
 # The router can stop on a pin without an access point (DRT-1231). Its pin is
 # then listed in eco_pins.txt, and the route runs again with the wires of
 # that cell's nets destroyed, at most six times a round.
@@ -37,7 +38,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow
 		flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	@fail() { rm -f $@; exit 1; }; \
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 		ECO_ROUND=$$round $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_$$round.log flow/eco.tcl \
 			> $(FLOW_DIR)/logs/eco_$$round.out || { tail -n 5 $(FLOW_DIR)/logs/eco_$$round.out; fail; }; \
 		[ -f $(FLOW_DIR)/eco_placed.odb ] || continue; \
