@@ -55,3 +55,66 @@ in front and 5 to 10 fF of load, the OR3 path showed 18.5 to 19.3 ps between
 its two edges and the NAND path 1.3 to 2.5 ps. Any difference between the
 two edges leaves one phase under the source's half period, so the pulse
 check can still fail by a few picoseconds on a steady clock.
+
+Final layout of route-12-7, commit 0f8f015
+===========================================
+
+The run that signs off has the NAND mux. ``make check-mode-switch-routed``
+on its final netlist, with the SDF from the extracted layout at SS and FF,
+gave these mux delays (rise/fall)::
+
+    SDF SS: clock_mux/clk_core_combine/Y 20.9/10.7 ps, clock_mux/clk_fast_gate/Y 14.3/9.9 ps
+
+A rising edge of ``clk_fast`` passes a falling NAND2 output and a rising
+NAND3 output (30.8 ps with the wires), and a falling edge the other two
+(25.0 ps), so the high phases are now the short ones.
+
+.. list-table:: Mode-switch run on the final netlist, route-12-7
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - select changes, each seen as a source change at ``clk_core``
+     - 2
+     - 2
+   * - steady high phase on ``clk_fast`` (ps)
+     - 551.1
+     - 552.8
+   * - steady low phase on ``clk_fast`` (ps)
+     - 559.9
+     - 558.2
+   * - shortest phase within 100 ns after each switch (ps)
+     - 551.1
+     - 552.8
+   * - longest low phase at a switch (ps)
+     - 2,126.4
+     - 2,123.7
+   * - shortest phase in the whole log, before the first reset (ps)
+     - 10.7
+     - 6.0
+   * - fills, retire lines
+     - 3,979, 3,431
+     - 3,979, 3,431
+   * - lines lost, duplicated, in flight at the cut
+     - 0, 0, 729
+     - 0, 0, 729
+
+The line accounting, the periods (1,111.0 and 1,667.0 ps) and the switches
+pass, and the pulse check fails::
+
+    FAIL mode_switch_routed_SS pulses: 15631 phases shorter than 555.5 ps
+    FAIL mode_switch_routed_SS pulses: high phase of 10.7 ps at 1 fs
+    FAIL mode_switch_routed_SS pulses: high phase of 551.1 ps at 35045801 fs
+
+The two kinds of short phase have different causes. Every steady high phase
+on ``clk_fast`` is 4.4 ps (SS) or 2.7 ps (FF) short of 555.5 ps, which is
+the remaining difference between the mux path's rising and falling delays,
+against 17.7 and 7.9 ps with the OR3. No phase after the first reset is
+shorter than these steady phases, so the switches themselves add no short
+pulse. The phases of 10.7 and 6.0 ps lie in the first 1.2 ns of the run,
+before the first reset, while the mux's enable flops and the select still
+hold their random power-up values; the specification lets the mux settle
+from any power-up state, and these were read from the log, not measured by
+the check, which judges the whole log. The check still fails, and the item
+stays open.

@@ -171,3 +171,60 @@ setup +16.5 ps and hold +3.2 ps at worst, clock-pin slew 35.4 ps at TT, drop
 
     OPEN  electrical  slew/400g/SS: 3 pins over; worst host_reset_sync.reset_stage[2]$_DFF_P_/SE 0.3467 ns (at most 0.32)
     SIGNOFF FAIL isonoe_rpf (not signed off): 24 passed; failed: routing, ir, slack, clocks; open: electrical
+
+route-12-6
+==========
+
+``make final gds NUM_THREADS=8`` in a fresh clone at commit b35004c, with an
+empty ``build/``: the clock tree of ``runs/cts-12.rst`` (double spacing on
+the trunk and H-tree nets, macros 15 ps ahead), the scan chains stitched
+again by tap and leaf, and the electrical repair with the test inputs' case
+lifted. The signoff command was not run on it, because the mux change below
+came first. Its database served to try the views, the Liberty check and the
+routed mode-switch run.
+
+.. list-table:: Stages of route-12-6, 400g, SS unless stated (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold SS
+     - Hold FF
+     - Notes
+   * - placement, ideal clocks
+     - -37.4
+     -
+     -
+     - 52,002 cells
+   * - trees and repair
+     - no miss
+     - no miss
+     - no miss
+     - 5,341 hold buffers, 59,679 cells
+   * - detailed route
+     - -49.2
+     - +9.7
+     - -8.8
+     - 0 overflow, 0 violations
+   * - ECO rounds 1 and 2, extracted (flow)
+     - +5.1
+     - +25.6
+     - +7.0
+     - 537 cells new or resized and 280 hold buffers in round 1
+
+The ECO route stopped once on ``DRT-1231`` (``scoreboard.wait_entry[11].tag[3]/SE``)
+and routed clean on the second attempt. On the final layout with the
+extracted parasitics (``tests/clock_tree_report.tcl``)::
+
+    FAIL 400g  clk_fast  slow     sinks  9248  insertion   387 ps  skew  113 ps  mean   346 ps  macros 274 to 320
+    FAIL 400g  clk_fast  fast     sinks  9248  insertion   290 ps  skew   89 ps  mean   248 ps  macros 200 to 246
+    PASS 400g  clk_host  slow     sinks  1836  insertion   299 ps  skew   69 ps  mean   284 ps  macros 230 to 257
+
+The Liberty models of this database agreed with the block's own timing to
+within 0.64% in every mode at SS and FF (``tests/liberty_check.sh``), after
+the models were given the block's derates. The routed mode-switch run
+passed its line accounting (3,979 fills and 3,431 retire lines, none lost or
+duplicated, 729 in flight at the cut) and failed its pulse check on every
+low phase of ``clk_fast``: 537.7 ps at SS and 547.6 ps at FF, from the OR3
+of the mux (``runs/mode-switch-routed.rst``). That led to the NAND mux of
+route-12-7.
