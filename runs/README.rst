@@ -220,3 +220,58 @@ stay empty until the flow routes.
      - 0
      - 65,803
      - 34,149 (design area)
+   * - `route-12-5t <cts-12.rst>`_
+     - 503d9be trees on route-12-4's placement, trial
+     - 12
+     - detailed route (clock nets at double spacing)
+     - -25.3
+     - not read
+     - -16.1 (FF, flow)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - `cts-12-14 <cts-12.rst>`_
+     - 0a95fce, placement of route-12-4, trial
+     - 12
+     - clock trees and repair (scan chains stitched again)
+     - +1.9 (flow)
+     - 0
+     - +7.0 (FF, flow; 5,341 hold buffers)
+     -
+     -
+     - 59,679
+     - not read
+   * - `route-12-6 <route-12-full.rst>`_
+     - b35004c, make final gds
+     - 12
+     - ECO rounds 1 and 2, final, GDS (signoff not run)
+     - +5.1 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 0
+     - 0
+     - not read
+     - 33,737 (design area)
+   * - `route-12-7 <route-12-full.rst>`_
+     - 0f8f015, make signoff
+     - 12
+     - ECO rounds 1 and 2, final, GDS, views, signoff (SIGNOFF FAIL, slack)
+     - -3.5 (signoff)
+     - -0.028
+     - +4.8 (FF, signoff)
+     - 0
+     - 0
+     - 60,577
+     - 33,768 (design area)
+   * - `route-12-8 <route-12-full.rst>`_
+     - 1667c3a, make signoff (release 1.0)
+     - 12
+     - ECO rounds 1 to 3, final, GDS, views, signoff (SIGNOFF PASS)
+     - +23.2 (signoff)
+     - 0
+     - +4.6 (FF, signoff)
+     - 0
+     - 0
+     - 60,581
+     - 33,769 (design area)

@@ -228,3 +228,140 @@ duplicated, 729 in flight at the cut) and failed its pulse check on every
 low phase of ``clk_fast``: 537.7 ps at SS and 547.6 ps at FF, from the OR3
 of the mux (``runs/mode-switch-routed.rst``). That led to the NAND mux of
 route-12-7.
+
+route-12-7
+==========
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at
+commit 0f8f015, with an empty ``build/``, beside the working checkout. The
+change against route-12-6 is the clock mux on NAND2 gates and a NAND3, which
+changed the synthesized netlist and so every later stage.
+
+.. list-table:: Stages of route-12-7, 400g, SS unless stated (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold SS
+     - Hold FF
+     - Notes
+   * - placement, ideal clocks
+     - -1.8
+     -
+     -
+     - 52,041 cells
+   * - trees and repair
+     - -2.1
+     - no miss
+     - no miss
+     - 6,006 hold buffers, 60,262 cells
+   * - detailed route
+     - -17.6
+     - -3.6
+     - -2.8
+     - 0 overflow, 0 violations
+   * - ECO round 1, extracted (flow)
+     - +0.8
+     - +12.9
+     - +4.8
+     - 408 cells new or resized, 743 nets routed again; round 2 had nothing to repair
+   * - signoff
+     - -3.5
+     - +8.5
+     - +4.8
+     - 29 endpoints miss setup, all from ``ret_ready``
+
+Every check of the signoff command passed but one::
+
+    FAIL  slack        53 of 54 items passed, 289 s
+            fail setup/400g/SS: -0.003524 ns (at least 0), ret_ready to retire.ret_data[22]$_DFF_P_/D; 29 of 25377 endpoints miss, by 0.02801 ns in all
+    SIGNOFF FAIL isonoe_rpf (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The flow's own report had read that path at +0.8 ps. Timed with the slow
+corner alone, as sign-off times it, the flow read -3.5 ps too. The port
+budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``), and with the slow and the fast corner loaded together
+that register is chosen for both at once: the ECO timed ``ret_ready``
+against another register than sign-off does at SS. In sign-off the input
+delay counts from ``response.rsp_data[459]`` at 338.5 ps, and the capture
+register ``retire.ret_data[22]`` is clocked at 260.7 ps. The path has an
+input buffer (``BUFx2``) driving 25 fF at a 145 ps slew. A session with the
+slow corner alone repaired it with 8 resized cells (+15 ps estimated), which
+became the third ECO round of route-12-8.
+
+The electrical check passed (19 of 19), so the scan enable slew is closed.
+The static drop was 1.64% (11.5 mV), power 150.6 mW at TT, and 60,577 cells
+placed. The Liberty check passed in every mode and corner.
+
+The ``clk_core`` tree came out later and wider than in route-12-6::
+
+    FAIL 400g  clk_fast  slow     sinks  9248  insertion   409 ps  skew  143 ps  mean   335 ps  macros 266 to 315
+         earliest staging.bank[1].west.macro/clk, latest sequencer.remote_store[6].rpage[17]$_DFF_P_/CLK
+    FAIL 400g  clk_fast  fast     sinks  9248  insertion   317 ps  skew  126 ps  mean   243 ps  macros 191 to 242
+
+The NAND mux took about 8 ps off the mux stage and the mean fell by 11 ps,
+but the new placement put 16 loads (48.7 fF) on the gate H-tree buffer
+``core_gates_1_10``, whose stage takes 94.6 ps at SS against 59.6 ps in
+route-12-4, so the latest gated register moved from 387 to 409 ps. The tree
+scripts do not limit the load of a gate H-tree tap, which is the cause to
+take up next.
+
+route-12-8: release 1.0
+=======================
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` at commit 1667c3a, in
+a fresh clone beside the working checkout whose build folder held
+route-12-7's stages. Every tracked file was given an old date and the two
+changed files (``flow/eco.tcl``, ``mk/route.mk``) a new one, so make kept
+the stages up to routing, whose inputs are the same as in route-12-7, and
+rebuilt the ECO, the final files, the GDS and the views. Rounds 1 and 2
+repeated route-12-7's exactly (same cells, same figures). Round 3, with the
+slow corner alone::
+
+    round 3, before: slow setup -3.5 ps, hold 8.5 ps
+    after repair, estimated: slow setup 20.0 ps, hold 8.5 ps
+    cells new or resized: 9, nets routed again: 23
+    detailed route violations: 0
+
+The signoff command passed every check::
+
+    PASS  slack        54 of 54 items passed, 298 s
+    PASS  electrical   19 of 19 items passed, 296 s
+    PASS  ir           2 of 2 items passed, 1062 s
+    PASS  clocks       33 of 33 items passed, 1220 s
+    PASS  drc          3 of 3 items passed, 1650 s
+    SIGNOFF PASS isonoe_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: route-12-7 and route-12-8 in sign-off
+   :header-rows: 1
+
+   * - Figure
+     - route-12-7
+     - route-12-8
+   * - setup, 400g SS (ps)
+     - -3.5 (29 endpoints)
+     - +23.2
+   * - setup, 200g SS (ps)
+     - +24.6
+     - +24.7
+   * - hold, FF (ps)
+     - +4.8
+     - +4.6
+   * - worst slew, SS (ps, limit 320)
+     - under the limit
+     - 304.4
+   * - static drop VDD, VSS
+     - 1.64%, 1.61%
+     - 1.64%, 1.61%
+   * - placed cells
+     - 60,577
+     - 60,581
+   * - power at TT
+     - 150.6 mW
+     - 150.6 mW
+
+The ``clk_core`` tree is route-12-7's (409 ps and 143 ps at SS), and the
+own checks that fail are the clock tree report and the pulse check of the
+routed mode-switch run, as listed in ``signoff/pending``. The hold buffers
+number 6,082 (6,006 after the trees and 76 in the first ECO round), against
+9,827 in route-12-4.
