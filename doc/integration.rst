@@ -3,15 +3,17 @@ Isonoe-RPF integration notes
 =============================
 
 The NIC carries two Isonoe-RPF engines, one per port. Each is a flat hard
-block, ``isonoe_rpf``, of 207.144 x 290.25 um at 12 slots (run route-12-4).
+block, ``isonoe_rpf``, of 207.144 x 290.25 um at 12 slots.
 The host port faces north, the RDMA get and fill ports east, the retire port
 west, and the ring, clock, reset and test pins are on the south edge on
 either side of a 30 x 30 um keep-out at the middle of that edge. Signals
 inside the block use M1 to M7, and the supply pins are straps on M9. Ports,
 registers and behaviour are specified in *Isonoe-RPF interfaces*.
 
-The block is not signed off yet. The figures below are from run route-12-4
-and will be replaced by those of the signed-off run.
+These notes go with release 1.0 (commit 1667c3a, run route-12-8), which is
+not signed off: the ``clk_core`` tree misses its insertion and skew budget,
+and the routed mode-switch run misses its pulse limit by a few picoseconds
+(see the README). The figures below are from that run unless stated.
 
 Placement
 =========
@@ -64,7 +66,7 @@ DRAM controller must run on the same PLL output as the block in each mode.
 
 The top balances its own clock tree against the block's insertion, measured
 from the block's clock pin to its registers and macro clock pins on the
-routed layout (``make check-clocks-final``, run route-12-4). The mean is the
+routed layout (``make check-clocks-final``, run route-12-8). The mean is the
 arrival that the port budgets count from. The ``clk_core`` tree misses its
 budget of 350 ps insertion and 80 ps skew at SS, and this is still open.
 
@@ -78,29 +80,33 @@ budget of 350 ps insertion and 80 ps skew at SS, and this is still open.
      - FF mean / latest (ps)
    * - 400g
      - ``clk_fast``
-     - 361 / 398
-     - 294 / 329
-     - 260 / 296
+     - 335 / 409
+     - 274 / 346
+     - 243 / 317
    * - 200g
      - ``clk_slow``
-     - 361 / 397
-     - 294 / 329
-     - 259 / 295
+     - 333 / 407
+     - 273 / 344
+     - 242 / 316
    * - shift
      - ``scan_clk``
-     - 364 / 392
-     - 296 / 322
-     - 261 / 285
+     - 340 / 372
+     - 276 / 303
+     - 242 / 269
    * - every mode
      - ``clk_host``
-     - 293 / 309
-     - 238 / 250
-     - 210 / 220
+     - 290 / 305
+     - 237 / 249
+     - 209 / 220
    * - every mode
      - ``clk_ring``
-     - 133 / 145
-     - 103 / 114
-     - 88 / 97
+     - 138 / 151
+     - 107 / 119
+     - 91 / 103
+
+In shift the figures cover the 4,932 registers outside clock gates, because
+OpenSTA passes no clock edge through a gate whose scan enable is held at 1,
+and the report does not free the gates' enable as the Liberty models do.
 
 Constraints at the top
 ======================
@@ -297,9 +303,9 @@ Power
 The supply pins are ``VDD`` and ``VSS``, 20 straps each on M9, 1.6 um wide,
 running the full height of the block 10.8 um apart, with ``VSS`` 3.2 um west
 of each ``VDD``. The NIC's grid must reach every strap. The block's own
-static drop, fed at those straps, uses 1.93% on ``VDD`` and 1.44% on ``VSS``
-of the specification's 3% per rail (run route-12-4). The drops of the two
-levels add, so the NIC's grid up to the straps has 1.07% on ``VDD`` and 1.56%
+static drop, fed at those straps, uses 1.64% on ``VDD`` and 1.61% on ``VSS``
+of the specification's 3% per rail (run route-12-8). The drops of the two
+levels add, so the NIC's grid up to the straps has 1.36% on ``VDD`` and 1.39%
 on ``VSS`` left.
 
 Pin order of the wide ports
@@ -308,7 +314,7 @@ Pin order of the wide ports
 The three 512-bit buses are placed in bit order by the floorplan, on the
 kit's tracks, 0.288 um apart. The order of every bit, with its edge, layer
 and position, is in ``doc/pin_order.csv``, written by ``flow/pin_order.tcl``
-from the final database of run route-12-4 (``make pin-order`` writes it
+from the final database of run route-12-8 (``make pin-order`` writes it
 again). Positions are the centres of the pins in R0, from the lower left
 corner of the block.
 
@@ -417,19 +423,11 @@ What was not checked
 
 * The SRAM macros have typical views only, so every timing figure of the
   block and its models rests on them with a 10% derate and is an estimate.
-* The Liberty models do not agree with the block's own timing within 1%
-  (``tests/liberty_check.sh`` on the views of run route-12-4, 12 inputs and
-  13 outputs in each of 400g, 200g and shift at SS and FF). Every figure of the models
-  is below the block's: setup by 6 to 38 ps, hold by 6 to 27 ps and
-  clock-to-output by 3 to 28 ps (1% to 4%). The setup and hold values equal
-  the block's timing with its on-chip variation left out (``fill_valid`` in
-  400g at SS: -162.8 and 217.2 ps, against -140.3 and 240.1 ps with it).
-  Until the models carry that variation, the top must keep the differences
-  seen here (38 ps of setup and 27 ps of hold) as margin at the block's
-  ports, and note that other ports were not compared.
-* The shift model has no arc for ``scan_in[0]`` to ``scan_in[2]`` nor for
-  ``scan_out[0]`` and ``scan_out[1]``. For ``scan_in[0]`` and ``scan_out[0]``
-  the block's own timing in shift has no ``scan_clk`` path either. The others
-  were not looked at.
+* The Liberty models were compared with the block's own timing at 12 inputs
+  and 13 outputs in each mode at SS and FF (``tests/liberty_check.sh``, run
+  route-12-8), and agree within 0.57%. The other ports were not compared.
 * Placement in MY, and any top-level timing with these models.
-* The mode-switch simulation has not been run on the routed netlist.
+* The mode-switch simulation on the routed netlist carries SDF delays on
+  the clock mux path only, and the rest of the netlist runs at zero delay.
+  Its pulse check fails on the steady high phases of ``clk_fast``, which the
+  mux path leaves 4.4 ps (SS) and 2.7 ps (FF) short of 555.5 ps (``runs/mode-switch-routed.rst``).
