@@ -56,12 +56,14 @@ its two edges and the NAND path 1.3 to 2.5 ps. Any difference between the
 two edges leaves one phase under the source's half period, so the pulse
 check can still fail by a few picoseconds on a steady clock.
 
-Final layout of route-12-7, commit 0f8f015
-===========================================
+Final layouts of route-12-7 and route-12-8
+==========================================
 
-The run that signs off has the NAND mux. ``make check-mode-switch-routed``
-on its final netlist, with the SDF from the extracted layout at SS and FF,
-gave these mux delays (rise/fall)::
+Both runs have the NAND mux, and route-12-8 (release 1.0, commit 1667c3a)
+changed only 9 cells in its third ECO round, none on the mux path. ``make
+check-mode-switch-routed`` gave the same figures on both final netlists,
+with the SDF from the extracted layout at SS and FF. The mux delays
+(rise/fall) were::
 
     SDF SS: clock_mux/clk_core_combine/Y 20.9/10.7 ps, clock_mux/clk_fast_gate/Y 14.3/9.9 ps
 
@@ -69,7 +71,7 @@ A rising edge of ``clk_fast`` passes a falling NAND2 output and a rising
 NAND3 output (30.8 ps with the wires), and a falling edge the other two
 (25.0 ps), so the high phases are now the short ones.
 
-.. list-table:: Mode-switch run on the final netlist, route-12-7
+.. list-table:: Mode-switch run on the final netlist, route-12-7 and route-12-8
    :header-rows: 1
 
    * - Figure
