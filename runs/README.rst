@@ -242,6 +242,17 @@ stay empty until the flow routes.
      -
      - 59,679
      - not read
+   * - `cts-12-15 b1 to b3 <cts-12.rst>`_
+     - placement of route-12-6, tree scripts changed in a scratch checkout, not kept
+     - 12
+     - clock trees only (attempt b, one buffered level fewer): clk_core 408 ps, 55 ps skew at best
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `route-12-6 <route-12-full.rst>`_
      - b35004c, make final gds
      - 12

@@ -279,7 +279,7 @@ kept. ``clk_core`` stays over both limits.
 Attempt b: levels
 -----------------
 
-Attempt b was judged at the tree stage only (``make check-tree``, SS, 400g,
+Attempt b (run cts-12-15, trials b1 to b3) was judged at the tree stage only (``make check-tree``, SS, 400g,
 clock nets at M5's RC), on the placed database of the release build of
 commit b35004c, with the tree scripts changed in a scratch checkout. Counted
 from the mux on that database, the latest sinks pass eight buffered levels:
