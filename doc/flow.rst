@@ -418,7 +418,11 @@ every connected output with a delay), it turns the cell and wire delays of
 the clock mux path, from the clock pins through the pin buffers to the
 output of ``clk_core_combine``, into inertial delay elements in a copy of
 the netlist, and it writes those delays as a table that the run loads and
-checks by its sum. The slow run takes the SDF's late values and the fast run
+checks by its sum. Each input pin of a gate on the path gets its own
+element, with the wire into that pin and the gate's arc from that pin (an
+inverting arc's output fall for a rising input), because a gate's delay
+depends on which input switched. A flop on the path keeps its clock to
+output delay at its output. The slow run takes the SDF's late values and the fast run
 its early ones. The rest of the netlist runs at zero delay with the kit's
 cell models, so the run measures the mux output with its real delays and
 the line accounting of the netlist's logic, but not the data paths' timing,

@@ -120,3 +120,56 @@ hold their random power-up values; the specification lets the mux settle
 from any power-up state, and these were read from the log, not measured by
 the check, which judges the whole log. The check still fails, and the item
 stays open.
+
+Arc of the switching input
+==========================
+
+The delay table of ``tests/mode_switch_routed.py`` gave each cell output on
+the mux path one delay element, with the largest IOPATH of the cell for each
+edge. For the NAND3 that is the arc from input C (``scan_clk``'s gate), 20.5
+ps for a rising output, where ``clk_fast`` enters at B with 17.8 ps, and for
+the NAND2 the arc from the enable input B. The SDF of route-12-8 at SS::
+
+    (IOPATH B Y (15.1190::17.8106) (9.0429::10.2677))    clk_core_combine, clk_fast's input
+    (IOPATH C Y (17.6123::20.4827) (9.1121::9.9679))     clk_core_combine, scan_clk's input
+
+So the run had 4.4 ps of difference between the edges where static timing
+has 0.8 ps. Each input pin of a gate on the path now has its own element,
+with the wire into the pin and the arc from that pin, and a flop keeps its
+clock to output delay at its output (41 elements in place of 28). Rerun on
+the final netlist of route-12-8 (commit 1667c3a) with the SDF of that run:
+
+.. list-table:: Steady phases of ``clk_fast`` at the mux output after the first reset, from the run logs (ps)
+   :header-rows: 1
+
+   * - Model
+     - SS high
+     - SS low
+     - FF high
+     - FF low
+   * - one element per output, largest arc
+     - 551.1
+     - 559.9
+     - 552.8
+     - 558.2
+   * - one element per input pin, its own arc
+     - 554.7
+     - 556.3
+     - 554.4
+     - 556.6
+
+::
+
+    FAIL mode_switch_routed_SS pulses: high phase of 554.7 ps at 35041644 fs
+    PASS mode_switch_routed_SS lines: 3979 fills and 3431 retire lines, 53 whole pages, no line lost or duplicated, 729 lines in flight at the end
+    FAIL mode_switch_routed_FF pulses: high phase of 554.4 ps at 35021212 fs
+
+OpenSTA on the same database (SPEF, no derates) gives 0.80 ps at SS and
+1.10 ps at FF between the rising and falling arrivals at the mux output, in
+line with the run. We also swapped the pin buffer (BUFx4f to BUFx12f), the
+gate (NAND2xp67 to NAND2x2) and the combining cell (NAND3xp33 to NAND3x2) in
+an OpenSTA session, 72 combinations at each corner. The present cells are
+among the best. The smallest difference at both corners was 0.87 ps (BUFx10,
+NAND2x2, NAND3x2: -0.53 ps at SS, +0.87 ps at FF), and no combination came
+under 0.5 ps at both. The cells were left as they are, and the pulse check
+still fails by 0.8 ps (SS) and 1.1 ps (FF).

@@ -21,7 +21,7 @@ rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['fi
 # The bench's own build, with tests/mode_switch_check.sv as the top above it. The
 # time precision is 10 fs so that the clocks keep their real half periods
 # (555.5 ps and 833.5 ps), which 1 ps would round.
-verilator --binary --timing --timescale-override 1ns/10fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+verilator --binary --timing -Itests --timescale-override 1ns/10fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "${NUM_THREADS:-4}" \
   --Mdir "$out/obj" --top-module mode_switch_check -o sim $rtl model/rpf_ref_pkg.sv tb/isonoe_rpf_tb.sv \
   tests/mode_switch_check.sv >"$out/build.log" 2>&1 || fail "Verilator could not build the run (see $out/build.log)"

@@ -165,6 +165,25 @@ def port_directions(statements):
     return inputs, outputs
 
 
+# Arc sense of a kit cell by its name: an inverting gate, a non-inverting
+# one, or a flop or latch whose delay is from its clock
+
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG")
+NEGATIVE = ("INV", "CKINV", "NAND", "NOR", "AOI", "OAI")
+POSITIVE = ("BUF", "HB", "AND", "OR", "AO", "OA")
+CONSTANT = re.compile(r"\d+'[bhd][0-9a-fA-F_]+")
+
+
+def arc_sense(master):
+    if master.startswith(SEQUENTIAL):
+        return "sequential"
+    if master.startswith(NEGATIVE):
+        return "negative"
+    if master.startswith(POSITIVE):
+        return "positive"
+    return None
+
+
 # SDF
 
 TRIPLE = re.compile(r"\(\s*([-\d.]*)\s*(?::\s*([-\d.]*)\s*:\s*([-\d.]*))?\s*\)")
@@ -183,6 +202,7 @@ def read_sdf(path, field):
     scale_fs = None
     cells = {}
     interconnect = defaultdict(lambda: [0.0, 0.0])
+    wires = {}
     counts = defaultdict(int)
     instance = None
     celltype = None
@@ -198,7 +218,8 @@ def read_sdf(path, field):
                 name = stripped[len("(INSTANCE"):-1].strip()
                 instance = plain(name) if name else ""
                 if instance:
-                    cells[instance] = {"type": celltype, "paths": defaultdict(lambda: [0.0, 0.0])}
+                    cells[instance] = {"type": celltype, "paths": defaultdict(lambda: [0.0, 0.0]),
+                                       "arcs": defaultdict(lambda: [0.0, 0.0])}
             elif "(IOPATH" in stripped:
                 body = stripped[stripped.index("(IOPATH") + len("(IOPATH"):]
                 match = re.match(r"\s*(\((?:posedge|negedge)\s+\S+\)|\S+)\s+(\S+)\s+(.*)$", body)
@@ -213,6 +234,10 @@ def read_sdf(path, field):
                 path = cells[instance]["paths"][plain(match.group(2))]
                 path[0] = max(path[0], rise)
                 path[1] = max(path[1], fall)
+                source = re.sub(r"^\((?:posedge|negedge)\s+(\S+)\)$", r"\1", match.group(1))
+                arc = cells[instance]["arcs"][(plain(source), plain(match.group(2)))]
+                arc[0] = max(arc[0], rise)
+                arc[1] = max(arc[1], fall)
                 counts["iopath"] += 1
             elif stripped.startswith("(COND"):
                 counts["iopath_conditional"] += 1
@@ -224,12 +249,13 @@ def read_sdf(path, field):
                 entry = interconnect[pin_key(match.group(1))]
                 entry[0] = max(entry[0], rise)
                 entry[1] = max(entry[1], fall)
+                wires[pin_key(match.group(2))] = (rise, fall)
                 counts["interconnect"] += 1
             elif stripped.startswith(("(SETUP", "(HOLD", "(WIDTH", "(PERIOD", "(RECOVERY", "(REMOVAL", "(SETUPHOLD")):
                 counts["timing_checks"] += 1
     if scale_fs is None:
         fail(f"no TIMESCALE in {path}")
-    return scale_fs, cells, interconnect, counts
+    return scale_fs, cells, interconnect, wires, counts
 
 
 def pin_key(name):
@@ -316,32 +342,40 @@ def main():
                     scope.add(source)
                     frontier.append(source)
 
-    # Scope outputs get a delay element in front of their net, and input ports
-    # that reach the scope get one for their wire
+    # Each input pin of a scope cell gets a delay element in front of it, with
+    # its wire and, for a gate, the cell's delay from that pin. A gate's delay
+    # depends on the input that switched, so it cannot sit at the output,
+    # where one element would have to stand for every arc of the cell. A
+    # flop's clock to output delay stays at its output.
     elements = []
-    element_of_pin = {}
-    scope_ports = set()
+    sense = {}
+    for instance in scope:
+        sense[instance] = arc_sense(instances[instance])
+        if sense[instance] is None:
+            fail(f"{instance}: no arc sense known for {instances[instance]}")
     for number, master, instance, connections in parsed:
         if instance not in scope:
             continue
         pieces = []
         last = 0
+        outputs_of_gate = [pin for pin, direction, *_ in pins[instance] if direction == "output"]
+        if sense[instance] != "sequential" and len(outputs_of_gate) != 1:
+            fail(f"{instance}: a gate on the mux path with {len(outputs_of_gate)} outputs is not handled")
         for pin, direction, width, nets, (begin, finish) in pins[instance]:
             new = []
             for bit, net in enumerate(nets):
                 bit_pin = pin if width == 1 else f"{pin}[{bit}]"
-                if net is None:
-                    new.append(None)
-                elif direction == "output":
-                    index = len(elements)
-                    elements.append((instance, bit_pin, net))
-                    element_of_pin[(instance, bit_pin)] = index
-                    new.append(f"sdf_cell_out_{index}")
-                elif plain(net) in inputs:
-                    scope_ports.add(plain(net))
-                    new.append(f"sdf_port_{re.sub(r'[^A-Za-z0-9_]', '_', plain(net))}")
-                else:
+                if net is None or CONSTANT.fullmatch(net.strip()):
                     new.append(net)
+                elif direction == "output":
+                    if sense[instance] == "sequential":
+                        new.append(f"sdf_out_{len(elements)}")
+                        elements.append(("output", instance, bit_pin, net))
+                    else:
+                        new.append(net)
+                else:
+                    new.append(f"sdf_in_{len(elements)}")
+                    elements.append(("input", instance, bit_pin, net))
             if all(n is None for n in new):
                 replacement = f".{pin}()"
             elif width == 1:
@@ -356,12 +390,6 @@ def main():
             last = finish
         pieces.append(connections[last:])
         statements[number] = f"\n {master} {verilog_name(instance)} ({''.join(pieces)})"
-    cell_elements = len(elements)
-    used_ports = sorted(scope_ports)
-    port_elements = {}
-    for port in used_ports:
-        port_elements[port] = len(elements)
-        elements.append(("", port, port))
 
     # Delays of each corner. The whole SDF is matched against the netlist, and
     # the scope takes its cell and wire delays from it.
@@ -369,7 +397,7 @@ def main():
     for spec in args.sdf:
         name, rest = spec.split("=", 1)
         path, _, field = rest.partition(":")
-        scale_fs, cells, interconnect, counts = read_sdf(path, field or "max")
+        scale_fs, cells, interconnect, wires, counts = read_sdf(path, field or "max")
         problems = []
         for instance in cells:
             if instance not in instances:
@@ -393,17 +421,30 @@ def main():
                 problems.append(f"INTERCONNECT from {instance}/{pin}, not a connected output")
 
         delays = []
-        for instance, pin, net in elements:
-            if instance:
-                rise, fall = cells[instance]["paths"].get(pin, (None, None)) if instance in cells else (None, None)
+        for kind, instance, pin, net in elements:
+            cell = cells.get(instance)
+            if cell is None:
+                problems.append(f"scope cell {instance} has no SDF entry")
+                delays.append((0.0, 0.0))
+                continue
+            if kind == "output":
+                rise, fall = cell["paths"].get(pin, (None, None))
                 if rise is None:
                     problems.append(f"scope output {instance}/{pin} has no IOPATH")
                     rise = fall = 0.0
             else:
-                rise = fall = 0.0
-            wire = interconnect.get((instance, pin))
-            if wire:
-                rise, fall = rise + wire[0], fall + wire[1]
+                rise, fall = wires.get((instance, pin), (0.0, 0.0))
+                if sense[instance] != "sequential":
+                    output = [p for p, direction, *_ in pins[instance] if direction == "output"][0]
+                    arc = cell["arcs"].get((pin, output))
+                    if arc is None:
+                        problems.append(f"scope input {instance}/{pin} has no IOPATH to {output}")
+                        arc = (0.0, 0.0)
+                    # A negative arc's input rise is the output's fall
+                    if sense[instance] == "negative":
+                        rise, fall = rise + arc[1], fall + arc[0]
+                    else:
+                        rise, fall = rise + arc[0], fall + arc[1]
             delays.append((rise, fall))
         if problems or unannotated:
             for text in problems[:10]:
@@ -419,19 +460,21 @@ def main():
         checksum = sum(r + f for r, f in femto) & 0xFFFFFFFF
         with open(out / f"corner_{name}.txt", "w") as summary:
             summary.write(f"checksum {checksum}\n")
-        path_ps = {f"{i or 'port'}/{p}": (r / 1000.0, f / 1000.0) for (i, p, _), (r, f) in zip(elements, femto)}
+        path_ps = {f"{i}/{p}": (r / 1000.0, f / 1000.0) for (_, i, p, _), (r, f) in zip(elements, femto)}
         print(f"SDF {name}: {len(cells)} cells, {counts['iopath']} IOPATH ({counts['iopath_conditional']} "
               f"conditional) and {counts['interconnect']} INTERCONNECT entries match the netlist, every "
               f"connected output has a delay; {counts['timing_checks']} timing checks not simulated")
         print(f"SDF {name}: {len(elements)} delay elements on the mux path, " + ", ".join(
             f"{key} {rise:.1f}/{fall:.1f} ps" for key, (rise, fall) in path_ps.items()
-            if key.endswith(("clk_core_combine/Y", "clk_fast_gate/Y", "clk_slow_gate/Y"))))
+            if key.startswith((MUX_COMBINE, "clock_mux/clk_fast_gate/", "clock_mux/clk_slow_gate/"))))
+        print(f"SDF {name}: delays are given at the element's input edge; a gate's element carries its wire and "
+              f"the arc from that pin")
 
     # Netlist with the elements
-    combine = [net for instance, pin, net in elements if instance == MUX_COMBINE]
-    if len(combine) != 1:
+    combine = [nets for pin, direction, width, nets, _ in pins.get(MUX_COMBINE, []) if direction == "output"]
+    if len(combine) != 1 or len(combine[0]) != 1:
         fail(f"no single output net on {MUX_COMBINE}")
-    root = plain(combine[0])
+    root = plain(combine[0][0])
     select_net = SELECT_NET
     if not any(select_net == plain(n) for n in loads):
         fail(f"no net {select_net} in the netlist")
@@ -441,15 +484,13 @@ def main():
         netlist.write(header)
         netlist.write(";".join(statements[:-1]) + ";\n")
         netlist.write(f"\n int unsigned sdf_delay_fs [0:{2 * len(elements) - 1}];\n")
-        for index in range(cell_elements):
-            netlist.write(f" wire sdf_cell_out_{index};\n")
-        for port in used_ports:
-            netlist.write(f" wire sdf_port_{re.sub(r'[^A-Za-z0-9_]', '_', port)};\n")
-        for index, (instance, pin, net) in enumerate(elements):
-            if instance:
-                source, target = f"sdf_cell_out_{index}", verilog_name(plain(net))
+        for index, (kind, instance, pin, net) in enumerate(elements):
+            netlist.write(f" wire sdf_{'out' if kind == 'output' else 'in'}_{index};\n")
+        for index, (kind, instance, pin, net) in enumerate(elements):
+            if kind == "output":
+                source, target = f"sdf_out_{index}", verilog_name(plain(net))
             else:
-                source, target = verilog_name(net), f"sdf_port_{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
+                source, target = verilog_name(plain(net)), f"sdf_in_{index}"
             netlist.write(f" rpf_sdf_delay sdf_element_{index} (.a({source}), .rise_fs(sdf_delay_fs[{2 * index}]), "
                           f".fall_fs(sdf_delay_fs[{2 * index + 1}]), .y({target}));\n")
         netlist.write(f"""

@@ -47,7 +47,7 @@ python3 tests/mode_switch_routed.py "$flow/final.v" --kit "$kit" --macros rtl/ma
 
 # One build serves both corners, since the delays are read at run time. The
 # time precision is 1 fs so that the clocks keep their real half periods.
-verilator --binary --timing --timescale-override /1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+verilator --binary --timing -Itests --timescale-override /1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique -j "$threads" -CFLAGS -O1 \
   --Mdir "$out/obj" --top-module mode_switch_routed -o sim "$out/model/cells.v" "$out/model/isonoe_rpf.v" \
   rtl/macros/*.v model/rpf_ref_pkg.sv tb/isonoe_rpf_tb.sv tests/mode_switch_routed.sv >"$out/build.log" 2>&1 ||

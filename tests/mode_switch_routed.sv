@@ -2,7 +2,7 @@
 
 `timescale 1fs/1fs
 
-// Cell and wire delay of one output, inertial like a path delay: a change that
+// Delay of one pin on the mux path, inertial like a path delay: a change that
 // comes back before its delay has run out cancels the pending edge
 module rpf_sdf_delay (
   input logic a,
@@ -46,20 +46,7 @@ module mode_switch_routed;
 
   isonoe_rpf_tb bench ();
 
-  // The time goes through a variable, since Verilator rounds $realtime to the
-  // time unit when it stands in an expression
-  function automatic longint femtoseconds();
-    realtime now;
-    now = $realtime;
-    return longint'(now * 1.0e6);
-  endfunction
-
-  function automatic logic [63:0] fold(input logic [511:0] data);
-    logic [63:0] result;
-    result = '0;
-    for (int i = 0; i < 8; i++) result ^= data[64*i +: 64];
-    return result;
-  endfunction
+  `include "mode_switch_log.svh"
 
   wire clk_core = bench.dut.probe_clk_core;
   wire select_slow = bench.dut.probe_select_slow;
