@@ -3,8 +3,8 @@ source flow/config.tcl
 source flow/cts_kit.tcl
 source flow/route_kit.tcl
 
-# The first round starts from the route stage, the second from the first
-# round's routed database.
+# The first round starts from the route stage, and each later round from
+# the previous round's routed database.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set source [expr {$round == 1 ? "route" : "eco"}]
 

@@ -10,6 +10,9 @@ set_clock_wire_parasitics
 set ::clock_tree_built 1
 source flow/sdc_read.tcl
 set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+    source flow/shift_gates.tcl
+}
 
 # Parasitics
 # A routed layout is read with its extracted parasitics, one SPEF a corner
