@@ -274,12 +274,14 @@ a miss. Its first run (cts-16-1 in the run table) missed the ``clk_core``
 budget. The plan proves the ``clk_core`` insertion budget (350 ps at SS) with a
 placed trunk before the first full run. That step needs:
 
-* a buffer at each clock pin, and ``set_wire_rc -clock -layer M5``, since the
-  kit's default clock wire is nearly three times as resistive,
-* the mux (``clock_mux/clk_core$_OR_.gate``) beside the keep-out as the root,
-  and SLVT trunk buffers placed by script up the hub on M7 with a
-  double-width rule, to a tap in each band, with the north band's core sinks
-  at that band's south edge,
+* a buffer at each clock pin, and clock nets routed on M6 and M7 alone
+  (``clock_layers`` in ``flow/cts_kit.tcl``) and estimated with their
+  resistance, about 12 ohm/um, against 19 on M4 and M5 and the kit's default
+  of 51,
+* the mux (``clock_mux/clk_core_combine``) beside the keep-out as the root,
+  and SLVT trunk buffers placed by script up the hub at double spacing, to
+  a tap in each band, with the north band's core sinks at that band's south
+  edge,
 * ``clock_tree_synthesis -clk_nets`` with every tap net and every gated net
   listed, so that the gated branches are balanced,
 * the macro clock pins taken off the tree before it is built and joined to

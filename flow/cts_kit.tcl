@@ -17,9 +17,13 @@ proc read_kit_corners {corners} {
 }
 
 # Clock wires
-# The platform estimates clock wires at 51 ohm/um. The trees are routed on
-# M5 and above, which have 19 ohm/um or less.
+# Clock nets route on M6 and M7 only, whose resistance is about 12 ohm/um
+# against 19 on M4 and M5, and the tree stage estimates them with those two
+# layers. The platform's own estimate is 51 ohm/um.
+set clock_layers {M6 M7}
+
 proc set_clock_wire_parasitics {} {
+    global clock_layers
     set_wire_parasitics
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layers $clock_layers
 }

@@ -88,7 +88,7 @@ foreach net [$block getNets] {
 
 # Repair
 set top_layer [lindex $routing_layers 1]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
 remove_fillers
 global_route -start_incremental
 

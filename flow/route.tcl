@@ -29,11 +29,11 @@ puts "Nets renamed: $renamed"
 
 # Layers
 # M1 holds the cells' pins and rails, so signals start on M2. Clock nets
-# keep to M4 and above, as the tree's wire estimate assumed. The keep-out's
-# obstructions on M1 to M5 block both routers, and the GDS stage counts any
-# shape that lies inside it.
+# keep to the clock layers, as the tree's wire estimate assumed. The
+# keep-out's obstructions on M1 to M5 block both routers, and the GDS stage
+# counts any shape that lies inside it.
 set top_layer [lindex $routing_layers 1]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
 
 # Layer adjustments
 # Over the staging columns M1 to M4 are macro obstruction and M5 and M7 run

@@ -349,6 +349,60 @@ that run was not made. Attempt c (a landscape outline) is a change of the
 floorplan that needs its own review against the requirements first, and it
 was not run either.
 
+Attempt a, second part: clock layers
+------------------------------------
+
+Attempt a planned the trunk and the upper H-tree levels on M6 and M7, and
+only its spacing half was carried out: the router's layer range covered
+every clock net from M4 up, and it put the trunk on M5 (``core_trunk_0``:
+139 um of M5 and 18 um of M4). M6 and M7 have 11.9 and 12.5 ohm/um against
+19.3 on M5 (``setRC.tcl`` of the platform), and M7 0.147 fF/um against 0.172.
+The router's clock range is one setting for every clock net, so the leaves
+move up too. In a global route of route-12-8's tree database with every
+clock net on M6 and M7 nothing overflowed (usage 21.6% against 21.2%), and
+the global-route estimate of the latest ``clk_core`` sink fell from 456 to
+407 ps at SS.
+
+Trial route-12-9t routed that tree database (commit 1667c3a's tree, nothing
+else changed) with the clock range M6 to M7, and was read with
+``tests/clock_tree_report.tcl`` on its route SPEF, 400g, SS:
+
+.. list-table:: ``clk_core`` at the route stage, SS, 400g (ps)
+   :header-rows: 1
+
+   * - Run
+     - Clock layers
+     - Insertion
+     - Skew
+     - Register mean
+     - Macros
+     - Router markers
+     - Setup, hold (route stage)
+   * - route-12-8 (release 1.0)
+     - M4 to M7
+     - 409
+     - 143
+     - 335
+     - 266 to 314
+     - 0
+     - -17.6, -2.8
+   * - route-12-9t
+     - M6, M7
+     - 390
+     - 136
+     - 322
+     - 254 to 293
+     - 0
+     - -23.1, -2.4
+
+The trunk now runs on M7 (``core_trunk_0``: 139 um of M7 and 18 um of M6).
+On the latest sink's path (early delays of the capture clock) the second
+trunk stage fell from 54.0 to 46.6 ps and the gate H-tree stages by 2 to 4
+ps each, 15 ps in all up to the register. The gain is less than the
+estimate's, because the stages are mostly driver and load: the gate tap
+``core_gates_1_10`` still drives 38 fF in 72 ps. The change is kept, and
+the tree stage now estimates clock wires with the same two layers.
+
 Scan hops and hold buffers
 ==========================
 
