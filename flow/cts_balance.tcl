@@ -45,7 +45,8 @@ proc size_clock_buffers {} {
 }
 
 # Mean late latency at the slow corner of the sinks of each leaf net, keyed
-# by the clock pin of the leaf's driver
+# by the clock pin of the leaf's driver. A sink on a net that also drives
+# buffers or clock gates is a leaf of its own, keyed by its clock pin.
 proc leaf_latencies {roots} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
@@ -56,27 +57,42 @@ proc leaf_latencies {roots} {
     set found {}
     foreach net $leaves {
         set times {}
+        set mixed 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                set mixed 1
+                continue
+            }
             if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} continue
             set latency [rise_latency "[$inst getName]/[[$iterm getMTerm] getName]" slow]
             if {$latency ne ""} {
-                lappend times $latency
+                lappend times [list $iterm $latency]
             }
         }
         if {![llength $times]} continue
+        if {$mixed} {
+            foreach entry $times {
+                dict set found {*}$entry
+            }
+            continue
+        }
+        set sum 0.0
+        foreach entry $times {
+            set sum [expr {$sum + [lindex $entry 1]}]
+        }
         set driver [[$net getFirstOutput] getInst]
         set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        dict set found [$driver findITerm $input] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set found [$driver findITerm $input] [expr {$sum / [llength $times]}]
     }
     return $found
 }
 
 # Nets below a net, through buffers and clock gates, that drive registers or
-# macros and nothing else. A delay in front of a net that also feeds buffers
-# would delay the leaves below them too.
+# macros. A delay in front of a net that also feeds buffers would delay the
+# leaves below them too, so the sinks of such a net are delayed one by one.
 proc leaf_nets {net} {
     set found {}
     set leaf 0
@@ -93,7 +109,7 @@ proc leaf_nets {net} {
             set leaf 1
         }
     }
-    if {$leaf && ![llength $found]} {
+    if {$leaf} {
         lappend found $net
     }
     return $found
@@ -115,21 +131,138 @@ proc leaf_group {input} {
     return $input
 }
 
-# A gate is raised only onto a net that drives few pins, because every raised
-# gate brings its own wire to the net.
-set raise_fanout 16
+# Load limits of clock buffers (F)
+# Each is the load at which the buffer's rising output edge at SS reaches
+# 50 ps with a 40 ps input edge, read from the kit's SS tables. Beyond it the
+# edge grows by about 0.7 ps/fF, and the far pins of a long H-tree net see
+# twice the driver's edge or more. Trunk and H-tree buffers, and any net that
+# takes a raised clock gate or a macro buffer, stay within these loads.
+set clock_load_limits {
+    BUFx6f_ASAP7_75t_SL 27e-15
+    BUFx12f_ASAP7_75t_SL 48e-15
+    BUFx16f_ASAP7_75t_SL 58e-15
+    BUFx24_ASAP7_75t_SL 69e-15
+}
+set wire_capacitance 0.2e-15
+
+# Pin of a net nearest to x y, and its distance in um
+proc nearest_pin {net x y} {
+    set nearest {}
+    set distance 1e9
+    foreach iterm [$net getITerms] {
+        lassign [location_um [$iterm getInst]] pin_x pin_y
+        set here [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set nearest $iterm
+        }
+    }
+    return [list $nearest $distance]
+}
+
+# Load that a new pin at x y adds to a net (F): its own pin and a wire from
+# the nearest pin of the net
+proc added_load {net x y pin_load} {
+    set distance [lindex [nearest_pin $net $x $y] 1]
+    return [expr {$pin_load + $::wire_capacitance * $distance}]
+}
+
+# Input capacitance of a library pin such as BUFx12f_ASAP7_75t_SL/A (F)
+proc pin_capacitance {cell_pin} {
+    return [expr {[get_property [lindex [get_lib_pins */$cell_pin] 0] capacitance] * 1e-15}]
+}
+
+# Whether net can take a new pin within its driver's load limit. A net's
+# load is read from the timer once after each estimate, before the net
+# changes, and the loads taken since are added to it. clear_loads starts
+# again after an estimate.
+proc clear_loads {} {
+    set ::net_loads {}
+}
+
+proc load_fits {net x y pin_load} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $::clock_load_limits $master]} {
+        return 0
+    }
+    set name [$net getName]
+    if {![dict exists $::net_loads $name]} {
+        dict set ::net_loads $name [[get_nets $name] capacitance [sta::find_scene slow] max]
+    }
+    return [expr {[dict get $::net_loads $name] + [added_load $net $x $y $pin_load] <= [dict get $::clock_load_limits $master]}]
+}
+
+proc take_load {net x y pin_load} {
+    set name [$net getName]
+    dict set ::net_loads $name [expr {[dict get $::net_loads $name] + [added_load $net $x $y $pin_load]}]
+}
+
+# A raised clock gate sees about the edge of the nearest pin of its new net.
+# The far pins of trunk and H-tree nets have edges of 60 to 140 ps at SS, so a
+# gate is raised only onto a net whose nearest pin has an edge of at most
+# 40 ps, which keeps its clock pin within 60 ps at TT.
+set raise_edge_limit 40.0
+
+# Rising edge at SS (ps) at the pin of net nearest to x y
+proc nearest_edge {net x y} {
+    set iterm [lindex [nearest_pin $net $x $y] 0]
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+}
+
+# Puts count delay buffers in front of a clock input, beside its cell
+proc delay_input {input count} {
+    lassign [location_um [$input getInst]] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set net [clock_buffer clock_delay_[incr ::clock_delay_count] BUFx4_ASAP7_75t_SL $x $y [$input getNet]]
+        move_sinks [list $input] $net
+    }
+}
+
+# Trunk and H-tree loads against their drivers' limits
+proc report_tree_loads {nets} {
+    set over 0
+    set highest 0.0
+    set highest_net ""
+    foreach net $nets {
+        set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+        set load [[get_nets [$net getName]] capacitance [sta::find_scene slow] max]
+        if {![dict exists $::clock_load_limits $master]} {
+            puts "No load limit for $master on [$net getName]"
+            incr over
+            continue
+        }
+        set share [expr {$load / [dict get $::clock_load_limits $master]}]
+        if {$share > 1.0} {
+            puts [format "Over its load limit: %s (%s) %.1f fF" [$net getName] $master [expr {$load * 1e15}]]
+            incr over
+        }
+        if {$share > $highest} {
+            set highest $share
+            set highest_net [$net getName]
+        }
+    }
+    puts [format "Trunk and H-tree nets over their load limit: %d of %d, highest %.0f%% of its limit on %s" \
+        $over [llength $nets] [expr {$highest * 100.0}] $highest_net]
+}
 
 # Leaves are moved as groups, a clock gate with every leaf below it, towards
 # the target. A group that ends early gets delay buffers in front of it. A
-# late gate or macro buffer is clocked from a net higher up its tree. Macro leaves are aimed
-# at the lead ahead of the target.
+# late gate or macro buffer is clocked from a net higher up its tree. Macro
+# leaves are aimed at the lead ahead of the target. Every move is chosen
+# before the first is made, because a changed net loses its estimated
+# parasitics and would then look fast to the timer.
 proc balance_leaves {roots target tolerance {lead 40e-12} {stage 18e-12}} {
+    clear_loads
     set groups {}
     dict for {input latency} [leaf_latencies $roots] {
         dict lappend groups [leaf_group $input] $latency
     }
-    set delayed 0
-    set raised 0
+    set delays {}
+    set raises {}
     dict for {input latencies} $groups {
         set inst [$input getInst]
         set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
@@ -139,14 +272,11 @@ proc balance_leaves {roots target tolerance {lead 40e-12} {stage 18e-12}} {
         }
         set offset [expr {$mean - $aim}]
         if {$offset < -$tolerance} {
-            lassign [location_um $inst] x y
-            set count [expr {int(round(-$offset / $stage))}]
-            for {set i 0} {$i < $count} {incr i} {
-                set net [clock_buffer clock_delay_[incr ::clock_delay_count] BUFx4_ASAP7_75t_SL $x $y [$input getNet]]
-                move_sinks [list $input] $net
-                incr delayed
-            }
+            dict set delays $input [expr {int(round(-$offset / $stage))}]
         } elseif {$offset > $tolerance && ([string match ICG* [[$inst getMaster] getName]] || [string match macro_clock_* [$inst getName]])} {
+            lassign [location_um $inst] x y
+            set pin_load [pin_capacitance "[[$inst getMaster] getName]/[[$input getMTerm] getName]"]
+            set gate [string match ICG* [[$inst getMaster] getName]]
             set here [rise_latency "[$inst getName]/[[$input getMTerm] getName]" slow]
             set best {}
             set best_error [expr {abs($offset)}]
@@ -157,7 +287,8 @@ proc balance_leaves {roots target tolerance {lead 40e-12} {stage 18e-12}} {
                 set net [[[$driver getInst] findITerm A] getNet]
                 set latency [rise_latency "[[$driver getInst] getName]/A" slow]
                 if {$latency eq ""} break
-                if {[llength [$net getITerms]] > $::raise_fanout} continue
+                if {![load_fits $net $x $y $pin_load]} continue
+                if {$gate && [nearest_edge $net $x $y] > $::raise_edge_limit} continue
                 set error [expr {abs($here - $latency - $offset)}]
                 if {$error < $best_error} {
                     set best_error $error
@@ -165,13 +296,63 @@ proc balance_leaves {roots target tolerance {lead 40e-12} {stage 18e-12}} {
                 }
             }
             if {$best ne ""} {
-                move_sinks [list $input] $best
-                incr raised
+                take_load $best $x $y $pin_load
+                dict set raises $input $best
             }
         }
     }
-    puts [format "Leaf groups %d, target %.0f ps, %d delay buffers, %d clock gates raised" \
-        [dict size $groups] [expr {$target * 1e12}] $delayed $raised]
+    set delayed 0
+    dict for {input count} $delays {
+        delay_input $input $count
+        incr delayed $count
+    }
+    dict for {input net} $raises {
+        move_sinks [list $input] $net
+    }
+    puts [format "Leaf groups %d, target %.0f ps, %d delay buffers, %d clock gates or macro buffers raised" \
+        [dict size $groups] [expr {$target * 1e12}] $delayed [dict size $raises]]
+}
+
+# Delay in front of H-tree nodes
+# Each node below which every leaf ends well ahead of the latest leaf of the
+# tree gets delay buffers at its input, so that one chain stands for the leaf
+# delays of its whole subtree. The latest leaf below the node ends at least a
+# margin ahead of the tree's latest after the delay. The nodes are measured
+# before any is delayed, as in balance_leaves.
+proc delay_subtrees {nets pattern latest {margin 10e-12} {stage 18e-12}} {
+    set counts {}
+    foreach net $nets {
+        if {![string match $pattern [$net getName]]} continue
+        set times [dict values [register_leaf_latencies [list [$net getName]]]]
+        if {![llength $times]} continue
+        set count [expr {int(($latest - $margin - [tcl::mathfunc::max {*}$times]) / $stage)}]
+        if {$count > 0} {
+            dict set counts [[[$net getFirstOutput] getInst] findITerm A] $count
+        }
+    }
+    set delayed 0
+    dict for {input count} $counts {
+        delay_input $input $count
+        incr delayed $count
+    }
+    puts [format "H-tree nodes delayed %d, latest leaf %.0f ps, %d delay buffers" \
+        [dict size $counts] [expr {$latest * 1e12}] $delayed]
+}
+
+# Leaf latencies below roots without the macro leaves, which are aimed
+# ahead of the registers
+proc register_leaf_latencies {roots} {
+    set found {}
+    dict for {input latency} [leaf_latencies $roots] {
+        if {![string match macro_clock_* [[$input getInst] getName]]} {
+            dict set found $input $latency
+        }
+    }
+    return $found
+}
+
+proc latest_leaf_latency {roots} {
+    return [tcl::mathfunc::max {*}[dict values [register_leaf_latencies $roots]]]
 }
 
 # Median of the leaf latencies below roots

@@ -65,6 +65,8 @@ proc hang_macro_clocks {macro_clocks roots {lead 30e-12} {reach 80.0} {buffer_de
             }
         }
     }
+    clear_loads
+    set pin_load [pin_capacitance BUFx12f_ASAP7_75t_SL/A]
     set index 0
     foreach entry $macro_clocks {
         lassign $entry iterm tree
@@ -77,6 +79,7 @@ proc hang_macro_clocks {macro_clocks roots {lead 30e-12} {reach 80.0} {buffer_de
         set best_cost 1e9
         foreach candidate [dict get $candidates $tree] {
             lassign $candidate output x y latency
+            if {![load_fits [$output getNet] $px $py $pin_load]} continue
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             set wire [expr {$distance * 0.25e-12}]
             set cost [expr {abs($latency + $wire - $target) * 1e12 + ($distance > $reach ? 10.0 * ($distance - $reach) : 0.0)}]
@@ -86,6 +89,7 @@ proc hang_macro_clocks {macro_clocks roots {lead 30e-12} {reach 80.0} {buffer_de
             }
         }
         lassign $best output x y latency
+        take_load [$output getNet] $px $py $pin_load
         set net [clock_buffer macro_clock_$index BUFx12f_ASAP7_75t_SL $px $py [$output getNet]]
         $iterm connect $net
         incr index

@@ -180,23 +180,41 @@ detailed_placement
 # Macro clock pins, early
 # Hung at a 30 ps lead, the macros of run route-12-4 came out 17 to 80 ps
 # ahead of the register mean once routed, which set the skew. They now aim
-# 15 ps ahead.
+# 15 ps ahead, and the leaf balance below holds the clk_core macros 20 ps
+# ahead of its target.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets core_tree*] clk_host $host_taps] 15e-12
 
+# Subtree delays
+# The north half's sinks sit behind the 140 um trunk to the core's middle and
+# end 40 to 80 ps after the south half's, so every H-tree node of clk_core is
+# first delayed towards the latest register leaf, from the roots down. A
+# BUFx4 in front of a node buffer takes about 23 ps at SS.
+estimate_parasitics -placement
+set latest [latest_leaf_latency $tap_nets]
+dict for {depth nets} $::tree_levels {
+    estimate_parasitics -placement
+    delay_subtrees $nets core_* $latest 10e-12 23e-12
+}
+detailed_placement
+
 # Leaf balance
 # The tree builder balances each listed net on its own, so the gated trees
-# and the register tree end at different times. Each is moved towards the
-# median of the tree, three times, since every move is estimated and the
-# delay buffers are legalized after each round.
+# and the register tree end at different times. Each leaf group is moved
+# towards a target 25 ps ahead of the latest leaf, three times, since every
+# move is estimated and the delay buffers are legalized after each round.
+# clk_host keeps the median as its target.
 foreach round {1 2 3} {
-    foreach roots [list $tap_nets $host_taps] {
-        estimate_parasitics -placement
-        balance_leaves $roots [median_leaf_latency $roots] 20e-12
-    }
+    estimate_parasitics -placement
+    balance_leaves $tap_nets [expr {[latest_leaf_latency $tap_nets] - 25e-12}] 10e-12 20e-12
+    estimate_parasitics -placement
+    balance_leaves $host_taps [median_leaf_latency $host_taps] 20e-12
     detailed_placement
 }
+
+estimate_parasitics -placement
+report_tree_loads $spaced_nets
 
 # Scan chains by tap and leaf
 source flow/scan_restitch.tcl
