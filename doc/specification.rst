@@ -1020,10 +1020,16 @@ face a port use load enables instead of clock gates, so they stay within
 sign-off's window around their mean arrival.
 
 After the tree builder, the macro clock pins are hung on the register trees
-(next section), and every leaf group (a clock gate with the leaves below it,
-or one leaf buffer) is moved towards the median latency of its tree: an
-early group gets delay buffers in front of it, and a late clock gate is
-clocked from a net higher up its tree. Three rounds are run, each legalized.
+(next section). Each H-tree node of ``clk_core`` is then delayed at its input
+towards the latest register leaf, from the roots down, so that the south
+half waits for the north half in a few delay chains. Every leaf group (a
+clock gate with the leaves below it, or one leaf buffer) is then moved
+towards a target 25 ps ahead of the latest register leaf (``clk_host``
+keeps its median): an early group gets delay buffers in front of it, and a
+late clock gate is clocked from a net higher up its tree. A net takes a
+raised gate or a macro buffer only within its driver's load limit (the
+load at which its edge at SS reaches 50 ps), and a gate only where the
+nearest pin's edge is at most 40 ps. Three rounds are run, each legalized.
 
 The budget above does not hold as built. The pin buffer and the mux take
 about 55 ps, but the trunk to the north half takes about 100 ps and the two

@@ -188,7 +188,7 @@ hang_macro_clocks $macro_clocks [list clk_core [lsearch -all -inline $tap_nets c
 
 # Subtree delays
 # The north half's sinks sit behind the 140 um trunk to the core's middle and
-# end 40 to 80 ps after the south half's, so every H-tree node of clk_core is
+# end about 50 ps after the south half's, so every H-tree node of clk_core is
 # first delayed towards the latest register leaf, from the roots down. A
 # BUFx4 in front of a node buffer takes about 23 ps at SS.
 estimate_parasitics -placement

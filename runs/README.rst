@@ -253,6 +253,17 @@ stay empty until the flow routes.
      -
      -
      -
+   * - `cts-12-16 t1 to t9 <cts-12.rst>`_
+     - placement of route-12-8, trial
+     - 12
+     - clock trees only (balance from the trunk, load limits): clk_core 432 ps, 48 ps skew (t8b)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `route-12-6 <route-12-full.rst>`_
      - b35004c, make final gds
      - 12

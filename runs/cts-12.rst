@@ -403,6 +403,161 @@ estimate's, because the stages are mostly driver and load: the gate tap
 ``core_gates_1_10`` still drives 38 fF in 72 ps. The change is kept, and
 the tree stage now estimates clock wires with the same two layers.
 
+Balance from the trunk
+----------------------
+
+Run cts-12-16 (trials t1 to t9) was judged at the tree stage only, on the
+placed database of route-12-8 (release 1.0), with ``make check-tree`` (SS,
+400g, clock nets at M5's RC). The release's own tree stage gives 463 ps and
+167 ps there, well off the 424 ps and 97 ps of attempt b's baseline on
+b35004c's placement. Its latest sinks are north gated registers behind
+``core_gates_1_10``, whose input edge is 253 ps at SS::
+
+    core_gates_1_buffer       BUFx24   fanout 16 (13 clock gates)  82.2 fF  far pin 264 ps
+    core_gates_1_10_buffer    BUFx16f  fanout 16 (14 clock gates)  53.4 fF  far pin 101 ps
+
+The leaf balance had raised 70 clock gates onto the gate H-tree, which
+stretched its nets and slowed every gate below them. Two faults drove it.
+A net counted by pins (up to 16) says nothing of its wire, and each move was
+read from the timer after earlier moves, when a changed net had lost its
+estimated parasitics and looked fast, so later gates were raised onto it
+too. The balance target, the median at about 355 ps, also lay below every
+north sink, so only the late gates could move.
+
+The fix, in ``flow/cts_balance.tcl`` and ``flow/cts_tree.tcl``:
+
+* Every move of a round is chosen before the first is made.
+* A net takes a raised gate or a macro buffer only within its driver's load
+  limit, the load at which the driver's rising edge at SS reaches 50 ps with
+  a 40 ps input edge (BUFx12f 48 fF, BUFx16f 58 fF, BUFx24 69 fF). A gate is
+  also raised only onto a net whose nearest pin has an edge of at most 40 ps.
+* Each H-tree node of ``clk_core`` is delayed at its input towards the
+  latest register leaf, from the roots down, before the leaves are balanced.
+* The leaf target is 25 ps ahead of the latest register leaf, with 10 ps of
+  tolerance, and macros are held 20 ps ahead of it. A sink on a net that
+  also drives buffers is balanced on its own (the earliest sink of t3 was
+  such a flop at 298 ps, beside a macro buffer on its tap).
+* The tree stage prints every trunk and H-tree load against its limit (0 of
+  97 over, highest 89% on ``core_tree_0``).
+
+.. list-table:: ``clk_core`` at the tree stage, SS, 400g (ps; slew at TT with placement parasitics)
+   :header-rows: 1
+
+   * - Trial
+     - Insertion
+     - Skew
+     - Register mean
+     - Macros
+     - Worst clock gate slew
+     - Clock buffers
+   * - baseline (release scripts)
+     - 463
+     - 167
+     - 373
+     - 296 to 366
+     - 270 (24 gates over 60)
+     - 1,556
+   * - t1: load limit on raised gates and macro buffers
+     - 451
+     - 162
+     - 374
+     - 289 to 380
+     - 216 (22 over 60)
+     - 1,564
+   * - t2: no balance at all
+     - failed
+     -
+     -
+     -
+     -
+     -
+   * - t3: no gate raised
+     - 429
+     - 131
+     - 376
+     - 322 to 403
+     - 30
+     - 1,608
+   * - t4: t1 with H-tree delays and the target under the latest leaf
+     - 443
+     - 145
+     - 421
+     - 390 to 410
+     - 54
+     - 2,687
+   * - t4b: t4, no gate raised
+     - 433
+     - 135
+     - 413
+     - 388 to 402
+     - 28
+     - 2,531
+   * - t5: t4 with the H-tree delays working
+     - 522
+     - 137
+     - 498
+     - 467 to 485
+     - 54
+     - 2,689
+   * - t6: t5, moves chosen before any is made
+     - 438
+     - 55
+     - 415
+     - 383 to 421
+     - 29
+     - 1,429
+   * - t7: t6, macros hung after the H-tree delays
+     - 456
+     - 54
+     - 433
+     - 402 to 429
+     - not read
+     - 1,998
+   * - t8: t7, latest taken over register leaves only
+     - 432
+     - 69
+     - 411
+     - 363 to 402
+     - 28
+     - 1,441
+   * - t8b: t8, macros hung before the H-tree delays (kept)
+     - 432
+     - 48
+     - 411
+     - 384 to 414
+     - 28
+     - 1,482
+   * - t9: t8b, no new pin on a trunk or H-tree net
+     - 439
+     - 54
+     - 411
+     - 386 to 439
+     - 28
+     - 1,508
+
+t2 stopped at ``check_placement``, since the macro buffers are legalized
+only in the balance rounds. In t4 and t5 the H-tree delays read the timer
+after earlier delays had changed the trunk net, which then looked 50 ps
+fast, so both north roots were delayed too. In t7 one macro buffer hung
+79 um from ``host_if.response_fifo.g_bank[0]`` set the latest leaf at
+455 ps, and the whole tree was aimed under it.
+
+In t8b (the same figures from ``make cts-tree check-tree``) the clock pins at
+TT are at most 39.2 ps on registers, 28.0 ps on clock gates and 19.9 ps on
+macros. ``clk_host`` moves from 337 ps and 67 ps to 339 ps and 69 ps. One
+north macro (``lookup.table_bank[3]``) ends at 414 ps, 3 ps after the
+register mean. Ten trunk and H-tree nets have a slower far pin than in the
+baseline, seven of them because a macro buffer was hung or raised onto them
+(``core_tree_1_01_11`` from 25 to 72 ps, ``core_tree_0_00`` from 103 to
+133 ps), though the worst such pin is 133 ps against 264 ps before. t9 kept every new pin off those
+nets, and the macros then came out late (up to 439 ps), so it was not kept.
+
+Insertion stays 82 ps over the limit at the tree stage. The latest leaf
+before any balance is 429 ps (north gated registers under
+``core_gates_1_10_11`` and north registers under ``core_tree_1_11_01``), and
+the balance adds 3 ps. Neither the repair stage, the routed layout nor the
+FF corner was run on this tree.
+
 Scan hops and hold buffers
 ==========================
 
