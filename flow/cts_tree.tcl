@@ -140,10 +140,13 @@ set host_taps [split_tree host_tree $host_sinks $host_box 3 $net BUFx24_ASAP7_75
 puts "clk_host: [llength $host_sinks] sinks on [llength $host_taps] taps over [format {%.1f %.1f %.1f %.1f} {*}$host_box]"
 
 # Tree builder
-# Every tap and gated net is listed, since a net left out of the list gets
-# no tree at all. The names go in as one plain string, because a Tcl list
-# would strip the escapes of their brackets.
-set clock_nets [join [concat $tap_nets $gated_nets $host_taps clk_ring_pin] " "]
+# Every register tap and gated net is listed, since a net left out of the
+# list gets no tree at all. The gate taps are left out on purpose: each
+# drives the few clock gates of its box directly, which takes two buffered
+# levels off every gated register, the latest sinks of clk_core. The names
+# go in as one plain string, because a Tcl list would strip the escapes of
+# their brackets.
+set clock_nets [join [concat $register_taps $gated_nets $host_taps clk_ring_pin] " "]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 30 \
     -distance_between_buffers 100 -branching_point_buffers_distance 100 -apply_ndr none
