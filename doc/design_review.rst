@@ -216,3 +216,72 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - None in the RTL. *Isonoe-RPF specification* states that a ring reset
        shorter than about six cycles can break the framing.
      - ``rpf_ring_node_tb`` with ``+reset_cycles=1``, a listed miss
+
+Landscape outline
+=================
+
+A landscape outline of the same area (290.25 x 207.14 um, every edge
+assignment kept) was proposed as the third attempt on the ``clk_core``
+insertion delay, and read against the requirements and the plan by a
+reviewer who had no part in it. The reviewer re-timed the trial database
+route-12-9t with its trunk buffers moved by the landscape distances. No
+landscape layout was built. The proposal was not adopted, so nothing in the
+last column has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The mux must stay west of the keep-out, so the trunk to the core's
+       centre shortens by 39 um, not 60 to 70, and the worst distance from
+       the mux falls from 409 to 368 um. Moving the trunk buffers of
+       route-12-9t by these distances gains 11 ps (west and east halves) to
+       21 ps (north and south halves), which leaves 390 ps at about 369 ps.
+     - serious
+     - Adopt the outline only if a tree-stage trial of it, on top of the
+       best balance, reaches 350 ps.
+     - a landscape trial (floorplan, placement, ``make check-tree``), then
+       ``make check-clocks-final`` on its routed layout; not run
+   * - L2
+     - ``split_tree`` cuts a 288 x 102 um half into two boxes, so each half
+       has 8 taps of 72 x 51 um instead of 16 of 51 x 36 um, with twice the
+       load each, and about 50 um more H-tree wire at the second level.
+     - moderate
+     - West and east halves (today's halves turned), or a third level with
+       its stage counted, with a gap on the centre line for the root buffer.
+     - the tree stage of the trial; not run
+   * - L3
+     - ``ret_ready`` to the east column's bank enables has +35.4 ps in
+       route-12-8, and the farthest enable moves 83 um further from the pin,
+       which costs 29 to 58 ps.
+     - moderate
+     - A strong input buffer and the east column's enable gates on the
+       straight line to it, with a repeated M6 route.
+     - placed timing of the trial, then sign-off's slack; not run
+   * - L4
+     - The scripts and the floorplan check assume a portrait outline: the
+       crossing macros land 0.7 um above the staging tops and the get pins on
+       the fill pins.
+     - moderate
+     - Derive the outline from its long side, put the crossing macros one
+       row above the staging tops and the get pins above the fill pins.
+     - ``make floorplan`` and ``tests/check_floorplan.tcl``; not run
+   * - L5
+     - Outline, pin order, drop share and insertion of release 1.0 are in the
+       integration notes, and the NIC floorplan holds two engines.
+     - moderate
+     - A new hand-off revision, agreed with the NIC floorplan first.
+     - ``make views``, ``make pin-order`` and the IR check of a signed-off
+       landscape run; not run
+   * - L6
+     - The proposal's figures for macro power (60 mW at 12 slots), hub width
+       (42 um) and table position (centred) were wrong.
+     - minor
+     - Corrected here and in the run record.
+     - a reading of the specification's floorplan, clock and power sections

@@ -558,6 +558,23 @@ before any balance is 429 ps (north gated registers under
 the balance adds 3 ps. Neither the repair stage, the routed layout nor the
 FF corner was run on this tree.
 
+Attempt c: a landscape outline, reviewed and not run
+----------------------------------------------------
+
+A landscape outline of the same area (290.25 x 207.14 um, every edge kept)
+would shorten the trunk. Before any run it was read against the
+requirements and the plan (findings L1 to L6 in ``doc/design_review.rst``).
+The reviewer moved the trunk buffers of route-12-9t by the landscape's
+distances and timed them again with the tree stage's estimate: the mux stays
+west of the keep-out, so the trunk to the core's centre shortens by 39 um
+(157.6 to 119 um), and the latest sink gains 11 ps with west and east halves
+or 21 ps with north and south halves, whose taps would then carry twice the
+load (L2). From route-12-9t's 390 ps that leaves about 369 ps. The outline
+also moves the far east bank enable 83 um further from ``ret_ready``, a path
+with 35 ps of slack (L3), and changes the hand-off of release 1.0 (L5). It
+was not built, and it is worth a trial only on top of a balance that routes
+at about 365 ps or less.
+
 Scan hops and hold buffers
 ==========================
 
