@@ -558,6 +558,68 @@ before any balance is 429 ps (north gated registers under
 the balance adds 3 ps. Neither the repair stage, the routed layout nor the
 FF corner was run on this tree.
 
+Gate taps without the tree builder
+----------------------------------
+
+With the tree stage estimating clock wires on M6 and M7, the same placement
+(route-12-8's) gave these figures at the tree stage (``make check-tree``,
+SS, 400g). Run route-12-9 is commit c0f4017 (clock layers, the old balance),
+route-12-10 is 6783383 (clock layers and the balance from the trunk), and
+cts-12-17 is a scratch copy of 6783383 in which the gate taps are left out
+of the tree builder's list.
+
+.. list-table:: ``clk_core`` at the tree stage, clock wires at M6 and M7 (ps)
+   :header-rows: 1
+
+   * - Run
+     - Insertion
+     - Skew
+     - Register mean
+     - Macros
+     - Worst clock gate slew at TT
+   * - route-12-9 (old balance)
+     - 372
+     - 113
+     - 330
+     - 263 to 311
+     - not read
+   * - route-12-10 (balance from the trunk)
+     - 391
+     - 57
+     - 365
+     - 333 to 358
+     - 32.9
+   * - cts-12-17 (and route-12-11): gate taps drive their gates
+     - 362
+     - 62
+     - 339
+     - 310 to 338
+     - 39.1
+
+The balance from the trunk fixed the skew, but route-12-10's latest sink,
+``scoreboard.page_store[11].page[3]``, arrived 71 ps later than in
+route-12-9. In route-12-9 its clock gate had been raised onto the gate
+H-tree net ``core_gates_1_10``, which then drove 16 loads. In route-12-10 the
+load limit keeps the gate below the tree builder's two levels under
+``core_gates_1_10_11`` (27.5 and 38.6 ps), ahead of the gate itself and the
+two levels of its gated tree::
+
+    core_gates_1_10_11_buffer/Y           BUFx16f   24.1  250.9
+    clkbuf_0_core_gates_1_10_11/Y         BUFx12f   27.5  278.4   fanout 15
+    clkbuf_2_2__f_core_gates_1_10_11/Y    BUFx16f   38.6  317.0   fanout 9
+    scoreboard.page_store[11].gate.gate/GCLK ICGx2  24.6  341.6
+    clkbuf_0_scoreboard.page_clock[11]/Y  BUFx12f   21.7  363.3
+    clkbuf_2_1__f_scoreboard.page_clock[11]/Y BUFx16f 25.6 388.9
+
+A gate tap serves the clock gates of one sixteenth of a half, in a box of
+51 x 36 um, and in route-12-11's tree stage the 97 gates sit on 20 tap nets,
+at most 15 on one (``core_gates_1_10_11``), so a BUFx16f can drive them
+without a tree below it. Left out of the tree builder's list, each gate tap drives its
+gates directly, which is attempt b's "clock gates fed from the last H-tree
+level" without its overloaded taps. The change is kept (commit 2a4a508), and
+run route-12-11 carries it to sign-off. route-12-9 and route-12-10 were
+stopped during routing to free the machine for it.
+
 Attempt c: a landscape outline, reviewed and not run
 ----------------------------------------------------
 
