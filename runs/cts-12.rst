@@ -633,9 +633,63 @@ west of the keep-out, so the trunk to the core's centre shortens by 39 um
 or 21 ps with north and south halves, whose taps would then carry twice the
 load (L2). From route-12-9t's 390 ps that leaves about 369 ps. The outline
 also moves the far east bank enable 83 um further from ``ret_ready``, a path
-with 35 ps of slack (L3), and changes the hand-off of release 1.0 (L5). It
-was not built, and it is worth a trial only on top of a balance that routes
-at about 365 ps or less.
+with 35 ps of slack (L3), and changes the hand-off of release 1.0 (L5).
+
+Trial cts-12-18 then built it up to the tree stage in a scratch checkout of
+commit 2a4a508, with synthesis unchanged: the outline derived from its long
+side (290.25 x 207.14 um), the page table as two facing pairs in the hub
+with a 10 um gap on the centre line, the crossing macros one row above the
+staging tops, the get pins above the fill pins, and the trunk climbing from
+the mux to a centre buffer in that gap, which feeds H-trees over the west
+and east halves (16 taps of 36 x 51 um each). The floorplan check passed.
+Figures from ``make check-tree`` (SS, 400g):
+
+.. list-table:: Landscape trial at the tree stage (ps)
+   :header-rows: 1
+
+   * - Variant
+     - Insertion
+     - Skew
+     - Register mean
+     - Macros
+   * - portrait, commit 2a4a508 (cts-12-17)
+     - 362
+     - 62
+     - 339
+     - 310 to 338
+   * - landscape, gate taps as in the portrait
+     - 366
+     - 85
+     - 331
+     - 281 to 327
+   * - landscape without the centre buffer
+     - 379
+     - 72
+     - 345
+     - 308 to 340
+   * - landscape, gate taps one level up (4 a half)
+     - 347
+     - 71
+     - 319
+     - 285 to 309
+   * - portrait, gate taps one level up
+     - 370
+     - 102
+     - 334
+     - 318 to 339
+
+The landscape alone saved about 10 ps on the latest leaf before balance (355
+against 365 ps), as the review estimated. Only with the gate taps one level
+up did it come under 350 ps, by 3 ps at the tree stage, where route-12-11
+later showed the estimate to read 28 ps under the routed figure. The placed
+timing (SS, 400g, ideal clocks) fell from -1.75 ps to -83.1 ps (TNS -3.65
+ns): the fill address to the far west bank (``staging.f0_valid`` to
+``staging.bank[2].west.macro/addr_in``, a buffer spending 128 ps across the
+wider hub) and ``ret_ready`` to ``retire.r2_addr`` (-76 ps) and to the far
+bank enables (-19.5 and -9.1 ps, against +47.5 and +48.4 ps in the portrait),
+which is finding L3. The outline was therefore not routed and not adopted.
+The repair stage, routing, the FF corner and the other modes were not run on
+it.
 
 Scan hops and hold buffers
 ==========================
