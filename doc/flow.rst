@@ -294,6 +294,21 @@ placed trunk before the first full run. That step needs:
 
 ``clk_host`` gets its own trunk up the hub to the north band in the same way.
 
+Routing and the ECO
+===================
+
+``flow/route.tcl`` routes signals on M2 to M7 and clock nets on M6 and M7,
+with the layer adjustments derived in its comments, and extracts the
+parasitics. ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
+on the routed database with those parasitics, in up to three rounds, each
+routed again by ``flow/eco_route.tcl`` (the third with the slow corner
+alone, as sign-off times the port budgets). Last, ``flow/eco_clock.tcl``
+reads every clock pin's slew at TT, gives the driver of any pin over 55 ps
+the next buffer size, and routes its nets again, because sign-off holds
+clock pins to 60 ps at TT and a routed leaf can come out over what the tree
+stage estimated. ``flow/finish.tcl`` writes the final database, netlists
+and one SPEF a corner.
+
 Own checks
 ==========
 

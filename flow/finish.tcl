@@ -3,7 +3,7 @@ source flow/config.tcl
 source flow/cts_kit.tcl
 source flow/route_kit.tcl
 read_kit_corners {slow SS fast FF}
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_clock.odb
 set block [ord::get_db_block]
 
 global_connect

@@ -13,7 +13,7 @@ GDS_CELLS = $(addprefix $(GDS_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7s
 .PHONY: route eco final gds views pin-order
 
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+eco: $(FLOW_DIR)/eco_clock.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: $(VIEW_DIR)/isonoe_rpf.lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_DIR)/isonoe_rpf_pin_order.csv
@@ -56,8 +56,17 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow
 	done
 	@cat $(FLOW_DIR)/reports/eco.txt
 
+# Clock pin slew at TT after the repair rounds: the driver of any clock pin
+# over 55 ps gets the next size, and its nets are routed again.
+$(FLOW_DIR)/eco_clock.odb: $(FLOW_DIR)/eco.odb $(FLOW_CONSTRAINTS) flow/eco_clock.tcl flow/route_kit.tcl flow/cts_kit.tcl \
+		flow/sdc_read.tcl flow/config.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_clock.log flow/eco_clock.tcl > $(FLOW_DIR)/logs/eco_clock.out \
+		|| (rm -f $@; tail -n 5 $(FLOW_DIR)/logs/eco_clock.out; exit 1)
+	@cat $(FLOW_DIR)/reports/eco_clock.txt
+
 # The final database, DEF, netlists and one SPEF a corner
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_CONSTRAINTS) flow/finish.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco_clock.odb $(FLOW_CONSTRAINTS) flow/finish.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
 		flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/finish.log flow/finish.tcl > $(FLOW_DIR)/logs/finish.out \

@@ -365,3 +365,23 @@ own checks that fail are the clock tree report and the pulse check of the
 routed mode-switch run, as listed in ``signoff/pending``. The hold buffers
 number 6,082 (6,006 after the trees and 76 in the first ECO round), against
 9,827 in route-12-4.
+
+route-12-9t, route-12-9 and route-12-10
+=======================================
+
+route-12-9t routed route-12-8's tree database (commit 1667c3a) again with
+clock nets on M6 and M7 alone, in a scratch checkout, to judge the layer
+range (``runs/cts-12.rst``, attempt a, second part). Its route stage had no
+router marker and no overflow, setup -23.1 ps and hold -2.4 ps as the route
+stage estimates them, and ``clk_core`` at 390 ps and 136 ps at SS against
+409 ps and 143 ps.
+
+route-12-9 (commit c0f4017, the clock layers) and route-12-10 (commit
+6783383, with the balance from the trunk) were ``make signoff`` runs in
+fresh clones, with the build folder holding route-12-8's stages up to
+placement, whose inputs had not changed. Their tree stages gave 372 ps and
+113 ps, and 391 ps and 57 ps (``runs/cts-12.rst``, gate taps without the
+tree builder). route-12-10's repair stage ended at -13.1 ps of setup at SS
+(TNS -0.55 ns) with 5,314 hold buffers. Both were stopped during detailed
+routing once cts-12-17 had shown a better tree, to give route-12-11 the
+machine.
