@@ -264,6 +264,28 @@ stay empty until the flow routes.
      -
      -
      -
+   * - `cts-12-17 <cts-12.rst>`_
+     - scratch copy of 6783383 on the placement of route-12-8, gate taps out of the tree builder (kept as 2a4a508)
+     - 12
+     - clock trees only, clock wires at M6 and M7: clk_core 362 ps, 62 ps skew
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `cts-12-18 <cts-12.rst>`_
+     - scratch copy of 2a4a508 with a landscape outline (attempt c), not kept
+     - 12
+     - floorplan, placement, clock trees: clk_core 347 ps, 71 ps skew with the gate taps one level up
+     - -83.1
+     - -3.651
+     -
+     -
+     -
+     - not read
+     - not read
    * - `route-12-6 <route-12-full.rst>`_
      - b35004c, make final gds
      - 12
@@ -297,3 +319,58 @@ stay empty until the flow routes.
      - 0
      - 60,581
      - 33,769 (design area)
+   * - `route-12-9t <route-12-full.rst>`_
+     - tree of 1667c3a routed with clock nets on M6 and M7, trial
+     - 12
+     - route stage only: clk_core 390 ps, 136 ps skew
+     - -23.1 (route stage)
+     -
+     - -2.4 (FF, route stage)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - `route-12-9 <route-12-full.rst>`_
+     - c0f4017, make signoff, stopped
+     - 12
+     - clock trees (372 ps, 113 ps estimated), stopped in routing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `route-12-10 <route-12-full.rst>`_
+     - 6783383, make signoff, stopped
+     - 12
+     - timing repair after the trees, stopped in routing
+     - -13.1 (flow)
+     - -0.549
+     - 0 (FF, flow; 5,314 hold buffers)
+     -
+     -
+     -
+     - 33,665 (design area)
+   * - `route-12-11 <route-12-full.rst>`_
+     - 2a4a508, make signoff
+     - 12
+     - ECO rounds 1 to 3, final, GDS, views, signoff (SIGNOFF FAIL, one clock pin at 60.4 ps at TT)
+     - +9.6 (signoff)
+     - 0
+     - +6.0 (FF, signoff)
+     - 0
+     - 0
+     - 60,300
+     - 33,740 (design area)
+   * - `route-12-12 <route-12-full.rst>`_
+     - 1b2c7a6, make signoff (release 1.1)
+     - 12
+     - clock slew ECO, final, GDS, views, signoff (SIGNOFF PASS)
+     - +9.6 (signoff)
+     - 0
+     - +6.0 (FF, signoff)
+     - 0
+     - 0
+     - 60,300
+     - 33,740 (design area)

@@ -620,6 +620,49 @@ level" without its overloaded taps. The change is kept (commit 2a4a508), and
 run route-12-11 carries it to sign-off. route-12-9 and route-12-10 were
 stopped during routing to free the machine for it.
 
+Skew repair on the routed database, a trial
+-------------------------------------------
+
+route-12-11's tree read 62 ps of skew at the tree stage and 96 ps once
+routed, so the tree stage's estimate cannot hold the last 15 ps. A trial
+step in the first ECO round (a scratch branch, not in the flow) read every
+``clk_core`` leaf group's latency from the route stage's SPEF and put BUFx4
+delay buffers in front of each group whose earliest sink lay more than 65 ps
+under the latest sink, with no raises and no moved sinks. On a copy of
+route-12-11's route database, 400g, after round 1:
+
+.. list-table:: Skew repair in ECO round 1, route-12-11's database (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 as in the flow
+     - With the skew step
+   * - skew SS, FF
+     - 96, 78
+     - 73, 63
+   * - insertion SS, FF
+     - 392, 284
+     - 389, 281
+   * - macros SS
+     - 301 to 335
+     - 327 to 350
+   * - setup SS, hold FF
+     - +9.6, +6.0
+     - +9.9, -7.4 (TNS -25.6 ps)
+   * - delay buffers, router markers
+     - none, 0
+     - 157 in 139 groups, 0
+
+The delayed groups' parent nets lost a large pin each and were routed
+again, so the groups left on them came out up to 9 ps earlier than
+predicted, and one BUFx4 added about 14 ps where 18 were predicted. The new
+hold miss is at a crossing macro whose clock took two delay buffers, which
+the second round would repair. A variant that aimed 8 ps higher delayed a
+staging macro's clock buffer 150 um from its H-tree net; that net was
+routed again and the macro became the latest sink at 392 ps. Rounds 2 and
+3, the other modes and sign-off were not run on it, so the step is not in
+the flow yet.
+
 Attempt c: a landscape outline, reviewed and not run
 ----------------------------------------------------
 

@@ -385,3 +385,104 @@ tree builder). route-12-10's repair stage ended at -13.1 ps of setup at SS
 (TNS -0.55 ns) with 5,314 hold buffers. Both were stopped during detailed
 routing once cts-12-17 had shown a better tree, to give route-12-11 the
 machine.
+
+route-12-11
+===========
+
+``make signoff NUM_THREADS=8`` at commit 2a4a508 (clock layers, balance from
+the trunk, gate taps driving their gates directly), in a fresh clone whose
+build folder held route-12-8's stages up to placement. It was restarted
+with ``SIGNOFF_FLAGS=--record`` once its ECO had finished, so the final
+stage ran twice. The tree stage gave 362 ps and 62 ps (estimate), and the
+repair stage -5.3 ps of setup at SS with 4,816 hold buffers, against 6,006
+in route-12-8. The route stage had no router marker (setup -16.1 ps, hold
+-17.5 ps at FF as the route stage reads them), and the first ECO round left
+nothing for the other two::
+
+    round 1, before: slow setup -16.1 ps, hold 5.0 ps; fast setup 166.6 ps, hold -19.5 ps
+    after repair, estimated: slow setup 20.1 ps, hold 21.1 ps; fast setup 207.6 ps, hold 10.0 ps
+    cells new or resized: 1696, nets routed again: 3404
+    round 2, before: slow setup 9.6 ps, hold 20.8 ps; fast setup 164.0 ps, hold 6.0 ps
+
+``clk_core`` on the routed layout came to 392 ps and 96 ps at SS (400g),
+against 409 ps and 143 ps in route-12-8, and 284 ps and 78 ps at FF. The
+signoff command failed one check::
+
+    FAIL  clocks       30 of 33 items passed
+    slew/400g/TT: 60.411 ps (at most 60), response.rsp_data[3]$_DFF_P_/CLK; 1 of 11256 pins over
+    SIGNOFF FAIL isonoe_rpf (not signed off): 27 passed; failed: clocks
+
+The pin's leaf is a copy that the tree stage's wide-leaf split made of a
+BUFx16f, and at the tree stage with placement parasitics no clock pin read
+over 39 ps at TT. The fix is the clock slew stage ``flow/eco_clock.tcl``
+after the repair rounds (commit 1b2c7a6): it reads every clock pin's slew
+at TT with the ECO's extracted parasitics and gives the driver of any pin
+over 55 ps the next size. The run's own checks were stopped for route-12-12.
+
+route-12-12: release 1.1
+========================
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` at commit 1b2c7a6, in
+a fresh clone beside the working checkout whose build folder held
+route-12-11's stages up to the ECO rounds (their inputs are unchanged), so
+make ran the clock slew stage, the final files, the GDS, the views, the
+signoff command and the own checks. The clock slew stage resized one
+buffer::
+
+    Clock pin response.rsp_data\[3\]$_DFF_P_/CLK at 60.4 ps: clknet_3_3__leaf_response.data_clock\[0\]_part13_buffer to BUFx24_ASAP7_75t_SL
+    clock buffers resized: 1, pins over 55.0 ps left: 0
+    nets routed again: 2, detailed route violations: 0
+
+The worst clock pin at TT is then 53.6 ps, and the signoff command passed
+every check::
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS isonoe_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: route-12-8 (release 1.0) and route-12-12 (release 1.1)
+   :header-rows: 1
+
+   * - Figure
+     - route-12-8
+     - route-12-12
+   * - setup, 400g SS (ps, signoff)
+     - +23.2
+     - +9.6
+   * - setup, 200g SS (ps, signoff)
+     - +24.7
+     - +19.6
+   * - hold, FF (ps, signoff)
+     - +4.6
+     - +6.0
+   * - ``clk_core`` at SS, 400g: insertion, skew (ps)
+     - 409, 143
+     - 392, 96
+   * - ``clk_core`` at FF, 400g: insertion, skew (ps)
+     - 317, 126
+     - 284, 78
+   * - worst clock pin slew at TT (ps, limit 60)
+     - 38.5
+     - 53.6
+   * - worst slew, SS (ps, limit 320)
+     - 304.4
+     - 282.9
+   * - static drop VDD, VSS
+     - 1.64%, 1.61%
+     - 1.65%, 1.62%
+   * - placed cells, hold buffers
+     - 60,581, 6,082
+     - 60,300, 4,858
+   * - power at TT
+     - 150.6 mW
+     - 150.0 mW
+
+The setup margin at SS in 400g fell from +23.2 to +9.6 ps, on an internal
+path (``order.entry_valid[6]`` to ``lookup.c1[47]``) where the flow's final
+report also reads +9.6 ps. The ECO's rounds kept their 20 ps setup margin;
+they estimate new nets from placement, and the routed worst slack came out
+10.5 ps under the first round's estimate (+20.1 ps). The own checks that
+fail are the clock tree report (``clk_core`` at SS and TT) and the pulse check of the routed mode-switch run, both in
+``signoff/pending``.
