@@ -173,3 +173,31 @@ among the best. The smallest difference at both corners was 0.87 ps (BUFx10,
 NAND2x2, NAND3x2: -0.53 ps at SS, +0.87 ps at FF), and no combination came
 under 0.5 ps at both. The cells were left as they are, and the pulse check
 still fails by 0.8 ps (SS) and 1.1 ps (FF).
+
+Release 1.1, route-12-12
+========================
+
+The final netlist of route-12-12 (commit 1b2c7a6), whose clock nets run on
+M6 and M7, gave the same line accounting and nearly the same phases as
+route-12-8's with the per-pin model, within 0.1 ps::
+
+    SDF SS: 41 delay elements on the mux path, clock_mux/clk_core_combine/B 10.7/18.3 ps, ... clock_mux/clk_fast_gate/A 9.0/14.3 ps
+    FAIL mode_switch_routed_SS pulses: high phase of 554.6 ps at 35041899 fs
+    PASS mode_switch_routed_SS lines: 3979 fills and 3431 retire lines, 53 whole pages, no line lost or duplicated, 729 lines in flight at the end
+    FAIL mode_switch_routed_FF pulses: high phase of 554.4 ps at 35021340 fs
+
+.. list-table:: Steady phases of ``clk_fast`` after the first reset, route-12-12, from the run logs (ps)
+   :header-rows: 1
+
+   * - Corner
+     - High
+     - Low
+   * - SS
+     - 554.6
+     - 556.4
+   * - FF
+     - 554.4
+     - 556.6
+
+The pulse check fails by 0.9 ps at SS and 1.1 ps at FF, and stays listed in
+``signoff/pending``.
