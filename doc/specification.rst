@@ -1012,9 +1012,11 @@ each half an H-tree splits in fours, twice, down to sixteen register taps
 (boxes of about 52 x 36 um, 150 to 300 registers each). The clock gates of
 each half have an H-tree of their own beside it, fed from the same trunk
 net, so that a gated branch starts one stage earlier and the gate's delay is
-paid ahead of its gated tree. The tree builder builds below every tap and
-every gated net, all listed, because a gated branch left out is not built
-or balanced. ``clk_host`` enters at the south and has a trunk of its own up
+paid ahead of its gated tree. Each gate tap drives the clock gates of its
+box directly (at most 15 of them in run route-12-12). The tree builder
+builds below every register tap and every gated net, all listed, because a
+gated branch left out is not built or balanced. Clock nets are routed on
+M6 and M7 alone. ``clk_host`` enters at the south and has a trunk of its own up
 the hub to its sinks, which end in an H-tree over their box. Registers that
 face a port use load enables instead of clock gates, so they stay within
 sign-off's window around their mean arrival.
@@ -1032,10 +1034,9 @@ load at which its edge at SS reaches 50 ps), and a gate only where the
 nearest pin's edge is at most 40 ps. Three rounds are run, each legalized.
 
 The budget above does not hold as built. The pin buffer and the mux take
-about 55 ps, but the trunk to the north half takes about 100 ps and the two
-H-tree levels about 90 ps, and the tree builder needs three levels below
-each tap, so the north registers arrive at about 400 ps at SS (estimated
-before routing). Skew and insertion are measured from the pins over all
+about 48 ps, the trunk to the north half about 70 ps and the H-tree levels
+and the tree builder's levels the rest, so the latest registers arrive at
+392 ps at SS and the skew is 96 ps on the routed layout of run route-12-12. Skew and insertion are measured from the pins over all
 sinks of each tree, macros included, by ``tests/clock_tree_report.tcl`` at
 the tree stage (``make check-tree``, ``make check-clocks``) and on the routed
 layout with extracted parasitics (``make check-clocks-final``). A placed trunk
