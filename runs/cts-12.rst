@@ -663,8 +663,8 @@ routed again and the macro became the latest sink at 392 ps. Rounds 2 and
 3, the other modes and sign-off were not run on it, so the step is not in
 the flow yet.
 
-Attempt c: a landscape outline, reviewed and not run
-----------------------------------------------------
+Attempt c: a landscape outline, reviewed and built to the tree stage
+--------------------------------------------------------------------
 
 A landscape outline of the same area (290.25 x 207.14 um, every edge kept)
 would shorten the trunk. Before any run it was read against the
