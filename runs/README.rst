@@ -363,6 +363,17 @@ stay empty until the flow routes.
      - 0
      - 60,300
      - 33,740 (design area)
+   * - `eco-12-11s <cts-12.rst>`_
+     - scratch branch on route-12-11's route database, skew repair in ECO round 1, not kept
+     - 12
+     - ECO round 1 only: clk_core skew 73 ps at SS (96 without the step)
+     - +9.9 (flow)
+     -
+     - -7.4 (FF, flow; TNS -0.026 ns)
+     -
+     - 0
+     - not read
+     - not read
    * - `route-12-12 <route-12-full.rst>`_
      - 1b2c7a6, make signoff (release 1.1)
      - 12

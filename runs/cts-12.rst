@@ -625,7 +625,7 @@ Skew repair on the routed database, a trial
 
 route-12-11's tree read 62 ps of skew at the tree stage and 96 ps once
 routed, so the tree stage's estimate cannot hold the last 15 ps. A trial
-step in the first ECO round (a scratch branch, not in the flow) read every
+step in the first ECO round (run eco-12-11s, a scratch branch, not in the flow) read every
 ``clk_core`` leaf group's latency from the route stage's SPEF and put BUFx4
 delay buffers in front of each group whose earliest sink lay more than 65 ps
 under the latest sink, with no raises and no moved sinks. On a copy of
