@@ -6,9 +6,8 @@ Isonoe-RPF is built flat as one level, ``isonoe_rpf``, in ASAP7, with our own
 Yosys and OpenROAD scripts in ``flow/`` and the constraints in
 ``constraints/``. Make runs one script per stage, and each stage reads the
 database of the stage before it and writes its own under ``build/flow/``.
-CI runs the flow through detailed placement. A first pass of the clock trees
-is written (``make cts``, ``make check-clocks``) but misses its budget, and
-routing and the later stages are not written yet.
+CI runs the flow through detailed placement, and ``make signoff`` runs every
+stage to the GDS and the hand-off views, then sign-off and our own checks.
 
 Running the flow
 ================
@@ -299,7 +298,20 @@ Routing and the ECO
 
 ``flow/route.tcl`` routes signals on M2 to M7 and clock nets on M6 and M7,
 with the layer adjustments derived in its comments, and extracts the
-parasitics. ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
+parasitics. The layout is routed twice. The tree stage balances ``clk_core``
+with estimated wires, but the routed clock nets that cross the staging
+columns, where M6 carries the buses, come out slower than their estimate,
+so on route-12-12 the south half of the tree ended about 20 ps late and
+one retire skid gate's far leaves 50 ps late. ``flow/clock_trim.tcl`` reads
+the latency of every ``clk_core`` sink at SS on the first route
+(``route_first.odb``). It takes out tree-stage delay buffers above every
+sink later than 340 ps, the lowest one first, and then puts BUFx4 buffers in
+front of each leaf net that starts more than 68 ps before the new latest
+sink. It then removes every wire, and the final route starts from the
+trimmed layout. Clock nets routed again into a finished route take the
+tracks that are left, and in a trial on route-12-11's route one H-tree net
+that lost two delay buffers that way went from 55 to 180 ps of slew
+(``runs/cts-12.rst``). ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
 on the routed database with those parasitics, in up to three rounds, each
 routed again by ``flow/eco_route.tcl`` (the third with the slow corner
 alone, as sign-off times the port budgets). Last, ``flow/eco_clock.tcl``

@@ -50,12 +50,9 @@ puts "Before: $before"
 set report [open $build_dir/reports/eco.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $report "round $round, before: $before"
 close $report
-if {![needs_repair $corners]} {
+# The first round always runs, for its clock gate step below.
+if {$round > 1 && ![needs_repair $corners]} {
     file delete $build_dir/eco_placed.odb
-    if {$round == 1} {
-        file copy -force $build_dir/route.odb $build_dir/eco.odb
-        file copy -force $build_dir/route.spef $build_dir/eco.spef
-    }
     set report [open $build_dir/reports/eco.txt a]
     puts $report "nothing to repair, $source.odb kept"
     close $report
@@ -91,6 +88,12 @@ set top_layer [lindex $routing_layers 1]
 set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
 remove_fillers
 global_route -start_incremental
+
+# The first round delays early clk_core gates before the timing repair, so
+# that the repair sees the final tree.
+if {$round == 1} {
+    source flow/eco_gates.tcl
+}
 
 # New and moved nets are timed from their placement, which reads shorter than
 # the route that they get. With margins of 10 ps and no slew margin, the first

@@ -3,7 +3,13 @@ source flow/config.tcl
 source flow/cts_kit.tcl
 source flow/route_kit.tcl
 read_kit_corners {slow SS fast FF}
-read_db $build_dir/cts.odb
+
+# The first route starts from the clock tree stage, and the final route from
+# the clock trim, which reads the first route's parasitics.
+set pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "final"}]
+set source [expr {$pass eq "first" ? "cts" : "clock_trim"}]
+set target [expr {$pass eq "first" ? "route_first" : "route"}]
+read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 set_clock_wire_parasitics
 set ::clock_tree_built 1
@@ -52,11 +58,11 @@ set_global_routing_layer_adjustment M7 0.1
 
 # Global route
 pin_access
-global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/reports/${target}_congestion.rpt -verbose
 puts "Global route in [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
-utl::redirectFileBegin $build_dir/reports/route_global_timing.txt
+utl::redirectFileBegin $build_dir/reports/${target}_global_timing.txt
 report_tns -max
 report_wns -max
 report_tns -min
@@ -74,9 +80,9 @@ if {$antenna_nets > 0} {
 }
 
 # Detailed route
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/${target}_drc.rpt -verbose 1
 puts "Detailed route in [expr {[clock seconds] - $start}] s"
-set antenna_nets [check_antennas -report_file $build_dir/reports/route_antennas.txt]
+set antenna_nets [check_antennas -report_file $build_dir/reports/${target}_antennas.txt]
 puts "Nets over the antenna ratio after detailed route: $antenna_nets"
 
 # Fill
@@ -84,21 +90,21 @@ puts "Nets over the antenna ratio after detailed route: $antenna_nets"
 filler_placement [fill_cells]
 check_placement
 global_connect
-write_db $build_dir/route.odb
+write_db $build_dir/$target.odb
 
 # Parasitics for the ECO
 # They are extracted after the database is written, because extraction drops
 # the router's patches from the wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
+write_spef $build_dir/$target.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$target.spef
 }
 
 # Report
-utl::redirectFileBegin $build_dir/reports/route.txt
-puts "detailed route violations [route_violations $build_dir/reports/route_drc.rpt]"
+utl::redirectFileBegin $build_dir/reports/$target.txt
+puts "detailed route violations [route_violations $build_dir/reports/${target}_drc.rpt]"
 puts "antenna nets $antenna_nets"
 puts [join [slack_lines] \n]
 report_tns -max

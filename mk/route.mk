@@ -18,8 +18,24 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: $(VIEW_DIR)/isonoe_rpf.lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_DIR)/isonoe_rpf_pin_order.csv
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl \
-		flow/config.tcl
+# The layout is routed twice. The clock trim reads clk_core's latencies on
+# the first route, and the final route starts again from an empty layout.
+ROUTE_SCRIPTS = flow/route.tcl flow/route_kit.tcl flow/cts_kit.tcl flow/sdc_read.tcl flow/config.tcl
+
+$(FLOW_DIR)/route_first.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) $(ROUTE_SCRIPTS)
+	@mkdir -p $(FLOW_DIR)/logs
+	ROUTE_PASS=first $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/route_first.log flow/route.tcl \
+		> $(FLOW_DIR)/logs/route_first.out || (tail -n 5 $(FLOW_DIR)/logs/route_first.out; exit 1)
+	@head -n 4 $(FLOW_DIR)/reports/route_first.txt
+
+$(FLOW_DIR)/clock_trim.odb: $(FLOW_DIR)/route_first.odb $(FLOW_CONSTRAINTS) flow/clock_trim.tcl flow/route_kit.tcl flow/cts_kit.tcl \
+		flow/cts_trunk.tcl flow/cts_hang.tcl flow/cts_balance.tcl flow/sdc_read.tcl flow/config.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/clock_trim.log flow/clock_trim.tcl > $(FLOW_DIR)/logs/clock_trim.out \
+		|| (tail -n 5 $(FLOW_DIR)/logs/clock_trim.out; exit 1)
+	@cat $(FLOW_DIR)/reports/clock_trim.txt
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/clock_trim.odb $(FLOW_CONSTRAINTS) $(ROUTE_SCRIPTS)
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl > $(FLOW_DIR)/logs/route.out \
 		|| (tail -n 5 $(FLOW_DIR)/logs/route.out; exit 1)
@@ -34,8 +50,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_CONSTRAINTS) flow/route.tcl fl
 # The router can stop on a pin without an access point (DRT-1231). Its pin is
 # then listed in eco_pins.txt, and the route runs again with the wires of
 # that cell's nets destroyed, at most six times a round.
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_route.tcl flow/route_kit.tcl flow/cts_kit.tcl \
-		flow/sdc_read.tcl flow/config.tcl
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_gates.tcl flow/eco_route.tcl flow/route_kit.tcl \
+		flow/cts_kit.tcl flow/cts_trunk.tcl flow/cts_hang.tcl flow/cts_balance.tcl flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	@fail() { rm -f $@; exit 1; }; \
 	for round in 1 2 3; do \
