@@ -10,10 +10,10 @@ either side of a 30 x 30 um keep-out at the middle of that edge. Signals
 inside the block use M1 to M7, and the supply pins are straps on M9. Ports,
 registers and behaviour are specified in *Isonoe-RPF interfaces*.
 
-These notes go with release 1.1 (commit 1b2c7a6, run route-12-12), which is
-not signed off: the ``clk_core`` tree misses its insertion and skew budget
-at SS, and the routed mode-switch run misses its pulse limit by about a
-picosecond (see the README). The figures below are from that run unless
+These notes go with release 1.2 (commit ac97bf2, run route-12-13), which is
+not signed off: the ``clk_core`` tree misses its insertion budget at SS by
+9 ps in 400g and 19 ps in shift, and the routed mode-switch run misses its
+pulse limit by about a picosecond (see the README). The figures below are from that run unless
 stated.
 
 Placement
@@ -67,9 +67,10 @@ DRAM controller must run on the same PLL output as the block in each mode.
 
 The top balances its own clock tree against the block's insertion, measured
 from the block's clock pin to its registers and macro clock pins on the
-routed layout (``make check-clocks-final``, run route-12-12). The mean is the
+routed layout (``make check-clocks-final``, run route-12-13). The mean is the
 arrival that the port budgets count from. The ``clk_core`` tree misses its
-budget of 350 ps insertion and 80 ps skew at SS, and this is still open.
+insertion budget of 350 ps at SS, and this is still open. Its skew is 73 ps
+at SS, within the 80 ps budget.
 
 .. list-table::
    :header-rows: 1
@@ -81,19 +82,19 @@ budget of 350 ps insertion and 80 ps skew at SS, and this is still open.
      - FF mean / latest (ps)
    * - 400g
      - ``clk_fast``
-     - 331 / 392
-     - 265 / 321
-     - 230 / 284
+     - 325 / 359
+     - 261 / 290
+     - 228 / 256
    * - 200g
      - ``clk_slow``
-     - 329 / 390
-     - 264 / 319
-     - 229 / 283
+     - 323 / 357
+     - 260 / 289
+     - 227 / 255
    * - shift
      - ``scan_clk``
-     - 341 / 402
-     - 272 / 327
-     - 235 / 289
+     - 334 / 369
+     - 268 / 297
+     - 233 / 260
    * - every mode
      - ``clk_host``
      - 278 / 294
@@ -101,9 +102,9 @@ budget of 350 ps insertion and 80 ps skew at SS, and this is still open.
      - 195 / 206
    * - every mode
      - ``clk_ring``
-     - 124 / 131
-     - 96 / 102
-     - 81 / 86
+     - 124 / 134
+     - 96 / 105
+     - 81 / 89
 
 In shift the report frees the clock gates' scan enable, as the Liberty
 models do, so every register behind a gate is counted there too.
@@ -304,7 +305,7 @@ The supply pins are ``VDD`` and ``VSS``, 20 straps each on M9, 1.6 um wide,
 running the full height of the block 10.8 um apart, with ``VSS`` 3.2 um west
 of each ``VDD``. The NIC's grid must reach every strap. The block's own
 static drop, fed at those straps, uses 1.65% on ``VDD`` and 1.62% on ``VSS``
-of the specification's 3% per rail (run route-12-12). The drops of the two
+of the specification's 3% per rail (run route-12-13). The drops of the two
 levels add, so the NIC's grid up to the straps has 1.35% on ``VDD`` and 1.38%
 on ``VSS`` left.
 
@@ -314,7 +315,7 @@ Pin order of the wide ports
 The three 512-bit buses are placed in bit order by the floorplan, on the
 kit's tracks, 0.288 um apart. The order of every bit, with its edge, layer
 and position, is in ``doc/pin_order.csv``, written by ``flow/pin_order.tcl``
-from the final database of run route-12-12 (``make pin-order`` writes it
+from the final database of run route-12-13 (``make pin-order`` writes it
 again). Positions are the centres of the pins in R0, from the lower left
 corner of the block.
 
@@ -425,10 +426,10 @@ What was not checked
   block and its models rests on them with a 10% derate and is an estimate.
 * The Liberty models were compared with the block's own timing at 12 inputs
   and 13 outputs in each mode at SS and FF (``tests/liberty_check.sh``, run
-  route-12-12), and agree within 0.63%. The other ports were not compared.
+  route-12-13), and agree within 0.62%. The other ports were not compared.
 * Placement in MY, and any top-level timing with these models.
 * The mode-switch simulation on the routed netlist carries SDF delays on
   the clock mux path only, and the rest of the netlist runs at zero delay.
   Its pulse check fails on the steady high phases of ``clk_fast``, which the
-  mux path leaves 0.9 ps (SS) and 1.1 ps (FF) short of 555.5 ps
+  mux path leaves 0.8 ps (SS) and 1.1 ps (FF) short of 555.5 ps (run route-12-13)
   (``runs/mode-switch-routed.rst``).

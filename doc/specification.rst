@@ -1033,10 +1033,21 @@ raised gate or a macro buffer only within its driver's load limit (the
 load at which its edge at SS reaches 50 ps), and a gate only where the
 nearest pin's edge is at most 40 ps. Three rounds are run, each legalized.
 
+That balance rests on estimated wires, and the routed clock nets that cross
+the staging columns, whose M6 tracks carry the buses, come out slower than
+their estimate. The layout is therefore routed twice. On the first route's
+extracted parasitics, the clock trim takes out the tree-stage delay buffers
+above every sink later than 340 ps at SS, the lowest one first, and puts
+delay buffers in front of every leaf net that then starts more than 68 ps
+before the latest sink. The final route starts again from the trimmed
+layout. The first ECO round then delays any clock gate whose registers all
+start more than 74 ps before the latest sink, on the short net from the gate
+to its buffer.
+
 The budget above does not hold as built. The pin buffer and the mux take
 about 48 ps, the trunk to the north half about 70 ps and the H-tree levels
 and the tree builder's levels the rest, so the latest registers arrive at
-392 ps at SS and the skew is 96 ps on the routed layout of run route-12-12. Skew and insertion are measured from the pins over all
+359 ps at SS and the skew is 73 ps on the routed layout of run route-12-13. Skew and insertion are measured from the pins over all
 sinks of each tree, macros included, by ``tests/clock_tree_report.tcl`` at
 the tree stage (``make check-tree``, ``make check-clocks``) and on the routed
 layout with extracted parasitics (``make check-clocks-final``). A placed trunk

@@ -385,3 +385,25 @@ stay empty until the flow routes.
      - 0
      - 60,300
      - 33,740 (design area)
+   * - `eco-12-13t <cts-12.rst>`_
+     - working tree after eb51ff6, clock trim in ECO round 1 on route-12-11's route database, not kept
+     - 12
+     - ECO round 1 and its route: clk_core 393 ps and 111 ps at SS (an H-tree net routed again into the finished route)
+     - +2.6 (flow, estimated)
+     -
+     - +10.0 (FF, flow, estimated)
+     -
+     - not read
+     - not read
+     - not read
+   * - `route-12-13 <route-12-full.rst>`_
+     - ac97bf2, make signoff (release 1.2)
+     - 12
+     - first route, clock trim, final route, ECO rounds, clock slew ECO, final, GDS, views, signoff (SIGNOFF PASS)
+     - +20.0 (signoff)
+     - 0
+     - +6.1 (FF, signoff)
+     - 0
+     - 0
+     - 61,190
+     - 33,808 (design area)

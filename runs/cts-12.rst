@@ -734,6 +734,106 @@ which is finding L3. The outline was therefore not routed and not adopted.
 The repair stage, routing, the FF corner and the other modes were not run on
 it.
 
+Attempt d: a clock trim between two routes
+------------------------------------------
+
+We read every ``clk_core`` sink of route-12-12's final layout at SS (400g,
+extracted) and grouped the sinks by the branch above them. Only 21 sinks
+were over 370 ps, all of them ``retire.skid_data[320]`` to ``[340]``. Their
+clock gate (``retire.g_lane[5].skid_gate``) sits in the hub at x = 51 um, and
+its tree builder buffer drives six leaves there and six in the west margin,
+50 um away across the west staging column. That wire took 41 ps with a
+140 ps edge (``clkbuf_0_retire.skid_clock[5]`` to
+``clknet_3_0__leaf_retire.skid_clock[5]_part15_part24_buffer``), so those
+leaves ended at 384 to 392 ps and the hub leaves of the same gate at 332 to
+336 ps. Without them the tree spanned 296 to 362 ps, and its latest sinks
+(``staging.f0_data``, ``sequencer.get_data``) were in the south half,
+whose trunk carries a delay buffer (``clock_delay_1`` and ``clock_delay_2``,
+34 ps each) that the tree stage had put there to match the north half. The
+north half, with no delay buffer above its latest sink, ended at 342 ps.
+So the balance that the tree stage set with estimated wires is off by
+about 20 ps between the halves once routed, where the clock nets of the
+south half cross the staging columns whose M6 tracks carry the buses.
+
+``flow/clock_trim.tcl`` reads the extracted latencies and, from the latest
+sink down, takes out the lowest tree-stage delay buffer above each sink
+later than 340 ps, with the gain that the timer shows across it. Leaf nets
+that then start more than 68 ps before the new latest sink get BUFx4
+buffers in front of their driver. On route-12-11's route database (the
+route of route-12-12) it took out 15 delay buffers (25 to 34 ps each) and
+added 50, and predicted 275 to 342 ps.
+
+The first trial (eco-12-13t) ran the trim in ECO round 1 and routed the
+changed nets again into the finished route. After round 1 the tree read
+393 ps of insertion and 111 ps of skew. The H-tree net ``core_tree_0_11``,
+whose four loads had been delay buffers and were now two BUFx24 inputs more,
+was routed again through the tracks that were left: its wire capacitance
+went from 25.1 to 33.9 fF and the edge at its far loads from 55 to 182 ps,
+so ``core_tree_0_11_11`` came 44 ps later than predicted. The trunk net,
+which lost ``clock_delay_2``, went from 55 to 64 ps of edge. That trial was
+stopped after round 1.
+
+The latencies of a global route alone were then compared with the
+extracted ones of the same layout, to see whether the trim could run before
+detailed routing. Against the extracted route of route-12-11 the global
+route estimate read 21.7 ps late on average with 5.1 ps of spread, but
+15.1 ps in the south gate branch against 25.0 ps in the north half, and the
+far skid leaves read 23 ps early, the opposite way. It cannot see the wire
+that sets the latest sink, so the trim reads the extracted first route.
+
+In the flow the trim is now a stage between two routes: ``route_first.odb``
+is routed and extracted as before, the trim writes ``clock_trim.odb`` with
+every wire removed, and ``route.odb`` is routed from it from the start. The
+first route is the same database as route-12-11's route (identical odb
+file, run again at eight threads). ECO round 1 then delays a clock gate
+whose registers all start more than 74 ps before the latest sink, with
+BUFx4 buffers on the short net from the gate to its one buffer
+(``flow/eco_gates.tcl``), because the final route moves latencies by up to
+about 17 ps from the first route's.
+
+.. list-table:: clk_core at SS in 400g, extracted (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Earliest
+     - Latest
+     - Skew
+   * - route-12-11's first route, before the trim
+     - 295.6
+     - 389.6
+     - 94
+   * - trim, predicted on the first route
+     - 274.6
+     - 341.7
+     - 67
+   * - eco-12-13t, trimmed nets routed into the finished route
+     - 282
+     - 393
+     - 111
+   * - route-12-13, final route of the trimmed layout
+     - 277.5
+     - 358.6
+     - 81
+   * - route-12-13, final layout (two gate delays in ECO round 1)
+     - 286.3
+     - 358.8
+     - 73
+
+The final route's latest sinks are ``staging.f0_data`` under
+``core_tree_0_10_11``, at 358.6 ps, where 333 were predicted: the H-tree net
+``core_tree_0`` kept its loads but was routed differently, and the input of
+``clock_delay_3`` on it moved from 178.0 to 195.0 ps. At TT the final route
+read 290 and 68 ps, and at FF 256 and 62 ps (both pass). On the final
+layout of route-12-13 all 233 sinks over 350 ps are in the south half and
+still have tree-stage delay buffers above them (``clock_delay_3``, or
+``clock_delay_20`` and a leaf delay), which a trim on the final route would
+take out. The north half has none above its latest sinks and ends at
+347 ps (342 on the first route), and shift is 10 ps later through the mux's
+scan input. A trim of a trim would chase the router's changes again, so a
+fifth attempt should shorten the paths themselves, such as the north
+H-tree, whose root buffer sits at x = 83 um while its east node is 76 um
+away.
+
 Scan hops and hold buffers
 ==========================
 

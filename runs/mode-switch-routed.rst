@@ -201,3 +201,14 @@ route-12-8's with the per-pin model, within 0.1 ps::
 
 The pulse check fails by 0.9 ps at SS and 1.1 ps at FF, and stays listed in
 ``signoff/pending``.
+
+On the final netlist of route-12-13 (commit ac97bf2), where only the clock
+tree below the mux changed, the lines pass as before and the steady high
+phases are 554.7 ps at SS and 554.4 ps at FF::
+
+    FAIL mode_switch_routed_SS pulses: 15632 phases shorter than 555.5 ps
+    PASS mode_switch_routed_SS lines: 3979 fills and 3431 retire lines, 53 whole pages, no line lost or duplicated, 729 lines in flight at the end
+    FIGURE mode_switch_routed_SS_pulse_steady_min_high_ps 554.7
+    FIGURE mode_switch_routed_FF_pulse_steady_min_high_ps 554.4
+
+The low phases of that run were not read from its logs.

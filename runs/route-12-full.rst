@@ -486,3 +486,76 @@ they estimate new nets from placement, and the routed worst slack came out
 10.5 ps under the first round's estimate (+20.1 ps). The own checks that
 fail are the clock tree report (``clk_core`` at SS and TT) and the pulse check of the routed mode-switch run, both in
 ``signoff/pending``.
+
+route-12-13: release 1.2
+========================
+
+Commit ac97bf2 routes the layout twice, with the clock trim between the two
+routes, and delays early clock gates in ECO round 1 (``runs/cts-12.rst``,
+attempt d). ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran in a
+fresh clone beside the working checkout. Its build folder held route-12-11's
+stages up to the clock trees (inputs unchanged), the first route run again
+at this commit, whose database file is the same as route-12-11's route, and
+the clock trim and final route of the trial made by this commit's scripts
+(the trim, run again at eight threads, wrote the same database file). Make
+ran the ECO rounds, the clock slew stage, the final files, the GDS, the
+views, the signoff command and the own checks. From the ECO's report::
+
+    round 1, before: slow setup -23.8 ps, hold 5.6 ps; fast setup 172.2 ps, hold -19.6 ps
+    clk_core clock gates delayed: 2, sinks 277.5 to 358.6 ps at SS before, floor 284.6 ps
+    after repair, estimated: slow setup 14.3 ps, hold 32.6 ps; fast setup 177.4 ps, hold 10.0 ps
+    round 2, before: slow setup -1.3 ps, hold 33.0 ps; fast setup 170.7 ps, hold 3.6 ps
+    round 3, before: slow setup 20.0 ps, hold 33.2 ps
+    clock buffers resized: 2, pins over 55.0 ps left: 0
+
+The signoff command passed every check::
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS isonoe_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: route-12-12 (release 1.1) and route-12-13 (release 1.2)
+   :header-rows: 1
+
+   * - Figure
+     - route-12-12
+     - route-12-13
+   * - setup, 400g SS (ps, signoff)
+     - +9.6
+     - +20.0
+   * - setup, 200g SS (ps, signoff)
+     - +19.6
+     - +24.8
+   * - hold, FF (ps, signoff)
+     - +6.0
+     - +6.1
+   * - ``clk_core`` at SS, 400g: insertion, skew (ps)
+     - 392, 96
+     - 359, 73
+   * - ``clk_core`` at SS, shift: insertion, skew (ps)
+     - 402, 96
+     - 369, 73
+   * - ``clk_core`` at TT and FF, 400g: insertion, skew (ps)
+     - 321, 83 and 284, 78
+     - 290, 61 and 256, 58
+   * - worst clock pin slew at TT (ps, limit 60)
+     - 53.6
+     - 53.3
+   * - worst slew, SS (ps, limit 320)
+     - 282.9
+     - 297
+   * - static drop VDD, VSS
+     - 1.65%, 1.62%
+     - 1.65%, 1.62%
+   * - placed cells, hold buffers
+     - 60,300, 4,858
+     - 61,190, 4,931
+   * - power at TT
+     - 150.0 mW
+     - 150.0 mW
+
+The clock tree report now fails only the insertion at SS (359 ps in 400g,
+357 ps in 200g, 369 ps in shift); the skew passes at every corner, and TT
+passes, which it did not in route-12-12. The setup margin at SS rose from
++9.6 to +20.0 ps. Each route took about 46 minutes on eight threads.
