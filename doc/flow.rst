@@ -311,10 +311,14 @@ sink. It then removes every wire, and the final route starts from the
 trimmed layout. Clock nets routed again into a finished route take the
 tracks that are left, and in a trial on route-12-11's route one H-tree net
 that lost two delay buffers that way went from 55 to 180 ps of slew
-(``runs/cts-12.rst``). ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
+(``runs/cts-12.rst``). In route-12-13 the tree read 390 ps of insertion and
+94 ps of skew at SS on the first route and 359 and 73 ps on the final
+layout. ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
 on the routed database with those parasitics, in up to three rounds, each
 routed again by ``flow/eco_route.tcl`` (the third with the slow corner
-alone, as sign-off times the port budgets). Last, ``flow/eco_clock.tcl``
+alone, as sign-off times the port budgets). The first round also puts
+BUFx4 buffers after any clock gate whose registers all start more than
+74 ps before the latest ``clk_core`` sink (``flow/eco_gates.tcl``). Last, ``flow/eco_clock.tcl``
 reads every clock pin's slew at TT, gives the driver of any pin over 55 ps
 the next buffer size, and routes its nets again, because sign-off holds
 clock pins to 60 ps at TT and a routed leaf can come out over what the tree

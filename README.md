@@ -28,8 +28,8 @@ command does not measure:
 
 - `make check-clocks-final`: the `clk_core` tree has 359 ps of insertion at
   SS in 400g (357 ps in 200g, 369 ps in shift), against 350 ps. Its skew is
-  73 ps at SS, 61 ps at TT and 58 ps at FF, which pass, and so does every
-  other corner. Release 1.1 had 392 and 96 ps at SS.
+  73 ps at SS, 61 ps at TT and 58 ps at FF, and its insertion at TT and FF
+  (290 and 256 ps), which all pass. Release 1.1 had 392 and 96 ps at SS.
 - `make check-mode-switch-routed`: the lines, periods and switches pass, and
   the pulse check fails. Every steady high phase of `clk_fast` at the mux
   output is 554.7 ps at SS and 554.4 ps at FF, against 555.5 ps.
@@ -47,8 +47,9 @@ again from the trimmed layout. ECO round 1 then delays early clock gates
 working checkout, so that the lock check applies. Its build folder held the
 stages of run route-12-11 up to the clock trees, whose inputs are
 unchanged, the first route run again at this commit (the same database file
-as route-12-11's route), and the clock trim and final route of trial
-route-12-13 made by this commit's scripts. Make ran the ECO rounds, the
+as route-12-11's route), and the clock trim and final route that this
+commit's scripts had made in a trial before the commit (the trim, run again
+at eight threads, gave the same database file). Make ran the ECO rounds, the
 clock slew stage, the final files, the GDS and the views, the signoff
 command and the own checks (`runs/route-12-full.rst`). Release 1.1 is kept
 in the history at commit 1b2c7a6.
