@@ -31,64 +31,16 @@ set trim_ceiling 340e-12
 set trim_window 68e-12
 set trim_stage 15e-12
 
-# Tree below the mux
-# Parent and input latency of every clock buffer and gate, and the latency
-# and driver of every register and macro clock pin, at SS
-proc read_core_tree {} {
-    set ::tree_parent {}
-    set ::tree_latency {}
-    set ::sink_driver {}
-    set ::sink_latency {}
-    sta::worst_slack_cmd max
-    read_tree_net $::core_root ""
-}
-
-proc read_tree_net {net parent} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[regexp {^(BUF|ICG)} $master]} {
-            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-            if {[$output getNet] eq "NULL"} continue
-            dict set ::tree_parent [$inst getName] $parent
-            dict set ::tree_latency [$inst getName] [rise_latency $pin slow]
-            read_tree_net [$output getNet] [$inst getName]
-        } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
-            set latency [rise_latency $pin slow]
-            if {$latency eq ""} continue
-            dict set ::sink_driver $pin [list $iterm $parent]
-            dict set ::sink_latency $pin $latency
-        }
-    }
-}
-
-proc ancestors {name} {
-    set found {}
-    while {$name ne ""} {
-        lappend found $name
-        set name [dict get $::tree_parent $name]
-    }
-    return $found
-}
-
 proc latency_span {times} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-proc report_trim {label} {
-    lassign [latency_span [dict values $::sink_latency]] earliest latest
-    set line [format "clk_core %s: %d sinks, %.1f to %.1f ps at SS" $label [dict size $::sink_latency] \
-        [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
-    puts $line
-    lappend ::trim_lines $line
-}
-
-set core_root [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
-set trim_lines {}
-read_core_tree
-report_trim "before the trim"
+# Tree below the mux
+read_clock_tree [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
+lassign [latency_span [dict values $sink_latency]] earliest latest
+set trim_lines [list [format "clk_core before the trim: %d sinks, %.1f to %.1f ps at SS" [dict size $sink_latency] \
+    [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]]
+puts [lindex $trim_lines end]
 
 # Delay buffers taken out
 # Starting from the latest sink, the lowest tree-stage delay buffer above it
@@ -98,7 +50,7 @@ report_trim "before the trim"
 set predicted $sink_latency
 set paths {}
 dict for {pin entry} $sink_latency {
-    dict set paths $pin [ancestors [lindex [dict get $sink_driver $pin] 1]]
+    dict set paths $pin [tree_ancestors [lindex [dict get $sink_driver $pin] 1]]
 }
 set removed {}
 set fixed {}
@@ -206,12 +158,7 @@ proc group_span {pins} {
 }
 
 set delayed {}
-set delay_start 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_delay_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $delay_start} {
-        set delay_start $index
-    }
-}
+set delay_start [last_delay_index]
 set ::clock_delay_count $delay_start
 dict for {input pins} $groups {
     lassign [group_span $pins] first last

@@ -213,6 +213,63 @@ proc nearest_edge {net x y} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
 }
 
+# Highest index of the clock_delay_N_buffer cells already placed, so that
+# later stages continue the tree stage's names
+proc last_delay_index {} {
+    set last 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_delay_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $last} {
+            set last $index
+        }
+    }
+    return $last
+}
+
+# The clock tree below a net, at the slow corner: the parent and input
+# latency of every clock buffer and gate (::tree_parent, ::tree_latency),
+# and the latency and driver of every register and macro clock pin
+# (::sink_latency, ::sink_driver as {iterm driver}). The root's loads have
+# the parent "".
+proc read_clock_tree {root} {
+    set ::tree_parent {}
+    set ::tree_latency {}
+    set ::sink_driver {}
+    set ::sink_latency {}
+    sta::worst_slack_cmd max
+    read_tree_net $root ""
+}
+
+proc read_tree_net {net parent} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[regexp {^(BUF|ICG)} $master]} {
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[$output getNet] eq "NULL"} continue
+            dict set ::tree_parent [$inst getName] $parent
+            dict set ::tree_latency [$inst getName] [rise_latency $pin slow]
+            read_tree_net [$output getNet] [$inst getName]
+        } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
+            set latency [rise_latency $pin slow]
+            if {$latency eq ""} continue
+            dict set ::sink_driver $pin [list $iterm $parent]
+            dict set ::sink_latency $pin $latency
+        }
+    }
+}
+
+# The buffers and gates above a tree cell read by read_clock_tree, itself first
+proc tree_ancestors {name} {
+    set found {}
+    while {$name ne ""} {
+        lappend found $name
+        set name [dict get $::tree_parent $name]
+    }
+    return $found
+}
+
 # Puts count delay buffers in front of a clock input, beside its cell
 proc delay_input {input count} {
     lassign [location_um [$input getInst]] x y

@@ -14,50 +14,31 @@ set gate_window 74e-12
 set gate_margin 5e-12
 set gate_stage 15e-12
 
-# Late rising latency at SS of every sink below a net, through buffers and
-# clock gates. Each clock gate met on the way is listed in ::gate_nets with
-# its output net.
-proc sink_latencies {net} {
-    set times {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|ICG)} $master]} {
-            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-            if {[$output getNet] eq "NULL"} continue
-            if {[string match ICG* $master]} {
-                dict set ::gate_nets [$inst getName] [$output getNet]
-            }
-            lappend times {*}[sink_latencies [$output getNet]]
-        } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
-            set latency [rise_latency "[$inst getName]/[[$iterm getMTerm] getName]" slow]
-            if {$latency ne ""} {
-                lappend times $latency
-            }
-        }
-    }
-    return $times
-}
-
-sta::worst_slack_cmd max
-set gate_nets {}
-set core_times [sink_latencies [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]]
+# Sinks by the clock gate above them
+read_clock_tree [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
+set core_times [dict values $sink_latency]
 set gate_latest [tcl::mathfunc::max {*}$core_times]
 set gate_floor [expr {$gate_latest - $gate_window}]
+set gate_times {}
+dict for {pin entry} $sink_driver {
+    foreach name [tree_ancestors [lindex $entry 1]] {
+        if {[string match ICG* [[[$block findInst $name] getMaster] getName]]} {
+            dict lappend gate_times $name [dict get $sink_latency $pin]
+            break
+        }
+    }
+}
 
 set gate_delays {}
 set gate_lines {}
-dict for {gate net} $gate_nets {
+dict for {gate times} $gate_times {
     set loads {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[[$block findInst $gate] findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads $iterm
         }
     }
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    set times [sink_latencies $net]
-    if {![llength $times]} continue
     set first [tcl::mathfunc::min {*}$times]
     set last [tcl::mathfunc::max {*}$times]
     if {$first >= $gate_floor} continue
@@ -71,12 +52,7 @@ dict for {gate net} $gate_nets {
     }
 }
 
-set ::clock_delay_count 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_delay_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::clock_delay_count} {
-        set ::clock_delay_count $index
-    }
-}
+set ::clock_delay_count [last_delay_index]
 dict for {input count} $gate_delays {
     delay_input $input $count
 }
