@@ -52,7 +52,11 @@ commit's scripts had made in a trial before the commit (the trim, run again
 at eight threads, gave the same database file). Make ran the ECO rounds, the
 clock slew stage, the final files, the GDS and the views, the signoff
 command and the own checks (`runs/route-12-full.rst`). Release 1.1 is kept
-in the history at commit 1b2c7a6.
+in the history at commit 1b2c7a6. Commit 50dbf79, after the release, gives
+the clock trim and ECO round 1's gate step one clock tree reader in
+`flow/cts_balance.tcl`. On route-12-13's databases the trim then writes the
+same database file and the gate step picks the same two gates, but no full
+run was made at that commit.
 
 ## Targets and results
 
