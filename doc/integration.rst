@@ -357,8 +357,9 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from the final database into
-``build/flow/views`` (one OpenROAD session for each Liberty model and each
-mode's constraints, about seven minutes on two threads).
+``build/flow/views``. One OpenROAD session for each mode and corner writes
+its setup and hold models (about 90 s on one thread), and one session for
+each mode writes its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +371,15 @@ mode's constraints, about seven minutes on two threads).
    * - ``isonoe_rpf.lef``
      - Abstract: outline, pins, obstructions on M1 to M9 with the keep-out
        open on M1 to M5.
-   * - ``isonoe_rpf_MODE_CORNER.lib``
-     - Timing model for each mode (400g, 200g, shift) at SS, FF and TT.
+   * - ``isonoe_rpf_MODE_CORNER_setup.lib``
+     - Timing model for setup checks at the top, for each mode (400g, 200g,
+       shift) at SS, FF and TT. Clock-to-output delays are the latest
+       arrivals, and the input setup arcs take the capture clock early and
+       the data late.
+   * - ``isonoe_rpf_MODE_CORNER_hold.lib``
+     - Timing model for hold checks at the top, for the same modes and
+       corners. Clock-to-output delays are the earliest arrivals, and the
+       input hold arcs take the capture clock late and the data early.
    * - ``isonoe_rpf.v``
      - Final netlist, with the scan chains stitched.
    * - ``isonoe_rpf_CORNER.spef``
@@ -406,13 +414,43 @@ changes three things.
 
 The models therefore carry the block's 5% on-chip variation. The top must not
 derate the block's arcs a second time, so it sets a derate of 1.0 on the
-``isonoe_rpf`` cell of the model. Each model has one clock-to-output delay for
-each output, so the top times hold from the block's outputs with that late
-delay.
+``isonoe_rpf`` cell of the model.
 
-``tests/liberty_check.sh`` (run by ``make signoff``) compares each model at SS
-and FF with the block's own timing on the final database, for 12 inputs and
-13 outputs of each mode, and fails on a difference above 1%. In shift both
+A Liberty arc holds one delay, and the derate that is pessimistic for setup
+is optimistic for hold, so each mode and corner has two models. The top must
+time setup with the setup model and hold with the hold model, at SS and at FF
+(in OpenSTA, ``read_liberty -max`` with the setup model and ``-min`` with the
+hold model). Neither model is safe for the other check. At FF in 400g the
+earliest arrival at an output comes 12% to 15% before the latest (243
+against 283 ps at ``get_valid`` with 4 fF, run route-12-13), and at
+``host_req_ready``, ``host_rsp_valid`` and ``host_snp_ready`` more than 50%
+before it, so a hold check at the top on the setup model would be optimistic
+by that much. Both models also carry the other kind of input arc with the
+same values, but only the arcs of their own kind are checked.
+
+``write_timing_model`` builds the input setup and hold arcs from max and min
+paths as each check needs, but it builds the clock-to-output arcs from the
+latest arrival alone. When the early delays of the SDF were halved, the input
+arcs and the ``min_clock_tree_path`` arcs moved and every clock-to-output
+table stayed as it was (400g at FF, run route-12-13). The session therefore
+writes the setup model with ``write_timing_model`` and derives the hold
+model from it. Each clock-to-output table is moved by the difference between
+the earliest and the latest arrival of that output, clock and edge, both
+timed in the same session. A second model written on early delays alone
+would not do, because ``write_timing_model`` would then take the latest of
+the early paths. ``host_req_ready``, ``host_rsp_valid`` and
+``host_snp_ready`` are each launched by their own flop and by two reset
+synchronizer stages, and at FF the latest early path to ``host_req_ready``
+arrives at 472 ps, 242 ps after the earliest.
+
+``tests/liberty_check.sh`` (run by ``make signoff``) compares both models of
+each mode at SS and FF with the block's own timing on the final database, and
+fails on a difference above 1%. The setup model is compared with the input
+setup of 12 inputs and with the latest arrival at every output. The hold
+model is compared with the input hold of the same inputs and with the
+earliest arrival at every output, with early derates. An arc that one side
+has and the other lacks fails as well. The check takes about seven minutes
+for the three modes at both corners. In shift both
 the model session and the check move the case on ``scan_en`` from the port
 to the scan flops' SE pins (``flow/shift_gates.tcl``), because OpenSTA passes
 no clock edge through a clock gate whose SE is held at 1 and would leave the
@@ -424,9 +462,11 @@ What was not checked
 
 * The SRAM macros have typical views only, so every timing figure of the
   block and its models rests on them with a 10% derate and is an estimate.
-* The Liberty models were compared with the block's own timing at 12 inputs
-  and 13 outputs in each mode at SS and FF (``tests/liberty_check.sh``, run
-  route-12-13), and agree within 0.62%. The other ports were not compared.
+* The setup and hold models were compared with the block's own timing at 12
+  inputs and at every output in each mode at SS and FF
+  (``tests/liberty_check.sh``, run route-12-13). The setup models agree
+  within 0.81% and the hold models within 0.59%, both at ``ring_out_data[9]``
+  at FF. The other inputs and the TT models were not compared.
 * Placement in MY, and any top-level timing with these models.
 * The mode-switch simulation on the routed netlist carries SDF delays on
   the clock mux path only, and the rest of the netlist runs at zero delay.

@@ -1,5 +1,5 @@
 # Hand-off views of the final block: the LEF abstract, the constraints of a
-# mode, or the Liberty model of one mode at one corner
+# mode, or the setup and hold Liberty models of one mode at one corner
 source flow/config.tcl
 source flow/cts_kit.tcl
 set view $::env(VIEW)
@@ -240,5 +240,93 @@ if {![regexp {\n\s+(\d+)\s+(\d+)\s+(\d+)\s*\n} $report -> total annotated missin
 puts "SDF annotation: $annotated of $total delays from $derated"
 file delete $plain $derated
 
-write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
-    $build_dir/views/${design_name}_$view.lib
+# Setup model
+set setup_lib $build_dir/views/${design_name}_${view}_setup.lib
+write_timing_model -library_name ${design_name}_${view}_setup -cell_name $design_name $setup_lib
+
+# Earliest and latest arrival at every output
+# write_timing_model builds its setup and hold arcs from max and min paths,
+# but its clock to output arcs from the latest arrival alone. The hold model
+# is the setup model with each clock to output table moved by the gap between
+# the earliest and the latest arrival of that output, clock and edge. The
+# earliest arrival is the minimum over every launching register, with early
+# clock and data, as a hold check at the top sees it. A second model written
+# on early delays alone would take the latest of the early paths, which is
+# wrong at outputs with several launching registers (host_req_ready).
+set shifts {}
+foreach clock [all_clocks] {
+    set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach port [get_ports -filter "direction == output"] {
+        foreach transition {rise fall} {
+            set arrivals {}
+            foreach side {min max} {
+                foreach path_end [find_timing_paths -from $clock -${transition}_to $port -path_delay $side \
+                        -group_path_count 1] {
+                    dict set arrivals $side [sta::time_sta_ui [$path_end data_arrival_time]]
+                }
+            }
+            if {[dict size $arrivals] == 1} {
+                error "views: [get_full_name $port] has a $transition arrival from [get_name $clock] on one side only"
+            }
+            if {[dict size $arrivals]} {
+                dict set shifts [list [get_full_name $port] $clock_pin $transition] \
+                    [expr {[dict get $arrivals min] - [dict get $arrivals max]}]
+            }
+        }
+    }
+}
+
+# Hold model
+set hold_lib $build_dir/views/${design_name}_${view}_hold.lib
+set in [open $setup_lib]
+set out [open $hold_lib w]
+set pin ""
+set related ""
+set arc ""
+set table ""
+set used {}
+while {[gets $in line] >= 0} {
+    switch -regexp -matchvar fields -- $line {
+        {^(\s*library\s*\()[^)]*(\).*)$} {
+            set line [lindex $fields 1]${design_name}_${view}_hold[lindex $fields 2]
+        }
+        {^\s*pin\("([^"]+)"\)} {
+            set pin [lindex $fields 1]
+        }
+        {^\s*timing\(\)} {
+            set related ""
+            set arc ""
+        }
+        {^\s*related_pin : "([^"]+)"} {
+            set related [lindex $fields 1]
+        }
+        {^\s*timing_type : (\w+)} {
+            set arc [lindex $fields 1]
+            if {$arc ni {rising_edge setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
+                error "views: the hold model has no early delay for the $arc arc of $pin"
+            }
+        }
+        {^\s*(\w+)\(\w+\) \{} {
+            set table [lindex $fields 1]
+        }
+        {^(\s*values\(")([^"]*)(".*)$} {
+            if {$arc eq "rising_edge" && $table in {cell_rise cell_fall}} {
+                set key [list $pin $related [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+                if {![dict exists $shifts $key]} {
+                    error "views: no earliest arrival for the $table arc of $pin from $related"
+                }
+                set shift [dict get $shifts $key]
+                set values [lmap value [split [lindex $fields 2] ,] {format %.5f [expr {$value + $shift}]}]
+                set line [lindex $fields 1][join $values ,][lindex $fields 3]
+                dict set used $key 1
+            }
+        }
+    }
+    puts $out $line
+}
+close $in
+close $out
+if {[dict size $used] != [dict size $shifts]} {
+    error "views: [expr {[dict size $shifts] - [dict size $used]}] output arrivals have no arc in $setup_lib"
+}
+puts "Hold model: [dict size $used] clock to output tables moved, by [format %.2f [tcl::mathfunc::min {*}[dict values $shifts]]] to [format %.2f [tcl::mathfunc::max {*}[dict values $shifts]]] ps"

@@ -85,8 +85,12 @@ own-checks-bad: checks-netlist
 	expect wire_in_keepout "^FAIL keepout/shapes: 1 "; \
 	expect wire_above_m7 "^FAIL routing/layers: 1 "; \
 	mkdir -p $(CHECKS_BAD)/views; \
-	tests/cases/liberty_check/scale_arc.sh $(FLOW_DIR)/views/isonoe_rpf_400g_SS.lib $(CHECKS_BAD)/views/isonoe_rpf_400g_SS.lib; \
-	LIBERTY_CHECK_MODES=400g LIBERTY_CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_BAD) tests/liberty_check.sh $(FLOW_DIR) $(CHECKS_BAD)/views \
+	tests/cases/liberty_check/scale_arc.sh $(FLOW_DIR)/views/isonoe_rpf_400g_FF_setup.lib \
+		$(CHECKS_BAD)/views/isonoe_rpf_400g_FF_setup.lib; \
+	tests/cases/liberty_check/late_hold_model.sh $(FLOW_DIR)/views/isonoe_rpf_400g_FF_setup.lib \
+		$(CHECKS_BAD)/views/isonoe_rpf_400g_FF_hold.lib; \
+	LIBERTY_CHECK_MODES=400g LIBERTY_CHECK_CORNERS=FF CHECKS_DIR=$(CHECKS_BAD) tests/liberty_check.sh $(FLOW_DIR) $(CHECKS_BAD)/views \
 		> $(CHECKS_BAD)/liberty.out 2>&1; \
-	expect liberty "^FAIL 400g SS output get_valid .*off by 1[0-9]\."; \
+	expect liberty "^FAIL 400g FF output_late get_valid .*off by 1[0-9]\."; \
+	expect liberty "^FAIL 400g FF output_early get_valid .*off by [0-9]*\.[0-9]*%"; \
 	exit $$status

@@ -4,7 +4,9 @@ FLOW_DIR ?= $(BUILD)/flow
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_MODES = 400g 200g shift
 VIEW_CORNERS = SS FF TT
-VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/isonoe_rpf_$(mode)_$(corner).lib))
+VIEW_CHECKS = setup hold
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach check,$(VIEW_CHECKS),\
+	$(VIEW_DIR)/isonoe_rpf_$(mode)_$(corner)_$(check).lib)))
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/isonoe_rpf_$(mode).sdc)
 VIEW_COPIES = $(VIEW_DIR)/isonoe_rpf.gds $(VIEW_DIR)/isonoe_rpf.v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/isonoe_rpf_$(corner).spef)
 GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -103,13 +105,15 @@ $(VIEW_DIR)/isonoe_rpf.lef: $(FLOW_DIR)/final.odb flow/views.tcl
 	VIEW=lef $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/view_lef.log flow/views.tcl > $(FLOW_DIR)/logs/view_lef.out \
 		|| (tail -n 5 $(FLOW_DIR)/logs/view_lef.out; exit 1)
 
-$(VIEW_DIR)/isonoe_rpf_%.lib: $(FLOW_DIR)/final.odb $(wildcard constraints/*.sdc) flow/views.tcl flow/cts_kit.tcl \
-		flow/shift_gates.tcl flow/sdc_read.tcl flow/config.tcl
+# The setup and hold models of a mode and corner come from one session
+$(VIEW_DIR)/isonoe_rpf_%_setup.lib $(VIEW_DIR)/isonoe_rpf_%_hold.lib: $(FLOW_DIR)/final.odb $(wildcard constraints/*.sdc) \
+		flow/views.tcl flow/cts_kit.tcl flow/shift_gates.tcl flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	VIEW=$* $(FLOW_ENV) SDC_FILE=constraints/isonoe_rpf_$(firstword $(subst _, ,$*)).sdc \
 		$(OPENROAD) -log $(FLOW_DIR)/logs/view_$*.log flow/views.tcl > $(FLOW_DIR)/logs/view_$*.out \
-		|| (tail -n 5 $(FLOW_DIR)/logs/view_$*.out; exit 1)
-	@echo "$@: $$(grep -c " pin(" $@) pins"
+		|| (rm -f $(VIEW_DIR)/isonoe_rpf_$*_setup.lib $(VIEW_DIR)/isonoe_rpf_$*_hold.lib; \
+			tail -n 5 $(FLOW_DIR)/logs/view_$*.out; exit 1)
+	@grep '^Hold model' $(FLOW_DIR)/logs/view_$*.out
 
 # The constraints as read on the final layout, with the reference pins of the
 # port budgets resolved, so that they stand without the signoff helpers

@@ -29,9 +29,9 @@ for mode in $modes; do
   for corner in $corners; do
     run=$out/${mode}_$corner
     rm -rf "$run" && mkdir -p "$run"
-    lib=$views/isonoe_rpf_${mode}_$corner.lib
     spef=$flow/final_$corner.spef
-    for file in "$lib" "$spef" "constraints/isonoe_rpf_$mode.sdc"; do
+    for file in "$views/isonoe_rpf_${mode}_${corner}_setup.lib" "$views/isonoe_rpf_${mode}_${corner}_hold.lib" "$spef" \
+        "constraints/isonoe_rpf_$mode.sdc"; do
       [ -f "$file" ] || { echo "FAIL liberty $mode $corner: no $file"; status=1; continue 2; }
     done
 
@@ -45,22 +45,26 @@ for mode in $modes; do
       continue
     fi
 
-    CHECK_ROLE=model CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$run CHECK_LIB=$lib CHECK_LOAD=$load \
-      timeout 600 sta -no_init -no_splash -exit tests/liberty_check.tcl >"$run/model.out" 2>&1
-    model_status=$?
-    grep -E '^(PASS|FAIL|NOTE|FIGURE)' "$run/model.out"
-    if [ $model_status -ne 0 ]; then
-      grep -q '^FAIL' "$run/model.out" || echo "FAIL liberty $mode $corner: the model session stopped (see $run/model.out)"
-      status=1
-    elif ! grep -q '^PASS' "$run/model.out"; then
-      echo "FAIL liberty $mode $corner: no path compared (see $run/model.out)"
-      status=1
-    fi
+    for model in setup hold; do
+      result=$run/$model.out
+      CHECK_ROLE=model CHECK_MODEL=$model CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$run \
+        CHECK_LIB=$views/isonoe_rpf_${mode}_${corner}_$model.lib CHECK_LOAD=$load \
+        timeout 600 sta -no_init -no_splash -exit tests/liberty_check.tcl >"$result" 2>&1
+      model_status=$?
+      grep -E '^(PASS|FAIL|NOTE|FIGURE)' "$result"
+      if [ $model_status -ne 0 ]; then
+        grep -q '^FAIL' "$result" || echo "FAIL liberty $mode $corner $model: the model session stopped (see $result)"
+        status=1
+      elif ! grep -q '^PASS' "$result"; then
+        echo "FAIL liberty $mode $corner $model: no path compared (see $result)"
+        status=1
+      fi
+    done
   done
 done
 
 if [ $status -eq 0 ]; then
-  echo "PASS liberty: every path within 1% in $modes at $corners"
+  echo "PASS liberty: every path within 1% of the setup and hold models in $modes at $corners"
 else
   echo "FAIL liberty: see the lines above"
 fi

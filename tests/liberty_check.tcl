@@ -1,7 +1,7 @@
-# Liberty model of one mode and corner against the block's own timing
+# Liberty models of one mode and corner against the block's own timing
 # Role block runs in openroad on the final database and writes the block's
-# figures and a wrapper netlist. Role model runs in sta on the model and
-# compares.
+# figures and a wrapper netlist. Role model runs in sta on the setup or the
+# hold model and compares the figures of that kind.
 set role $::env(CHECK_ROLE)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -10,21 +10,15 @@ set tolerance 0.01
 
 set core_clock [dict get {400g clk_fast 200g clk_slow shift scan_clk} $mode]
 
-# Paths by port and clock
+# Inputs by clock
 # One or two ports of every interface, at both ends of the wide buses, and
-# the first core, host and ring scan chains.
+# the first core, host and ring scan chains. Every output is compared.
 set input_ports {
     host_req_valid clk_host  host_req_data[95] clk_host  host_rsp_ready clk_host
     fill_valid core  fill_data[0] core  fill_data[511] core  get_credit core  ret_ready core
     ring_in_valid clk_ring  scan_in[0] core  scan_in[5] clk_host  scan_in[7] clk_ring
 }
-set output_ports {
-    host_req_ready clk_host  host_rsp_data[0] clk_host  host_rsp_data[511] clk_host
-    get_valid core  get_data[127] core  fill_ready core  ret_valid core  ret_data[0] core  ret_data[511] core
-    ring_out_valid clk_ring  scan_out[0] core  scan_out[5] clk_host  scan_out[7] clk_ring
-}
 set input_ports [string map [list core $core_clock] $input_ports]
-set output_ports [string map [list core $core_clock] $output_ports]
 
 # Figures in ps, one line each: kind port clock transition value. A missing
 # path is written as "none", so that the comparison reports it.
@@ -62,8 +56,8 @@ if {$role eq "block"} {
     read_spef $::env(CHECK_SPEF)
 
     set file [open $out/block.txt w]
-    foreach clock [lsort -unique [concat [dict values $input_ports] [dict values $output_ports]]] {
-        write_figure $file period - $clock - [get_property [get_clocks $clock] period]
+    foreach clock [all_clocks] {
+        write_figure $file period - [get_name $clock] - [get_property $clock period]
     }
 
     # Input to register
@@ -71,7 +65,7 @@ if {$role eq "block"} {
     # capture clock's delay from its pin, plus the register's setup, and hold
     # the reverse. The worst of every register that the pin reaches counts.
     foreach {port clock} $input_ports {
-        foreach side {max min} kind {setup hold} {
+        foreach side {max min} kind {input_setup input_hold} {
             foreach transition {rise fall} {
                 set worst none
                 foreach path_end [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks $clock] \
@@ -96,16 +90,34 @@ if {$role eq "block"} {
     }
 
     # Register to output
-    # The latest arrival at the pin. Every clock rises at 0, so that is the
-    # delay from the launching edge.
-    foreach {port clock} $output_ports {
-        foreach transition {rise fall} {
-            set worst none
-            foreach path_end [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] \
-                    -path_delay max -group_path_count 1] {
-                set worst [$path_end data_arrival_time]
+    # The latest arrival at the pin for the setup model, and the earliest, over
+    # every launching register with early clock and data, for the hold model.
+    # Every clock rises at 0, so an arrival is the delay from the launching
+    # edge. An output that no clock reaches is written as unclocked.
+    foreach port [get_ports -filter "direction == output"] {
+        set clocked 0
+        foreach clock [all_clocks] {
+            set arrivals {}
+            foreach side {max min} kind {output_late output_early} {
+                foreach transition {rise fall} {
+                    set arrival none
+                    foreach path_end [find_timing_paths -from $clock -${transition}_to $port -path_delay $side \
+                            -group_path_count 1] {
+                        set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+                    }
+                    lappend arrivals $kind $transition $arrival
+                }
             }
-            write_figure $file output $port $clock $transition [expr {$worst eq "none" ? "none" : [sta::time_sta_ui $worst]}]
+            if {[llength [lsearch -all -exact $arrivals none]] == 4} {
+                continue
+            }
+            set clocked 1
+            foreach {kind transition arrival} $arrivals {
+                write_figure $file $kind [get_full_name $port] [get_name $clock] $transition $arrival
+            }
+        }
+        if {!$clocked} {
+            write_figure $file unclocked [get_full_name $port] - - -
         }
     }
 
@@ -146,18 +158,23 @@ if {$role eq "block"} {
 }
 
 # Model session
+set model $::env(CHECK_MODEL)
+set kinds [dict get {setup {input_setup output_late through} hold {input_hold output_early}} $model]
 read_liberty $::env(CHECK_LIB)
 read_verilog $out/wrapper.v
 link_design liberty_check_top
 set load $::env(CHECK_LOAD)
 
 set figures {}
+set unclocked {}
 set file [open $out/block.txt]
 while {[gets $file line] >= 0} {
     lassign $line kind port clock transition value
     if {$kind eq "period"} {
         create_clock -name $clock -period $value [get_ports $clock]
-    } else {
+    } elseif {$kind eq "unclocked"} {
+        lappend unclocked $port
+    } elseif {$kind in $kinds} {
         dict set figures [list $kind $port $clock] $transition $value
     }
 }
@@ -168,17 +185,23 @@ set_propagated_clock [all_clocks]
 foreach {port clock} $input_ports {
     set_input_delay 0 -clock $clock [get_ports $port]
 }
-foreach {port clock} $output_ports {
-    set_output_delay 0 -clock $clock [get_ports $port]
-    set_load $load [get_ports $port]
+# Each output is constrained on the clocks that reach it in the block only.
+# An output delay on another clock makes sta pick a later launching edge of
+# the common period as the latest arrival.
+foreach key [dict keys $figures] {
+    lassign $key kind port clock
+    if {[string match output_* $kind]} {
+        set_output_delay 0 -clock $clock -add_delay [get_ports $port]
+    }
 }
+set_load $load [all_outputs]
 
 # The model's figure as the top sees it, with ideal clocks and no input delay
 proc model_figure {kind port clock transition} {
-    if {$kind eq "output"} {
-        set path_ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] -path_delay max]
+    set side [expr {$kind in {input_setup output_late} ? "max" : "min"}]
+    if {[string match output_* $kind]} {
+        set path_ends [find_timing_paths -from [get_clocks $clock] -${transition}_to [get_ports $port] -path_delay $side]
     } else {
-        set side [expr {$kind eq "setup" ? "max" : "min"}]
         set path_ends [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks $clock] -path_delay $side]
     }
     if {![llength $path_ends]} {
@@ -186,13 +209,13 @@ proc model_figure {kind port clock transition} {
     }
     set path_end [lindex $path_ends 0]
     set arrival [$path_end data_arrival_time]
-    if {$kind eq "output"} {
+    if {[string match output_* $kind]} {
         return [sta::time_sta_ui $arrival]
     }
     # Setup is captured one period after the launching edge, hold at it
     set edge [$path_end target_clk_edge]
     set required [expr {[$path_end data_required_time] - [$edge time]}]
-    if {$kind eq "setup"} {
+    if {$kind eq "input_setup"} {
         set period [[$edge clock] period]
         return [sta::time_sta_ui [expr {$arrival - $required + $period}]]
     }
@@ -201,9 +224,32 @@ proc model_figure {kind port clock transition} {
 
 set failed 0
 set kind_worst {}
-if {![llength [lsearch -all -index 0 [dict keys $figures] through]]} {
+set passed {}
+if {$model eq "setup" && ![llength [lsearch -all -index 0 [dict keys $figures] through]]} {
     puts "NOTE $mode $corner: the block has no path from an input to an output"
 }
+
+# Outputs without a clock in the block, and arcs that the block lacks
+set output_kind [lindex $kinds 1]
+foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        if {[dict exists $figures [list $output_kind $name $clock_name]]} {
+            continue
+        }
+        foreach transition {rise fall} {
+            if {[llength [find_timing_paths -from $clock -${transition}_to $port -unconstrained]]} {
+                puts "FAIL $mode $corner $output_kind $name ($clock_name): $transition in the model, not in the block"
+                incr failed
+            }
+        }
+    }
+    if {$name in $unclocked} {
+        puts "NOTE $mode $corner: $name is reached by no clock in the block or the model"
+    }
+}
+
 dict for {key transitions} $figures {
     lassign $key kind port clock
     if {$kind eq "through"} {
@@ -240,9 +286,23 @@ dict for {key transitions} $figures {
     } elseif {$worst_error > $tolerance} {
         puts [format "FAIL %s: block/model ps %s, off by %.2f%%" $label [join $summary {, }] [expr {100 * $worst_error}]]
         incr failed
+    } elseif {[string match output_* $kind]} {
+        lassign [expr {[dict exists $passed $kind] ? [dict get $passed $kind] : {0 -1 -}}] count worst worst_port
+        if {$worst_error > $worst} {
+            set worst $worst_error
+            set worst_port $port
+        }
+        dict set passed $kind [list [incr count] $worst $worst_port]
     } else {
         puts [format "PASS %s: block/model ps %s, within %.2f%%" $label [join $summary {, }] [expr {100 * $worst_error}]]
     }
+}
+
+# Outputs are many, so only their misses are listed one by one
+dict for {kind result} $passed {
+    lassign $result count worst worst_port
+    puts [format "PASS %s %s %s: %d outputs within %.2f%% (worst at %s)" $mode $corner $kind $count [expr {100 * $worst}] \
+        $worst_port]
 }
 dict for {kind worst} $kind_worst {
     puts [format "FIGURE liberty_%s_%s_%s_worst_pct %.2f" $mode $corner $kind [expr {100 * $worst}]]
