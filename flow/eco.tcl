@@ -61,12 +61,10 @@ if {$round > 1 && ![needs_repair $corners]} {
 
 # Cells and connections before the repair
 set masters {}
-set status {}
 set locations {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set masters $name [[$inst getMaster] getName]
-    dict set status $name [$inst getPlacementStatus]
     dict set locations $name [list {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
@@ -117,26 +115,15 @@ set after [join [slack_lines $corners] "; "]
 puts "After repair, estimated: $after"
 
 # Placement of new and resized cells
-# Every other cell is locked while the placer runs, so that only the cells
-# that the repair added or changed can move.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+        lappend changed $name
     }
 }
 puts "Cells new or resized: [llength $changed]"
-detailed_placement
-dict for {name placement} $status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus $placement
-    }
-}
-check_placement -verbose
+place_only $changed
 
 # Nets routed again: those whose pins changed, or whose cells changed or moved
 set touched {}

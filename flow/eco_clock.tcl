@@ -62,25 +62,12 @@ if {![dict size $drivers]} {
 }
 
 # Resize and legalize
-# Every other cell is locked while the placer runs, so that only the
-# resized buffers can move.
 remove_fillers
 global_route -start_incremental
 dict for {name master} $drivers {
     replace_cell $name $master
 }
-set status {}
-foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    if {![dict exists $drivers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-}
-check_placement -verbose
+place_only [dict keys $drivers]
 
 # The nets of every resized buffer are routed again
 set touched 0
@@ -97,14 +84,9 @@ dict for {name master} $drivers {
 }
 puts "Nets routed again: $touched"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_clock_drc.rpt -verbose 1
-
-filler_placement [fill_cells]
-check_placement
-global_connect
-write_db $build_dir/eco_clock.odb
+set violations [route_and_fill eco_clock]
 
 set report [open $build_dir/reports/eco_clock.txt a]
-puts $report "nets routed again: $touched, detailed route violations: [route_violations $build_dir/reports/eco_clock_drc.rpt]"
+puts $report "nets routed again: $touched, detailed route violations: $violations"
 close $report
 puts "Clock slew ECO in [expr {[clock seconds] - $start}] s"

@@ -31,16 +31,10 @@ if {[file exists $pins_file]} {
     }
 }
 
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-
-# Fill
-filler_placement [fill_cells]
-check_placement
-global_connect
-write_db $build_dir/eco.odb
+set violations [route_and_fill eco]
 
 set report [open $build_dir/reports/eco.txt a]
-puts $report "detailed route violations: [route_violations $build_dir/reports/eco_drc.rpt]"
+puts $report "detailed route violations: $violations"
 close $report
 
 # Parasitics for the next round

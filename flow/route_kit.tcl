@@ -1,4 +1,4 @@
-# Fill, slack and router figures for the stages after routing
+# Placement, route, fill and figures for the stages after routing
 
 # Fill and decap cells of every flavour, the largest left to the placer
 proc fill_cells {} {
@@ -32,4 +32,42 @@ proc route_violations {report} {
     set count [regexp -all -line {^violation type} [read $file]]
     close $file
     return $count
+}
+
+# Detailed placement of the named cells alone
+# Every other placed cell is locked while the placer runs and gets its own
+# status back afterwards.
+proc place_only {names} {
+    set block [ord::get_db_block]
+    set moving {}
+    foreach name $names {
+        dict set moving $name 1
+    }
+    set status {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $moving $name]} continue
+        dict set status $name [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name placement} $status {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    check_placement -verbose
+}
+
+# Detailed route, fill and database of an ECO stage
+proc route_and_fill {stage} {
+    global build_dir
+    set drc_report $build_dir/reports/${stage}_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+
+    filler_placement [fill_cells]
+    check_placement
+    global_connect
+    write_db $build_dir/$stage.odb
+    return [route_violations $drc_report]
 }
