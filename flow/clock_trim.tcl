@@ -27,7 +27,9 @@ est::set_parasitics_src placement
 # routed again into a finished route take the leftover tracks, and in a
 # trial on route-12-11's route an H-tree net that lost two delay buffers
 # that way went from 55 to 180 ps of slew.
-set trim_ceiling 340e-12
+# The ceiling stands 17 ps under the 350 ps limit, because the final route of
+# route-12-13 moved clk_core branches by up to 17 ps against its first route.
+set trim_ceiling 333e-12
 set trim_window 68e-12
 set trim_stage 15e-12
 
@@ -244,21 +246,15 @@ lappend trim_lines [format "leaf delays: %d groups, %d buffers (%d second), %d g
     [expr {$latest * 1e12}]]
 puts [lindex $trim_lines end]
 
-# Placement of the new buffers, every other cell locked
+# Placement of the new buffers
 remove_fillers
-set status {}
+set new_buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_delay_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $delay_start} continue
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[regexp {^clock_delay_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $delay_start} {
+        lappend new_buffers [$inst getName]
     }
 }
-detailed_placement
-dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-}
-check_placement -verbose
+place_only $new_buffers
 
 # The final route starts from an empty layout
 foreach net [$block getNets] {

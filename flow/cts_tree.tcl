@@ -47,7 +47,21 @@ foreach {pattern clock} {host_reset_sync.* clk_host ring_reset_sync.* clk_ring} 
 }
 
 # Pin buffers
-foreach port {clk_fast clk_slow clk_ring} {
+# scan_clk is no clock in the constraints that placement reads, so it got a
+# small LVT port buffer there, 6 ps slower than the others' pin buffers. That
+# buffer is taken out and scan_clk gets the same pin buffer as clk_fast.
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach iterm [$scan_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "scan_clk: [$inst getName] is not a port buffer"
+    }
+    set buffered [[$inst findITerm Y] getNet]
+    move_sinks [lsearch -all -inline -not [$buffered getITerms] [$inst findITerm Y]] $scan_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered
+}
+foreach port {clk_fast clk_slow scan_clk clk_ring} {
     set net [[$block findBTerm $port] getNet]
     set loads [$net getITerms]
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -58,11 +72,11 @@ foreach port {clk_fast clk_slow clk_ring} {
 
 # clk_core trunk and H-tree
 # The trunk leaves the mux beside the keep-out and feeds the H-tree of the
-# south half at its centre, and through a second buffer at the middle of the
-# core the H-tree of the north half. Each H-tree spreads the clock in two
-# levels of four to sixteen taps. Each half of the core also has a tap for its clock gates, fed from
-# the first level of its H-tree, which pays for the gate's delay ahead of
-# its gated tree.
+# south half, and through a second buffer at the middle of the core the
+# H-tree of the north half. Each H-tree spreads the clock in two levels of
+# four to sixteen taps, every buffer at the centre of the sinks below it.
+# The clock gates of each half have an H-tree of their own from the same
+# trunk buffer, which pays for the gate's delay ahead of its gated tree.
 set core_root [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
 set core_registers {}
 set core_gates {}
@@ -94,8 +108,8 @@ foreach iterm $core_registers {
 }
 set ::tree_levels {}
 set register_taps [concat \
-    [split_tree core_tree_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx24_ASAP7_75t_SL 1] \
-    [split_tree core_tree_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx24_ASAP7_75t_SL 1]]
+    [split_tree core_tree_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx24_ASAP7_75t_SL 1 sinks] \
+    [split_tree core_tree_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx24_ASAP7_75t_SL 1 sinks]]
 set south {}
 set north {}
 foreach iterm $core_gates {
@@ -106,8 +120,8 @@ foreach iterm $core_gates {
     }
 }
 set gate_taps [concat \
-    [split_tree core_gates_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx16f_ASAP7_75t_SL 1] \
-    [split_tree core_gates_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx16f_ASAP7_75t_SL 1]]
+    [split_tree core_gates_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx16f_ASAP7_75t_SL 1 sinks] \
+    [split_tree core_gates_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx16f_ASAP7_75t_SL 1 sinks]]
 set tap_nets [concat $register_taps $gate_taps]
 puts "clk_core: [llength $core_registers] registers on [llength $register_taps] taps, [llength $core_gates] clock gates on [llength $gate_taps] taps"
 
@@ -151,6 +165,26 @@ clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf BUF
     -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 30 \
     -distance_between_buffers 100 -branching_point_buffers_distance 100 -apply_ndr none
 puts "Tree built in [expr {[clock seconds] - $start}] s"
+
+# Root buffers of the register taps
+# The tree builder puts its root buffer right behind each tap buffer, so two
+# buffers stand in series at one point. The root buffer is taken out and the
+# tap drives the first level of its tree, one stage less on every register.
+set removed 0
+foreach name $register_taps {
+    set net [$block findNet $name]
+    set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
+    if {[llength $loads] != 1 || ![string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]]} continue
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set root_loads [lsearch -all -inline -not [$root_net getITerms] [$root findITerm Y]]
+    [lindex $loads 0] disconnect
+    move_sinks $root_loads $net
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr removed
+}
+puts "Tap root buffers taken out: $removed of [llength $register_taps]"
 
 puts "Clock buffers resized: [size_clock_buffers]"
 puts "Leaf buffers moved to their sinks: [center_leaf_buffers 10.0]"
@@ -208,9 +242,19 @@ detailed_placement
 # towards a target 25 ps ahead of the latest leaf, three times, since every
 # move is estimated and the delay buffers are legalized after each round.
 # clk_host keeps the median as its target.
+# The H-tree nodes are balanced as roots too, because a macro buffer raised
+# above its tap is no longer below any tap and would not be seen again.
+set balance_roots $tap_nets
+dict for {depth nets} $::tree_levels {
+    foreach net $nets {
+        if {[string match core_* [$net getName]]} {
+            lappend balance_roots [$net getName]
+        }
+    }
+}
 foreach round {1 2 3} {
     estimate_parasitics -placement
-    balance_leaves $tap_nets [expr {[latest_leaf_latency $tap_nets] - 25e-12}] 10e-12 20e-12
+    balance_leaves $balance_roots [expr {[latest_leaf_latency $tap_nets] - 25e-12}] 10e-12 20e-12
     estimate_parasitics -placement
     balance_leaves $host_taps [median_leaf_latency $host_taps] 20e-12
     detailed_placement

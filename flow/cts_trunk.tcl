@@ -97,9 +97,16 @@ proc gather {pattern x y} {
 # long as it is wide, down to levels splits. The sinks of each last box move
 # to its buffer, which becomes a tap for the tree builder. Returns the tap
 # nets, and the node nets of every level in ::tree_levels.
-proc split_tree {name sinks box levels input_net master {depth 0}} {
+# With centre "sinks" each buffer sits at the centre of the sinks below it
+# instead. Where the macros leave a box's sinks to one side, its centre can
+# lie far from all of them, and a buffer there lengthens every path below.
+proc split_tree {name sinks box levels input_net master {depth 0} {centre box}} {
     lassign $box x0 y0 x1 y1
-    set net [clock_buffer $name $master [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $input_net]
+    set point [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    if {$centre eq "sinks"} {
+        set point [centroid $sinks]
+    }
+    set net [clock_buffer $name $master {*}$point $input_net]
     dict lappend ::tree_levels $depth $net
     if {$levels == 0} {
         move_sinks $sinks $net
@@ -119,7 +126,7 @@ proc split_tree {name sinks box levels input_net master {depth 0}} {
         lassign [split $part ""] east north
         set sub_box [list [expr {$east ? $x_middle : $x0}] [expr {$north ? $y_middle : $y0}] \
             [expr {$east ? $x1 : $x_middle}] [expr {$north ? $y1 : $y_middle}]]
-        lappend taps {*}[split_tree ${name}_$part $part_sinks $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}]]
+        lappend taps {*}[split_tree ${name}_$part $part_sinks $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}] $centre]
     }
     return $taps
 }
