@@ -23,12 +23,18 @@ check-floorplan-final: $(FLOW_DIR)/final.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
+# The signoff command runs beside the own checks, which read only the final
+# files, and its report follows theirs.
+SIGNOFF_LOG = $(BUILD)/signoff_run.log
+
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory check-clocks-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	tests/liberty_check.sh $(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FLOW_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad CHECKS_DB=$(FLOW_DIR)/final.odb || status=1; \
+	wait $$signoff_job || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
