@@ -202,8 +202,16 @@ set spaced_nets [list $trunk $north_trunk]
 foreach name {host_pin host_trunk_0 host_trunk_1} {
     lappend spaced_nets [$block findNet $name]
 }
+# The register taps drive the first level of their trees across their box.
+# Spaced, they crowded M6 over the west staging column, where the global
+# router needed 100 extra passes and the detours cost 600 ps of setup, so
+# they keep the default rule.
 dict for {depth nets} $::tree_levels {
-    lappend spaced_nets {*}$nets
+    foreach net $nets {
+        if {[$net getName] ni $register_taps} {
+            lappend spaced_nets $net
+        }
+    }
 }
 foreach net $spaced_nets {
     $net setNonDefaultRule $spaced_rule
