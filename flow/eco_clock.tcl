@@ -21,7 +21,19 @@ set start [clock seconds]
 set target 55.0
 set sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set drivers {}
+set raises {}
 set unfixed 0
+
+# A pin far from its driver has a slow edge from the wire alone, whatever
+# the driver's size: in route-12-14 a leaf buffer split off at the tree
+# stage reached a register 67 um away at 71 ps after its resize. Such a pin
+# is moved to the net that drives its buffer, one stage earlier.
+set reach 40.0
+proc centre_um {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match *DFF* $master] && ![string match SDF* $master] && ![string match ICG* $master] \
@@ -41,6 +53,17 @@ foreach inst [$block getInsts] {
             continue
         }
         set driver_inst [$driver getInst]
+        lassign [centre_um $inst] x y
+        lassign [centre_um $driver_inst] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $reach && [string match BUF* [[$driver_inst getMaster] getName]]} {
+            set parent [[$driver_inst findITerm A] getNet]
+            if {$parent ne "NULL" && [$parent getFirstOutput] ne "NULL"} {
+                dict set raises $name [list $iterm $net $parent]
+                puts "Clock pin $name at [format %.1f $slew] ps, [format %.0f $distance] um from [$driver_inst getName]: moved to [$parent getName]"
+                continue
+            }
+        }
         set index [lsearch $sizes [[$driver_inst getMaster] getName]]
         if {$index < 0 || $index == [llength $sizes] - 1} {
             puts "Clock pin $name at [format %.1f $slew] ps: driver [$driver_inst getName] is [[$driver_inst getMaster] getName], not resized"
@@ -51,12 +74,12 @@ foreach inst [$block getInsts] {
         puts "Clock pin $name at [format %.1f $slew] ps: [$driver_inst getName] to [lindex $sizes [expr {$index + 1}]]"
     }
 }
-puts "Clock buffers resized: [dict size $drivers], pins left over the target: $unfixed"
+puts "Clock buffers resized: [dict size $drivers], pins moved up: [dict size $raises], pins left over the target: $unfixed"
 
 set report [open $build_dir/reports/eco_clock.txt w]
-puts $report "clock buffers resized: [dict size $drivers], pins over $target ps left: $unfixed"
+puts $report "clock buffers resized: [dict size $drivers], pins moved up: [dict size $raises], pins over $target ps left: $unfixed"
 close $report
-if {![dict size $drivers]} {
+if {![dict size $drivers] && ![dict size $raises]} {
     file copy -force $build_dir/eco.odb $build_dir/eco_clock.odb
     exit
 }
@@ -75,6 +98,18 @@ dict for {name master} $drivers {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+dict for {name move} $raises {
+    lassign $move iterm old_net parent
+    $iterm disconnect
+    $iterm connect $parent
+    foreach net [list $old_net $parent] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
