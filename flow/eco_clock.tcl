@@ -27,7 +27,10 @@ set unfixed 0
 # A pin far from its driver has a slow edge from the wire alone, whatever
 # the driver's size: in route-12-14 a leaf buffer split off at the tree
 # stage reached a register 67 um away at 71 ps after its resize. Such a pin
-# is moved to the net that drives its buffer, one stage earlier.
+# gets a buffer of its own beside it, on the net that drives its old
+# buffer, so that its clock keeps the same number of stages. Moved onto
+# that net without a buffer, it came 20 ps early at FF and broke the hold of
+# a crossing macro input by 4.3 ps.
 set reach 40.0
 proc centre_um {inst} {
     set box [$inst getBBox]
@@ -60,7 +63,7 @@ foreach inst [$block getInsts] {
             set parent [[$driver_inst findITerm A] getNet]
             if {$parent ne "NULL" && [$parent getFirstOutput] ne "NULL"} {
                 dict set raises $name [list $iterm $net $parent]
-                puts "Clock pin $name at [format %.1f $slew] ps, [format %.0f $distance] um from [$driver_inst getName]: moved to [$parent getName]"
+                puts "Clock pin $name at [format %.1f $slew] ps, [format %.0f $distance] um from [$driver_inst getName]: own buffer on [$parent getName]"
                 continue
             }
         }
@@ -74,10 +77,10 @@ foreach inst [$block getInsts] {
         puts "Clock pin $name at [format %.1f $slew] ps: [$driver_inst getName] to [lindex $sizes [expr {$index + 1}]]"
     }
 }
-puts "Clock buffers resized: [dict size $drivers], pins moved up: [dict size $raises], pins left over the target: $unfixed"
+puts "Clock buffers resized: [dict size $drivers], pins given a buffer: [dict size $raises], pins left over the target: $unfixed"
 
 set report [open $build_dir/reports/eco_clock.txt w]
-puts $report "clock buffers resized: [dict size $drivers], pins moved up: [dict size $raises], pins over $target ps left: $unfixed"
+puts $report "clock buffers resized: [dict size $drivers], pins given a buffer: [dict size $raises], pins over $target ps left: $unfixed"
 close $report
 if {![dict size $drivers] && ![dict size $raises]} {
     file copy -force $build_dir/eco.odb $build_dir/eco_clock.odb
@@ -90,7 +93,23 @@ global_route -start_incremental
 dict for {name master} $drivers {
     replace_cell $name $master
 }
-place_only [dict keys $drivers]
+set pin_buffers {}
+set index 0
+dict for {name move} $raises {
+    lassign $move iterm old_net parent
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_pin_buffer_$index]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block clock_pin_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend pin_buffers [$buffer getName]
+    incr index
+}
+place_only [concat [dict keys $drivers] $pin_buffers]
 
 # The nets of every resized buffer are routed again
 set touched 0
@@ -107,8 +126,6 @@ dict for {name master} $drivers {
 }
 dict for {name move} $raises {
     lassign $move iterm old_net parent
-    $iterm disconnect
-    $iterm connect $parent
     foreach net [list $old_net $parent] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
