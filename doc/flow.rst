@@ -305,14 +305,14 @@ so on route-12-12 the south half of the tree ended about 20 ps late and
 one retire skid gate's far leaves 50 ps late. ``flow/clock_trim.tcl`` reads
 the latency of every ``clk_core`` sink at SS on the first route
 (``route_first.odb``). It takes out tree-stage delay buffers above every
-sink later than 340 ps, the lowest one first, and then puts BUFx4 buffers in
+sink later than 333 ps, the lowest one first, and then puts BUFx4 buffers in
 front of each leaf net that starts more than 68 ps before the new latest
 sink. It then removes every wire, and the final route starts from the
 trimmed layout. Clock nets routed again into a finished route take the
 tracks that are left, and in a trial on route-12-11's route one H-tree net
 that lost two delay buffers that way went from 55 to 180 ps of slew
-(``runs/cts-12.rst``). In route-12-13 the tree read 390 ps of insertion and
-94 ps of skew at SS on the first route and 359 and 73 ps on the final
+(``runs/cts-12.rst``). In route-12-14 the tree read 343 ps of insertion and
+65 ps of skew at SS on the first route and 337 and 60 ps on the final
 layout. ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
 on the routed database with those parasitics, in up to three rounds, each
 routed again by ``flow/eco_route.tcl`` (the third with the slow corner
@@ -322,7 +322,9 @@ BUFx4 buffers after any clock gate whose registers all start more than
 reads every clock pin's slew at TT, gives the driver of any pin over 55 ps
 the next buffer size, and routes its nets again, because sign-off holds
 clock pins to 60 ps at TT and a routed leaf can come out over what the tree
-stage estimated. ``flow/finish.tcl`` writes the final database, netlists
+stage estimated. A pin over 55 ps that lies more than 40 um from its driver
+gets a BUFx12f of its own beside it instead, fed from the net above its old
+driver, because a larger driver does not speed up a long wire. ``flow/finish.tcl`` writes the final database, netlists
 and one SPEF a corner.
 
 Own checks

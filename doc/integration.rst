@@ -10,11 +10,13 @@ either side of a 30 x 30 um keep-out at the middle of that edge. Signals
 inside the block use M1 to M7, and the supply pins are straps on M9. Ports,
 registers and behaviour are specified in *Isonoe-RPF interfaces*.
 
-These notes go with release 1.2 (commit ac97bf2, run route-12-13), which is
-not signed off: the ``clk_core`` tree misses its insertion budget at SS by
-9 ps in 400g and 19 ps in shift, and the routed mode-switch run misses its
-pulse limit by about a picosecond (see the README). The figures below are from that run unless
-stated.
+These notes describe the flow after release 1.2, with its figures from run
+route-12-14 (commit 51dc68b, from an empty build folder) unless stated.
+That run is not signed off: one clock pin's slew at TT failed the signoff
+command, and the routed mode-switch run misses its pulse limit by about a
+picosecond (see the README). Release 1.2 (commit ac97bf2, run route-12-13)
+is the last declared release, with one Liberty model for each mode and
+corner in place of the setup and hold models below.
 
 Placement
 =========
@@ -67,10 +69,10 @@ DRAM controller must run on the same PLL output as the block in each mode.
 
 The top balances its own clock tree against the block's insertion, measured
 from the block's clock pin to its registers and macro clock pins on the
-routed layout (``make check-clocks-final``, run route-12-13). The mean is the
-arrival that the port budgets count from. The ``clk_core`` tree misses its
-insertion budget of 350 ps at SS, and this is still open. Its skew is 73 ps
-at SS, within the 80 ps budget.
+routed layout (``make check-clocks-final``, run route-12-14). The mean is the
+arrival that the port budgets count from. Both trees meet their budgets of
+350 ps of insertion and 80 ps of skew at every corner (``clk_core`` 337 ps
+and 60 ps at SS in 400g).
 
 .. list-table::
    :header-rows: 1
@@ -82,29 +84,29 @@ at SS, within the 80 ps budget.
      - FF mean / latest (ps)
    * - 400g
      - ``clk_fast``
-     - 325 / 359
-     - 261 / 290
-     - 228 / 256
+     - 311 / 337
+     - 248 / 275
+     - 216 / 243
    * - 200g
      - ``clk_slow``
-     - 323 / 357
-     - 260 / 289
-     - 227 / 255
+     - 309 / 335
+     - 247 / 273
+     - 215 / 242
    * - shift
      - ``scan_clk``
-     - 334 / 369
-     - 268 / 297
-     - 233 / 260
+     - 313 / 338
+     - 250 / 276
+     - 217 / 245
    * - every mode
      - ``clk_host``
-     - 278 / 294
-     - 223 / 236
+     - 279 / 295
+     - 224 / 237
      - 195 / 206
    * - every mode
      - ``clk_ring``
-     - 124 / 134
-     - 96 / 105
-     - 81 / 89
+     - 125 / 136
+     - 97 / 107
+     - 82 / 91
 
 In shift the report frees the clock gates' scan enable, as the Liberty
 models do, so every register behind a gate is counted there too.
@@ -304,9 +306,9 @@ Power
 The supply pins are ``VDD`` and ``VSS``, 20 straps each on M9, 1.6 um wide,
 running the full height of the block 10.8 um apart, with ``VSS`` 3.2 um west
 of each ``VDD``. The NIC's grid must reach every strap. The block's own
-static drop, fed at those straps, uses 1.65% on ``VDD`` and 1.62% on ``VSS``
-of the specification's 3% per rail (run route-12-13). The drops of the two
-levels add, so the NIC's grid up to the straps has 1.35% on ``VDD`` and 1.38%
+static drop, fed at those straps, uses 1.66% on ``VDD`` and 1.63% on ``VSS``
+of the specification's 3% per rail (run route-12-14). The drops of the two
+levels add, so the NIC's grid up to the straps has 1.34% on ``VDD`` and 1.37%
 on ``VSS`` left.
 
 Pin order of the wide ports
@@ -315,7 +317,7 @@ Pin order of the wide ports
 The three 512-bit buses are placed in bit order by the floorplan, on the
 kit's tracks, 0.288 um apart. The order of every bit, with its edge, layer
 and position, is in ``doc/pin_order.csv``, written by ``flow/pin_order.tcl``
-from the final database of run route-12-13 (``make pin-order`` writes it
+from the final database of run route-12-14 (``make pin-order`` writes it
 again). Positions are the centres of the pins in R0, from the lower left
 corner of the block.
 
@@ -464,12 +466,17 @@ What was not checked
   block and its models rests on them with a 10% derate and is an estimate.
 * The setup and hold models were compared with the block's own timing at 12
   inputs and at every output in each mode at SS and FF
-  (``tests/liberty_check.sh``, run route-12-13). The setup models agree
-  within 0.81% and the hold models within 0.59%, both at ``ring_out_data[9]``
-  at FF. The other inputs and the TT models were not compared.
+  (``tests/liberty_check.sh``, run route-12-14). The setup models agree
+  within 0.77% and the hold models within 0.56%, both at
+  ``ring_out_data[14]`` at FF. The other inputs and the TT models were not
+  compared.
+* The hold model moves each clock-to-output table by one offset, so its
+  slope against the output load is the latest path's, taken at the late
+  derate. The check compares the models at the constraints' output load
+  (4 fF) only.
 * Placement in MY, and any top-level timing with these models.
 * The mode-switch simulation on the routed netlist carries SDF delays on
   the clock mux path only, and the rest of the netlist runs at zero delay.
   Its pulse check fails on the steady high phases of ``clk_fast``, which the
-  mux path leaves 0.8 ps (SS) and 1.1 ps (FF) short of 555.5 ps (run route-12-13)
+  mux path leaves 0.9 ps (SS) and 1.2 ps (FF) short of 555.5 ps (run route-12-14)
   (``runs/mode-switch-routed.rst``).

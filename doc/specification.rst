@@ -1005,17 +1005,21 @@ insertion is budgeted before the tree is built.
      - 350
 
 Clock cells on both trees are SLVT, a few hundred cells well inside the 35%
-SLVT ceiling. The root of ``clk_core`` is the mux beside the keep-out. Its
-trunk buffer feeds the centre of the south half of the core and, through a
-second buffer at the middle of the core, the centre of the north half. In
-each half an H-tree splits in fours, twice, down to sixteen register taps
-(boxes of about 52 x 36 um, 150 to 300 registers each). The clock gates of
-each half have an H-tree of their own beside it, fed from the same trunk
-net, so that a gated branch starts one stage earlier and the gate's delay is
-paid ahead of its gated tree. Each gate tap drives the clock gates of its
-box directly (at most 15 of them in run route-12-12). The tree builder
-builds below every register tap and every gated net, all listed, because a
-gated branch left out is not built or balanced. Clock nets are routed on
+SLVT ceiling. Each clock pin has a BUFx6f pin buffer beside it, ``scan_clk``
+included. The root of ``clk_core`` is the mux beside the keep-out. Its
+trunk buffer feeds the south half of the core and, through a second buffer
+at the middle of the core, the north half. In each half an H-tree splits
+the core's boxes in fours, twice, down to sixteen register taps (boxes of
+about 52 x 36 um). Every root and node of the H-tree stands at the centre
+of the sinks below it, not at the centre of its box, which often lies on a
+macro. The clock gates of each half have an H-tree of their own beside it,
+fed from the same trunk net, so that a gated branch starts one stage
+earlier and the gate's delay is paid ahead of its gated tree. Each gate tap
+drives the clock gates of its box directly. The tree builder builds below
+every register tap and every gated net, all listed, because a gated branch
+left out is not built or balanced. It puts a root buffer behind each tap,
+which is taken out again, so that the tap buffer drives the first level of
+its tree. Clock nets are routed on
 M6 and M7 alone. ``clk_host`` enters at the south and has a trunk of its own up
 the hub to its sinks, which end in an H-tree over their box. Registers that
 face a port use load enables instead of clock gates, so they stay within
@@ -1031,23 +1035,28 @@ keeps its median): an early group gets delay buffers in front of it, and a
 late clock gate is clocked from a net higher up its tree. A net takes a
 raised gate or a macro buffer only within its driver's load limit (the
 load at which its edge at SS reaches 50 ps), and a gate only where the
-nearest pin's edge is at most 40 ps. Three rounds are run, each legalized.
+nearest pin's edge is at most 40 ps. Three rounds are run, each legalized,
+and each reads the leaves below every H-tree node as well as below the taps,
+so that a macro buffer raised above its tap is still balanced.
 
 That balance rests on estimated wires, and the routed clock nets that cross
 the staging columns, whose M6 tracks carry the buses, come out slower than
 their estimate. The layout is therefore routed twice. On the first route's
 extracted parasitics, the clock trim takes out the tree-stage delay buffers
-above every sink later than 340 ps at SS, the lowest one first, and puts
+above every sink later than 333 ps at SS (17 ps under the limit, as far as
+the final route of run route-12-13 moved a branch against its first route),
+the lowest one first, and puts
 delay buffers in front of every leaf net that then starts more than 68 ps
 before the latest sink. The final route starts again from the trimmed
 layout. The first ECO round then delays any clock gate whose registers all
 start more than 74 ps before the latest sink, on the short net from the gate
 to its buffer.
 
-The budget above does not hold as built. The pin buffer and the mux take
-about 48 ps, the trunk to the north half about 70 ps and the H-tree levels
-and the tree builder's levels the rest, so the latest registers arrive at
-359 ps at SS and the skew is 73 ps on the routed layout of run route-12-13. Skew and insertion are measured from the pins over all
+The budget above is not kept stage by stage, but the total is. The pin
+buffer and the mux take about 48 ps, the trunk to the north half about
+80 ps, and the H-tree levels and the tree builder's levels the rest. On the
+routed layout of run route-12-14 the latest sink arrives at 337 ps at SS in
+400g (338 ps in shift) and the skew is 60 ps. Skew and insertion are measured from the pins over all
 sinks of each tree, macros included, by ``tests/clock_tree_report.tcl`` at
 the tree stage (``make check-tree``, ``make check-clocks``) and on the routed
 layout with extracted parasitics (``make check-clocks-final``). A placed trunk

@@ -286,6 +286,17 @@ stay empty until the flow routes.
      -
      - not read
      - not read
+   * - `cts-12-19 e1 to e4 <cts-12.rst>`_
+     - placement of route-12-13, tree scripts of attempt e in the working tree (e4 kept as 3cda84e)
+     - 12
+     - clock trees only (attempt e, nodes at the centre of their sinks): clk_core 338 ps, 45 ps skew (e4); 373, 355 and 341 ps on the way
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `route-12-6 <route-12-full.rst>`_
      - b35004c, make final gds
      - 12
@@ -407,3 +418,47 @@ stay empty until the flow routes.
      - 0
      - 61,190
      - 33,808 (design area)
+   * - `route-12-14a <cts-12.rst>`_
+     - d63b051, make signoff from an empty build folder, stopped
+     - 12
+     - first route: 100 extra global route iterations, spacing rule dropped from two taps, detours; clock trim (stopped in the final route)
+     - -602.7 (flow, extracted)
+     - -11.120
+     - +23.9 (SS, flow)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - `gr-12-14t <cts-12.rst>`_
+     - tree database of route-12-14a with the spacing rule taken off the 26 register taps, global route only
+     - 12
+     - global route: 8 extra iterations, 231 s
+     - -69.3 (global route estimate)
+     - -12.233
+     - -6.1 (SS, estimate)
+     - 0
+     -
+     - not read
+     - not read
+   * - `route-12-14 <route-12-full.rst>`_
+     - 51dc68b, make signoff from an empty build folder
+     - 12
+     - first route, clock trim, final route, ECO rounds, clock slew ECO, final, GDS, views, signoff (SIGNOFF FAIL: one clock pin at 71.4 ps at TT); clk_core 337 ps, 60 ps at SS
+     - +14.6 (signoff)
+     - 0
+     - +8.8 (FF, signoff)
+     - 0
+     - 0
+     - 60,517
+     - 33,748 (design area)
+   * - `route-12-15 <route-12-full.rst>`_
+     - b46389b, clock slew ECO and final files on route-12-14's ECO database, signoff clocks, slack, electrical and routing only
+     - 12
+     - clock slew ECO (two far clock pins given a buffer each), final; signoff's clocks check passes, 0 clock pins over 60 ps at TT
+     - +14.5 (signoff)
+     - 0
+     - +8.8 (FF, signoff)
+     - 0
+     - 0
+     - not read
+     - not read

@@ -834,6 +834,212 @@ fifth attempt should shorten the paths themselves, such as the north
 H-tree, whose root buffer sits at x = 83 um while its east node is 76 um
 away.
 
+Attempt e: shorter paths (route-12-14)
+======================================
+
+We read the latest sink's clock path of route-12-13's final layout stage
+by stage, at SS in 400g with the extracted parasitics, in the south half
+and in the north half (arrival at each cell's output, in ps):
+
+.. code-block:: text
+
+   south: staging.f0_data[186]/CLK, 358.8 ps
+     clock_mux/clk_core_combine   NAND3x2   ( 85.6,   3.4)  47.4
+     core_trunk_0_buffer          BUFx16f   ( 86.2,   5.5)  71.1
+     clock_delay_1_buffer         BUFx4     (104.6,  72.8) 123.9
+     core_tree_0_buffer           BUFx24    (104.4,  73.0) 150.9
+     clock_delay_3_buffer         BUFx4     (194.0,  37.4) 236.9
+     core_tree_0_10_buffer        BUFx16f   (193.8,  37.1) 261.5
+     core_tree_0_10_11_buffer     BUFx24    (202.7,  55.2) 298.3
+     clkbuf_0_core_tree_0_10_11   BUFx16f   (202.7,  54.9) 326.2
+     clkbuf_4_11__f_...           BUFx12f   (204.9,  67.1) 357.7
+   north: host_if.response_fifo.header[40][12]/CLK, 346.6 ps
+     core_trunk_1_buffer          BUFx16f   (104.2, 145.1) 124.8
+     core_tree_1_buffer           BUFx24    ( 83.9, 216.9) 168.9
+     core_tree_1_11_buffer        BUFx16f   (160.1, 253.1) 216.7
+     core_tree_1_11_01_buffer     BUFx24    (125.9, 271.2) 257.2
+     clkbuf_0_core_tree_1_11_01   BUFx12f   (126.6, 271.5) 274.2
+     clkbuf_1_0__f_...            BUFx16f   (119.3, 270.4) 303.9
+     clkbuf_leaf_8_...            BUFx16f   (110.3, 284.2) 339.1
+
+Three things lengthen these paths. The H-tree put each node at the centre
+of its box, and where that centre fell on a macro the buffer went to the
+nearer free edge. The north root ``core_tree_1`` stood at x = 83.9 um, off
+the table macros, while the centre of its 2,379 sinks is at (133.4, 218.7),
+and its east node at (160.1, 253.1) for sinks centred at (127.6, 258.2),
+so the north path runs west, east and west again. In the south half the
+quadrant nodes sat at the die edges (``core_tree_0_10`` at x = 193.8 um),
+one of them driving a tap with four sinks 81 um away. Every register tap
+drove one load, the tree builder's root buffer at the same point, so two
+buffers stood in series there (17 to 28 ps). And ``scan_clk`` entered
+through the LVT BUFx2 port buffer that placement gives every input, since
+``scan_clk`` is no clock in the flow's constraints: 25.6 ps at the gate
+input against 19.3 ps for ``clk_fast`` through its pin buffer, and 57.1
+against 47.4 ps at the mux output.
+
+The changes (commit 3cda84e) place every ``clk_core`` H-tree root and node,
+for the registers and for the clock gates, at the centre of the sinks below
+it, found from the sinks' locations; take out the root buffer that the tree
+builder puts behind each register tap, so that the tap drives the first
+level of its tree; replace ``scan_clk``'s port buffer with the pin buffer
+that ``clk_fast`` has (BUFx6f, SLVT), beside the pin; and lower the clock
+trim's ceiling from 340 to 333 ps, 17 ps under the limit, which is how far
+route-12-13's final route moved a branch against its first route. The
+scan input stays on the NAND3's C pin and ``clk_fast`` on B, because the
+pulse check of the mode switch rests on the ``clk_fast`` path as it is.
+
+Two steps on the way were not kept. Splitting each node's sinks into four
+equal groups at their medians, with the nodes at the groups' centres, gave
+373 ps, because one tap's group lay on both sides of the west staging
+column and its leaves ended at 365 to 382 ps before the balance, which then
+delayed everything else towards them. Taking out the taps' root buffers
+first left the three west staging macros at 263 to 280 ps against a mean
+of 320 ps (78 ps of skew): the leaf balance had raised their buffers above
+their taps, where no balance root reached them again. The balance now
+starts from the H-tree nodes too.
+
+.. list-table:: clk_core at the tree stage, placement parasitics, on the placement of route-12-13 (ps)
+   :header-rows: 1
+
+   * - Tree
+     - SS 400g insertion / skew
+     - SS shift insertion
+     - FF 400g insertion / skew
+     - Register mean at SS
+     - Macros at SS
+   * - route-12-13 (commit ac97bf2)
+     - 362 / 62
+     - 372
+     - 257 / 50
+     - 339
+     - 310 to 338
+   * - cts-12-19 e1: node at the sinks' centre, equal groups (not kept)
+     - 373 / 51
+     - 376
+     -
+     - 354
+     - 322 to 351
+   * - e2: node at the sinks' centre, ``scan_clk`` pin buffer
+     - 355 / 50
+     - 357
+     -
+     - 333
+     - 305 to 324
+   * - e3: and tap root buffers taken out
+     - 341 / 78
+     - 343
+     -
+     - 320
+     - 263 to 326
+   * - e4: and the balance from the H-tree nodes (commit 3cda84e)
+     - 338 / 45
+     - 340
+     - 244 / 38
+     - 321
+     - 293 to 326
+
+The latest sink at the tree stage is now ``sequencer.next_line[25]`` in
+the north half under ``core_tree_1_10_11``: mux 48, trunk 73, north trunk
+135, root 192, east node 239, tap 272, two levels of the tree builder,
+355 ps before the taps' root buffers went and 338 ps after. Shift is 2 ps
+behind 400g, where it was 10 ps.
+
+The first attempt at route-12-14 (commit d63b051, from an empty build
+folder) was stopped after its first route. Its global route needed 50 extra
+iterations, dropped the spacing rule from two taps itself and ran 50 more:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_tree_0_00_00
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_tree_0_00_01
+   Global route in 1754 s
+
+It ended without overflow, but with detours: setup at SS read -824 ps on
+the global route and -602.7 ps on the detailed route, where a BUFx2 on the
+table write path (``place3703``) took 664.6 ps behind a 70.6 fF net. The tap
+nets had the double spacing of the H-tree, which did no harm while each tap
+drove only the tree builder's root buffer beside it. Without that buffer a
+tap net spans its box, and the spaced ones of the west margin crowded M6
+over the west staging column. A global route of the same tree database with
+the rule taken off the 26 register taps (run gr-12-14t) converged in 8 extra
+iterations and 231 s, at -69 ps estimated, so the taps keep the default rule
+(commit 51dc68b), and the run was started again from an empty build folder.
+
+.. list-table:: clk_core in route-12-14 at SS in 400g (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Earliest
+     - Latest
+     - Skew
+   * - tree stage, placement parasitics
+     - 293
+     - 338
+     - 45
+   * - first route, extracted
+     - 277.9
+     - 343.4
+     - 65
+   * - trim, predicted on the first route
+     - 277.9
+     - 330.3
+     - 52
+   * - final route of the trimmed layout, extracted
+     - 276.6
+     - 336.8
+     - 60
+
+On the first route the latest sinks were ``retire.ret_data`` in the west
+margin, under the delay buffer ``clock_delay_7`` that the tree stage had put
+in front of the tap ``core_tree_0_01_00``. The trim took out that buffer and
+two others (38.6, 32.6 and 41.7 ps across them) and needed no leaf delays.
+The final route moved the latest sink by 6.5 ps against the prediction,
+within the 17 ps margin. Its latest sink is the clock pin of the staging
+macro ``staging.bank[0].east``, hung 20 ps ahead of the registers at the tree
+stage:
+
+.. code-block:: text
+
+   staging.bank[0].east.macro/clk, 336.8 ps on the final route
+     clock_mux/clk_core_combine   NAND3x2   ( 85.6,   3.4)  47.9
+     core_trunk_0_buffer          BUFx16f   ( 86.2,   5.5)  71.9
+     clock_delay_1_buffer         BUFx4     (113.5, 106.0) 132.2
+     core_tree_0_buffer           BUFx24    (113.3, 105.7) 160.9
+     core_tree_0_11_buffer        BUFx16f   (150.2, 120.3) 212.8
+     clock_delay_10_buffer        BUFx4     (200.6,  91.4) 266.5
+     core_tree_0_11_10_buffer     BUFx16f   (200.4,  91.1) 297.0
+     macro_clock_20_buffer        BUFx12f   (193.7,  84.9) 334.1
+
+ECO round 1 found no early clock gate, and the clock slew stage resized
+two leaf buffers. On the final layout ``make check-clocks-final`` passes in
+every mode and at every corner:
+
+.. code-block:: text
+
+   PASS 400g  clk_fast  slow     sinks  9248  insertion   337 ps  skew   60 ps  mean   311 ps  macros 277 to 337
+   PASS 400g  clk_fast  typical  sinks  9248  insertion   275 ps  skew   52 ps  mean   248 ps  macros 223 to 270
+   PASS 400g  clk_fast  fast     sinks  9248  insertion   243 ps  skew   48 ps  mean   216 ps  macros 195 to 235
+   PASS 200g  clk_slow  slow     sinks  9248  insertion   335 ps  skew   60 ps  mean   309 ps  macros 275 to 335
+   PASS shift scan_clk  slow     sinks  9248  insertion   338 ps  skew   60 ps  mean   313 ps  macros 279 to 338
+   PASS 400g  clk_host  slow     sinks  1836  insertion   295 ps  skew   67 ps  mean   279 ps  macros 227 to 256
+
+.. list-table:: clk_core at SS on the final layout, extracted (ps)
+   :header-rows: 1
+
+   * - Run
+     - 400g insertion / skew
+     - 200g insertion
+     - shift insertion
+   * - route-12-13 (attempt d, release 1.2)
+     - 359 / 73
+     - 357
+     - 369
+   * - route-12-14 (attempt e)
+     - 337 / 60
+     - 335
+     - 338
+
 Scan hops and hold buffers
 ==========================
 

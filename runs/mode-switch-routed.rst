@@ -212,3 +212,19 @@ phases are 554.7 ps at SS and 554.4 ps at FF::
     FIGURE mode_switch_routed_FF_pulse_steady_min_high_ps 554.4
 
 The low phases of that run were not read from its logs.
+
+On the final netlist of route-12-14 (commit 51dc68b), where the tree below
+the mux changed again and ``scan_clk`` got its own pin buffer, the mux path
+of ``clk_fast`` and ``clk_slow`` is the same, and the result is within
+0.1 ps of route-12-13's::
+
+    FAIL mode_switch_routed_SS pulses: 15632 phases shorter than 555.5 ps
+    FAIL mode_switch_routed_SS pulses: high phase of 554.6 ps at 601074 fs
+    PASS mode_switch_routed_SS lines: 3979 fills and 3431 retire lines, 53 whole pages, no line lost or duplicated, 729 lines in flight at the end
+    FIGURE mode_switch_routed_SS_pulse_steady_min_high_ps 554.6
+    FIGURE mode_switch_routed_FF_pulse_steady_min_high_ps 554.3
+
+The 11.8 ps (SS) and 11.4 ps (FF) low phases that the check also lists lie
+in the first 1.2 ns, before the first reset, while the mux's flops still
+hold their power-up values. No work was done on the pulse limit in this
+run: the check was run again on the new layout.

@@ -559,3 +559,83 @@ The clock tree report now fails only the insertion at SS (359 ps in 400g,
 357 ps in 200g, 369 ps in shift); the skew passes at every corner, and TT
 passes, which it did not in route-12-12. The setup margin at SS rose from
 +9.6 to +20.0 ps. Each route took about 46 minutes on eight threads.
+
+route-12-14: attempt e from an empty build folder
+=================================================
+
+Commit 51dc68b carries attempt e of the ``clk_core`` tree
+(``runs/cts-12.rst``), the setup and hold Liberty models and the flow
+procedures of this round. ``make -j3 signoff NUM_THREADS=12
+SIGNOFF_FLAGS=--record RUN_NAME=route-12-14`` ran in a fresh clone beside
+the working checkout with an empty build folder, from 21:46 to 23:50, so
+2 hours 4 minutes on twelve threads with three make jobs (the signoff
+command beside the own checks, and the views side by side). Its synthesis
+and placement wrote the same database files as route-12-13's. A first
+attempt at commit d63b051 was stopped after its first route (detours from
+the spaced tap nets, ``runs/cts-12.rst``). From the route and ECO reports::
+
+    first route: slow setup -34.5 ps, hold 27.3 ps; fast setup 144.1 ps, hold -8.0 ps
+    clk_core before the trim: 9238 sinks, 277.9 to 343.4 ps at SS
+    delay buffers taken out: clock_delay_7_buffer 38.6, clock_delay_9_buffer 32.6, clock_delay_2_buffer 41.7
+    final route: slow setup -28.1 ps, hold 24.1 ps; fast setup 167.8 ps, hold -10.6 ps
+    round 1, before: slow setup -28.1 ps, hold 18.1 ps; fast setup 169.9 ps, hold -10.6 ps
+    clk_core clock gates delayed: 0, sinks 276.6 to 336.8 ps at SS before, floor 262.8 ps
+    round 2, before: slow setup 13.8 ps, hold 31.7 ps; fast setup 186.2 ps, hold 8.8 ps
+    nothing to repair, eco.odb kept
+    clock buffers resized: 2, pins over 55.0 ps left: 0
+
+The clock tree report passes in every mode and corner for the first time::
+
+    PASS 400g  clk_fast  slow     sinks  9248  insertion   337 ps  skew   60 ps  mean   311 ps  macros 277 to 337
+    PASS 200g  clk_slow  slow     sinks  9248  insertion   335 ps  skew   60 ps  mean   309 ps  macros 275 to 335
+    PASS shift scan_clk  slow     sinks  9248  insertion   338 ps  skew   60 ps  mean   313 ps  macros 279 to 338
+
+The signoff command failed one check, on one clock pin::
+
+    FAIL  clocks       30 of 33 items passed, 1008 s
+            fail slew/400g/TT: 71.448 ps (at most 60), response.rsp_data[17]$_DFF_P_/CLK; 1 of 11256 pins over
+    SIGNOFF FAIL isonoe_rpf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``response.rsp_data[17]`` and ``[3]`` sit 64 to 68 um from the leaf buffers
+that the tree stage split off for them, at the far end of the west margin.
+The clock slew stage saw both at 69 ps and resized both drivers to
+BUFx24, which cannot speed up a wire, so one pin stayed at 71.4 ps. Every
+other check passed: setup +14.6 ps and hold +8.8 ps (signoff), drop 1.66%
+and 1.63%, worst slew 285 ps at SS, 149.7 mW. Of the own checks, the clock
+tree report, the floorplan check of the routed layout, the Liberty check
+(setup models within 0.77%, hold models within 0.56%), the four-state
+reset, the mode switch on the RTL, scan shift and SLVT share (6.9%) pass,
+every bad input is caught, and the routed mode switch fails its pulse
+check as before (554.6 ps at SS, 554.3 ps at FF).
+
+route-12-15: the clock slew stage again
+=======================================
+
+Commit 1137cd5 moved a clock pin that lies more than 40 um from its driver
+onto the net above that driver. On route-12-14's ECO database the stage
+moved both pins, and the flow's final report then read a hold miss at FF::
+
+    slow setup 13.9 ps, hold 30.4 ps
+    fast setup 186.3 ps, hold -4.3 ps
+
+Without their leaf buffer the two registers were clocked about 20 ps
+earlier at FF, and their data reached a crossing macro input too soon.
+Commit b46389b gives such a pin a BUFx12f of its own beside it, fed from the
+net above its old leaf buffer, so that its clock keeps its number of
+stages. Run route-12-15 ran ``flow/eco_clock.tcl`` and ``flow/finish.tcl``
+of that commit on route-12-14's ECO database (twelve threads), and then
+``signoff run --only clocks,slack,electrical,routing``::
+
+    clock buffers resized: 0, pins given a buffer: 2, pins over 55.0 ps left: 0
+    nets routed again: 4, detailed route violations: 0
+    slow setup 13.9 ps, hold 31.7 ps
+    fast setup 186.3 ps, hold 8.8 ps
+    PASS  electrical   19 of 19 items passed, 162 s
+    PASS  slack        54 of 54 items passed, 162 s
+    PASS  routing      5 of 5 items passed, 322 s
+    PASS  clocks       33 of 33 items passed, 817 s
+
+The other checks of the signoff command, the GDS, the views and the own
+checks were not run on it, and it reuses route-12-14's database, so it is
+no sign-off. A ``make signoff`` from an empty build folder at b46389b or
+later has not been run.

@@ -12,55 +12,51 @@ flow driven by make.
 
 <img src="runs/final_12slots.png" alt="routed layout, 12 slots" width="300">
 
-Routed and filled layout of run route-12-13 (commit ac97bf2), drawn from its DEF
+Routed and filled layout of run route-12-14 (commit 51dc68b), drawn from its DEF
 by `flow/layout_image.py`: the six staging macros in two columns at the
 south flanking the hub, the page table in the middle band, the eight
 response crossing macros in the north band, the M8 and M9 supply straps over
 everything, and the keep-out at the middle of the south edge.
 
-## Release 1.2
+## Where the block stands
 
-Release 1.2 is commit ac97bf2. **It is not signed off.** `make signoff` at
-that commit (run route-12-13) got SIGNOFF PASS from the signoff command (28
-checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), but two of the project's own checks fail on targets that the
-command does not measure:
+**It is not signed off, and release 1.2 (commit ac97bf2, run route-12-13)
+is still the last declared release.** Release 1.3 needs a `make signoff`
+from an empty build folder at its commit that passes the signoff command,
+and none has yet.
 
-- `make check-clocks-final`: the `clk_core` tree has 359 ps of insertion at
-  SS in 400g (357 ps in 200g, 369 ps in shift), against 350 ps. Its skew is
-  73 ps at SS, 61 ps at TT and 58 ps at FF, and its insertion at TT and FF
-  (290 and 256 ps), which all pass. Release 1.1 had 392 and 96 ps at SS.
-- `make check-mode-switch-routed`: the lines, periods and switches pass, and
-  the pulse check fails. Every steady high phase of `clk_fast` at the mux
-  output is 554.7 ps at SS and 554.4 ps at FF, against 555.5 ps.
+`make signoff` from an empty build folder at commit 51dc68b (run
+route-12-14, a fresh clone beside the working checkout, 2 hours 4 minutes
+with `make -j3` and `NUM_THREADS=12`) met the `clk_core` targets for the
+first time: 337 ps of insertion and 60 ps of skew at SS in 400g (335 ps in
+200g, 338 ps in shift; TT 275 and 52 ps, FF 243 and 48 ps), against
+359 ps and 73 ps in release 1.2 (`runs/cts-12.rst`, attempt e). The signoff
+command then failed one check: one register clock pin,
+`response.rsp_data[17]`, had 71.4 ps of slew at TT against 60 ps, 68 um
+from its leaf buffer (SIGNOFF FAIL, 27 passed, clocks failed). Commit
+b46389b gives such a pin a buffer of its own beside it in the clock slew
+stage. Run route-12-15 ran that stage and the final files at b46389b on
+route-12-14's ECO database, and the signoff command's clocks, slack,
+electrical and routing checks on the result: all four pass (clock pins 0
+of 11,256 over 60 ps at TT, setup +14.5 ps, hold +8.8 ps). That is a
+partial run on a reused database, so it is no sign-off.
 
-Every other own script passes: the floorplan and scan checks on the routed
-layout, the Liberty check, the four-state reset, the mode switch on the RTL,
-the scan shift and the SLVT share, and each bad input is rejected.
+The routed mode-switch run still fails its pulse check: every steady high
+phase of `clk_fast` at the mux output is 554.6 ps at SS and 554.3 ps at FF,
+against 555.5 ps. Every other own script passes on route-12-14, and each
+bad input is rejected.
 
-Since release 1.1 (commit 1b2c7a6, run route-12-12, also SIGNOFF PASS) the
-layout is routed twice: a clock trim stage reads the first route's
-extracted `clk_core` latencies, takes out tree-stage delay buffers above the
-latest sinks and delays the early leaf nets, and the final route starts
-again from the trimmed layout. ECO round 1 then delays early clock gates
-(`runs/cts-12.rst`, attempt d). The run was made in a clone beside the
-working checkout, so that the lock check applies. Its build folder held the
-stages of run route-12-11 up to the clock trees, whose inputs are
-unchanged, the first route run again at this commit (the same database file
-as route-12-11's route), and the clock trim and final route that this
-commit's scripts had made in a trial before the commit (the trim, run again
-at eight threads, gave the same database file). Make ran the ECO rounds, the
-clock slew stage, the final files, the GDS and the views, the signoff
-command and the own checks (`runs/route-12-full.rst`). Release 1.1 is kept
-in the history at commit 1b2c7a6. Commit 50dbf79, after the release, gives
-the clock trim and ECO round 1's gate step one clock tree reader in
-`flow/cts_balance.tcl`. On route-12-13's databases the trim then writes the
-same database file and the gate step picks the same two gates, but no full
-run was made at that commit.
+Since release 1.2 the tree below the mux places every H-tree root and node
+at the centre of its sinks, takes out the tree builder's root buffer behind
+each register tap, gives `scan_clk` the same pin buffer as `clk_fast`, and
+trims on the first route 17 ps under the limit. Each mode and corner now has
+a setup and a hold Liberty model (`doc/integration.rst`), checked against
+the block at every output. The signoff command runs beside the own checks
+in `make signoff`.
 
 ## Targets and results
 
-Figures are from run route-12-13 at commit ac97bf2, unless a row names another
+Figures are from run route-12-14 at commit 51dc68b, unless a row names another
 run. Timing rests on the kit's typical-only fakeram and fakeregfile views
 (derated 10%), so every timing figure is an estimate.
 
@@ -71,13 +67,13 @@ run. Timing rests on the kit's typical-only fakeram and fakeregfile views
 | Miss to get, first miss on an idle block | at most 7 cycles | 7 | met (bench) |
 | Bench on RTL and on both netlists | 12 runs pass | 12 of 12 runs (19 of 19 items); gate simulation 24 of 24 | met |
 | Coverage and mutants | 90% lines and branches; signoff's mutant bars | lines 99.8%, branches 99.3%, mutants 90% (27 of 30) | met |
-| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | worst +20.0 ps (SS, 400g) | met |
-| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | worst +6.1 ps (FF) | met |
-| Slew, capacitance, fanout | Liberty and SDC | 0 pins over; worst slew 297 ps against 320 (SS) | met |
-| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 73 ps, 359 ps (extracted, 400g; shift 369 ps); TT 61 and 290, FF 58 and 256 | skew met, insertion not met at SS |
-| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 68 ps, 294 ps; FF 47 and 206 | met |
-| Clock-pin slew at TT (signoff's clocks check) | 60 ps | 53.3 ps | met |
-| Static IR drop | 3% per rail | 1.65% VDD, 1.62% VSS | met |
+| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | worst +14.6 ps (SS) | met |
+| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | worst +8.8 ps (FF) | met |
+| Slew, capacitance, fanout | Liberty and SDC | 0 pins over; worst slew 285 ps against 320 (SS) | met |
+| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 60 ps, 337 ps (extracted, 400g; 200g 335 ps, shift 338 ps); TT 52 and 275, FF 48 and 243 | met |
+| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 67 ps, 295 ps; FF 47 and 206 | met |
+| Clock-pin slew at TT (signoff's clocks check) | 60 ps | 71.4 ps at one pin of 11,256 in route-12-14; 0 pins over in route-12-15 (clock slew stage of b46389b on route-12-14's ECO database) | not met in route-12-14, met in route-12-15 |
+| Static IR drop | 3% per rail | 1.66% VDD, 1.63% VSS | met |
 | Signal routing | M1 to M7 | no signal above M7, 0 global-route overflow | met |
 | Detailed routing | no marker | 0 | met |
 | DRC, LVS, equivalence, crossings | signoff | pass | met |
@@ -88,10 +84,10 @@ run. Timing rests on the kit's typical-only fakeram and fakeregfile views
 | SLVT share | at most 35% of cells | 6.9% of cells | met (own check) |
 | Four-state reset simulation | no control output unknown | passes, three runs | met (own check) |
 | Mode-switch simulation, RTL | no phase < 555.5 ps, no lost or duplicated line | shortest phase 555.5 ps in 28 switches, 14,599 fills and 14,042 retire lines accounted | met (own check) |
-| Mode-switch simulation, routed netlist with SDF on the mux path, SS and FF | as on the RTL | lines: 3,979 fills and 3,431 retire lines, none lost or duplicated. Pulses: steady high phases of `clk_fast` 554.7 ps (SS) and 554.4 ps (FF); no phase after the first reset shorter than these | lines met, pulses not met (own check) |
-| Liberty models against the block's own timing | within 1% | worst 0.62% (25 ports, 3 modes, SS and FF) | met (own check) |
-| Placed cells | about 50,000 | 52,041 placed, 61,190 at the end (4,931 hold buffers) | planned size; hold buffers on top |
-| Power at TT, workload | reported | 150.0 mW (macros 128.0 mW) | reported |
+| Mode-switch simulation, routed netlist with SDF on the mux path, SS and FF | as on the RTL | lines: 3,979 fills and 3,431 retire lines, none lost or duplicated. Pulses: steady high phases of `clk_fast` 554.6 ps (SS) and 554.3 ps (FF); no phase after the first reset shorter than these | lines met, pulses not met (own check) |
+| Setup and hold Liberty models against the block's own timing | within 1% | setup models 0.77%, hold models 0.56% (12 inputs and all 1,247 clocked outputs, 3 modes, SS and FF) | met (own check) |
+| Placed cells | about 50,000 | 52,041 placed, 60,517 at the end (macros not counted) | planned size; hold buffers on top |
+| Power at TT, workload | reported | 149.7 mW | reported |
 
 The block is one flat level, so there is no hierarchy whose flat timing
 needs its own check.
@@ -112,40 +108,36 @@ Murphi models (`make model`, outside CI), the RTL with its reference model,
 its twelve-run bench and the reset tests, the constraints of the three
 modes, the flow from synthesis through placement, clock trees, a clock
 trim between two routes, a scripted three-round ECO with a clock slew stage
-after it, the final files, the GDS and the hand-off views
-(`make views`, described in `doc/integration.rst`), and the project's own
-checks (scan shift, four-state reset, mode switch on the RTL and on the
-routed netlist, SLVT share, clock skew and insertion, floorplan and routed
-layout, Liberty models against the block), each seen to fail on a bad input
-(`make own-checks-bad`). Setup and hold close in every mode at SS, TT and FF
-in the signoff command, the static drop is 1.65% on VDD and 1.62% on VSS, and
-the layout has no routing or DRC marker.
+after it, the final files, the GDS and the hand-off views with a setup and
+a hold Liberty model for each mode and corner (`make views`, described in
+`doc/integration.rst`), and the project's own checks (scan shift,
+four-state reset, mode switch on the RTL and on the routed netlist, SLVT
+share, clock skew and insertion, floorplan and routed layout, Liberty
+models against the block by kind), each seen to fail on a bad input (`make
+own-checks-bad`). In route-12-14 setup and hold close in every mode at SS,
+TT and FF in the signoff command, the static drop is 1.66% on VDD and 1.63%
+on VSS, the layout has no routing or DRC marker, and the `clk_core` and
+`clk_host` trees meet their insertion and skew targets at every corner
+(attempt e, after four attempts that missed).
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- The `clk_core` insertion at SS (`runs/cts-12.rst`), after four attempts.
-  Wire: double spacing, then clock nets on M6 and M7 alone, took release
-  1.0's tree from 409 to 390 ps. Levels: gate taps that drive their clock
-  gates directly, with the leaves balanced from the trunk, gave 392 ps and
-  96 ps routed. A landscape outline was reviewed (`doc/design_review.rst`,
-  L1 to L6) and built to the tree stage, where it cost 83 ps of placed setup
-  on the fill and `ret_ready` paths, so it was not routed. A clock trim
-  between two routes, on the first route's extracted latencies, now gives
-  359 ps and 73 ps: the skew passes at every corner, and the insertion is
-  9 ps over in 400g and 19 ps over in shift. The final route moved a south
-  H-tree net by 17 ps against the first route, so the 233 late sinks, all
-  in the south half, keep delay buffers that the trim would have taken
-  out. The north half ends at 347 ps with none above it, so shift needs
-  shorter paths as well.
-- The pulse check of the routed mode-switch run: every steady high phase of
-  `clk_fast` at the mux output is 0.8 ps (SS) and 1.1 ps (FF) short of
-  555.5 ps, from the remaining difference between the rising and falling
-  delays of the mux path. No phase at a switch is shorter than the steady
-  ones. Any such difference leaves one phase under the source's half
-  period, and no choice of the kit's cell sizes for the mux path brought it
-  under 0.5 ps at both corners.
-- Two bench items (a ring reset shorter than specified, and one mutant
-  draw).
+- Release 1.3: a `make signoff` from an empty build folder at b46389b or
+  later, which carries the clock slew stage's fix, has not been run. Its
+  stages up to the ECO have the same inputs as route-12-14's.
+- The pulse check of the routed mode-switch run (in `signoff/pending`):
+  every steady high phase of `clk_fast` at the mux output is 0.9 ps (SS)
+  and 1.2 ps (FF) short of 555.5 ps, from the remaining difference between
+  the rising and falling delays of the mux path. No phase at a switch is
+  shorter than the steady ones. Any such difference leaves one phase under
+  the source's half period, and no choice of the kit's cell sizes for the
+  mux path brought it under 0.5 ps at both corners.
+- Two bench items in `signoff/pending` (a ring reset shorter than
+  specified, and one mutant draw).
+- The register taps of `clk_core` drive their trees without the spaced
+  routing rule of the H-tree, because with it the global route detoured
+  (`runs/cts-12.rst`). The three west margin taps are the most crowded;
+  a spaced rule on the other taps was not tried.
 
 ## Layout
 
@@ -180,8 +172,13 @@ which rebuilds every stage to GDS and the views, runs `signoff run
 signoff/isonoe_rpf.toml` in every mode and corner, the clock tree report
 and the floorplan check on the routed layout (`make check-clocks-final`,
 `make check-floorplan-final`), the Liberty check and the own checks (`make
-own-checks`, `make own-checks-bad`). From an empty build folder it took
-3 hours 3 minutes, with other runs sharing the machine, on eight threads (route-12-7), before the layout was routed twice. Each route takes about 46 minutes on eight threads (route-12-13). Stage targets: `make synth
+own-checks`, `make own-checks-bad`), the signoff command running beside
+the own checks. From an empty build folder it took 2 hours 4 minutes with
+`make -j3 signoff NUM_THREADS=12` and nothing else on the machine's 15
+cores (route-12-14): 13 minutes to the clock trees, 25 and 23 for the
+two routes, 14 for the ECO, 12 for the clock slew stage and 35 for the
+final files, the views, the signoff command and the own checks. A run at another thread
+count routes differently, so it does not repeat a run exactly. Stage targets: `make synth
 floorplan place cts-tree cts route eco final gds views` (`route` runs the first route, the clock trim and the final route), with `make
 check-floorplan`, `make check-tree`, `make check-clocks`, `make report-hold`
 and `make report-modes` to judge a stage. Also `make model` (rumur), `make
