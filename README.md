@@ -78,7 +78,7 @@ run. Timing rests on the kit's typical-only fakeram and fakeregfile views
 | Detailed routing | no marker | 0 | met |
 | DRC, LVS, equivalence, crossings | signoff | pass | met |
 | Outline | 1.4:1 | 207.14 x 290.25 um | met |
-| Starting utilization | 53% | 53%, 57.2% at the end (cells, taps and macros) | met |
+| Starting utilization | 53% | 53%, 57.1% at the end (cells, taps and macros) | met |
 | Keep-out 30 x 30 um, south middle | no cells, no M1 to M5 | 0 cells, 0 shapes | met |
 | Scan chains | at most 2,000 flops | 5 x 1,844 core, 2 x 910 host, 1 x 212 ring, all shifted on the final netlist | met (own check) |
 | SLVT share | at most 35% of cells | 6.9% of cells | met (own check) |
