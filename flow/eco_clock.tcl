@@ -2,6 +2,7 @@
 source flow/config.tcl
 source flow/cts_kit.tcl
 source flow/route_kit.tcl
+source flow/cts_trunk.tcl
 read_kit_corners {typical TT}
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
@@ -32,11 +33,6 @@ set unfixed 0
 # that net without a buffer, it came 20 ps early at FF and broke the hold of
 # a crossing macro input by 4.3 ps.
 set reach 40.0
-proc centre_um {inst} {
-    set box [$inst getBBox]
-    set dbu [[ord::get_db_block] getDefUnits]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match *DFF* $master] && ![string match SDF* $master] && ![string match ICG* $master] \
@@ -56,8 +52,8 @@ foreach inst [$block getInsts] {
             continue
         }
         set driver_inst [$driver getInst]
-        lassign [centre_um $inst] x y
-        lassign [centre_um $driver_inst] driver_x driver_y
+        lassign [location_um $inst] x y
+        lassign [location_um $driver_inst] driver_x driver_y
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         if {$distance > $reach && [string match BUF* [[$driver_inst getMaster] getName]]} {
             set parent [[$driver_inst findITerm A] getNet]

@@ -77,7 +77,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow
 # Clock pin slew at TT after the repair rounds: the driver of any clock pin
 # over 55 ps gets the next size, and its nets are routed again.
 $(FLOW_DIR)/eco_clock.odb: $(FLOW_DIR)/eco.odb $(FLOW_CONSTRAINTS) flow/eco_clock.tcl flow/route_kit.tcl flow/cts_kit.tcl \
-		flow/sdc_read.tcl flow/config.tcl
+		flow/cts_trunk.tcl flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_clock.log flow/eco_clock.tcl > $(FLOW_DIR)/logs/eco_clock.out \
 		|| (rm -f $@; tail -n 5 $(FLOW_DIR)/logs/eco_clock.out; exit 1)
