@@ -462,3 +462,14 @@ stay empty until the flow routes.
      - 0
      - not read
      - not read
+   * - `route-12-15a <route-12-full.rst>`_
+     - 1137cd5, clock slew ECO and final files on route-12-14's ECO database, not kept
+     - 12
+     - clock slew ECO (two far clock pins moved onto the net above their leaf buffer), final; the flow's report read a hold miss at FF
+     - +13.9 (flow)
+     - 0
+     - -4.3 (FF, flow)
+     - 0
+     - 0
+     - not read
+     - not read

@@ -612,7 +612,7 @@ route-12-15: the clock slew stage again
 =======================================
 
 Commit 1137cd5 moved a clock pin that lies more than 40 um from its driver
-onto the net above that driver. On route-12-14's ECO database the stage
+onto the net above that driver. On route-12-14's ECO database (run route-12-15a) the stage
 moved both pins, and the flow's final report then read a hold miss at FF::
 
     slow setup 13.9 ps, hold 30.4 ps
