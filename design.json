@@ -6,6 +6,7 @@
     "rtl/rpf_clock_gate.sv",
     "rtl/rpf_clock_mux.sv",
     "rtl/rpf_core_regs.sv",
+    "rtl/rpf_core_reset.sv",
     "rtl/rpf_host_if.sv",
     "rtl/rpf_lookup.sv",
     "rtl/rpf_mode_ctrl.sv",

@@ -83,7 +83,7 @@ set_output_delay -min 0 {*}$ring_reference [get_ports {scan_out[7]}]
 set_input_delay 0 {*}$core_reference [get_ports rst_core_n]
 set_input_delay 0 {*}$host_reference [get_ports rst_host_n]
 set_input_delay 0 {*}$ring_reference [get_ports rst_ring_n]
-# Asynchronous pin, bounded into the core reset synchronizer.
+# Asynchronous pin, bounded into the core reset synchronizers of both domains.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {core_reset_sync.*}]
 # Asynchronous pin: no hold relation to clk_core.
 set_false_path -hold -from [get_ports rst_core_n]
@@ -104,8 +104,9 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # check.
 
 # Host to core
-set host_to_core_sync [get_cells {host_reset_seen.* host_if.host_reset_sync.* host_if.request_fifo.write_pointer_sync.* host_if.snoop_fifo.write_pointer_sync.* host_if.response_fifo.release_pointer_sync.*}]
-# Synchronizer first stages in the core: Gray pointers and the host reset.
+set host_to_core_sync [get_cells {host_reset_seen.* host_if.host_reset_sync.* host_if.request_fifo.write_pointer_sync.* host_if.snoop_fifo.write_pointer_sync.* host_if.response_fifo.release_pointer_sync.* core_reset_sync.acknowledge_sync.*}]
+# Synchronizer first stages in the core: Gray pointers, the host reset and the
+# host side's acknowledge of the core reset.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_host] -to $host_to_core_sync
 # Unrelated clocks: no hold check into those synchronizers.
 set_false_path -hold -from [get_clocks clk_host] -to $host_to_core_sync
@@ -166,8 +167,8 @@ set_false_path -hold -from [get_cells {clock_mux/slow_on*}] -to [get_cells {cloc
 
 # The live select is a clk_core register. Where a mux side runs on another
 # clock than the one that reaches clk_core, its first flop synchronizes the
-# select, and that crossing is bounded. The side on the same clock is timed
-# as it is, half a cycle to the falling edge.
+# select, and that crossing is bounded. The side on the same clock samples
+# the select on its rising edge and is timed as it is, over a full cycle.
 foreach {side clock} {fast clk_fast slow clk_slow} {
     if {$clock eq $core_clock} continue
     # The select into the first flop of a side on another clock.

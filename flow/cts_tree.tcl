@@ -35,7 +35,7 @@ puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
 # Reset synchronizers
 # Each one is placed among its domain's sinks, since a synchronizer left
 # beside its reset pin needs a tree branch of its own.
-foreach {pattern clock} {host_reset_sync.* clk_host ring_reset_sync.* clk_ring} {
+foreach {pattern clock} {host_reset_sync.* clk_host core_reset_sync.host_sync.* clk_host ring_reset_sync.* clk_ring} {
     set sinks {}
     foreach iterm [[$block findNet $clock] getITerms] {
         if {[$iterm isInputSignal] && ![string match $pattern [[$iterm getInst] getName]]} {

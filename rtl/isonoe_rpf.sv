@@ -59,6 +59,7 @@ module isonoe_rpf #(
   logic fast_on_core;
   logic slow_on_core;
   logic core_rst;
+  logic core_rst_host_block;
   logic host_rst;
   logic ring_rst;
   logic host_rst_core;
@@ -75,7 +76,14 @@ module isonoe_rpf #(
     .slow_on    (slow_on)
   );
 
-  rpf_reset_sync core_reset_sync (.clk(clk_core), .rst_n_pin(rst_core_n), .rst(core_rst));
+  rpf_core_reset core_reset_sync (
+    .clk_core  (clk_core),
+    .clk_host  (clk_host),
+    .rst_n_pin (rst_core_n),
+    .core_rst  (core_rst),
+    .host_block(core_rst_host_block)
+  );
+
   rpf_reset_sync host_reset_sync (.clk(clk_host), .rst_n_pin(rst_host_n), .rst(host_rst));
   rpf_reset_sync ring_reset_sync (.clk(clk_ring), .rst_n_pin(rst_ring_n), .rst(ring_rst));
 
@@ -104,6 +112,7 @@ module isonoe_rpf #(
     .clk_core       (clk_core),
     .host_rst       (host_rst),
     .core_rst       (core_rst),
+    .core_block     (core_rst_host_block),
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),
     .host_req_data  (host_req_data),

@@ -8,6 +8,7 @@ module rpf_host_if (
   input  logic         clk_core,
   input  logic         host_rst,
   input  logic         core_rst,
+  input  logic         core_block,
 
   input  logic         host_req_valid,
   output logic         host_req_ready,
@@ -105,11 +106,13 @@ module rpf_host_if (
 
   // Blocking conditions
   logic host_hold;
+  logic port_hold;
   logic host_write_block;
   logic core_read_block;
   logic core_write_block;
 
   assign host_hold = host_rst | core_rst_at_host;
+  assign port_hold = host_hold | core_block;
   assign host_write_block = host_hold | flush_wait;
   assign core_read_block = core_rst | host_rst_at_core;
   assign core_write_block = core_rst | host_rst_at_core | host_flush;
@@ -117,7 +120,7 @@ module rpf_host_if (
   // Request FIFO
   rpf_async_fifo #(.WIDTH(96), .ADDRESS_BITS(3)) request_fifo (
     .write_clk  (clk_host),
-    .write_hold (host_hold),
+    .write_hold (port_hold),
     .write_block(host_write_block),
     .write_clear(host_pointer_clear),
     .in_valid   (host_req_valid),
@@ -134,7 +137,7 @@ module rpf_host_if (
   // Snoop FIFO
   rpf_async_fifo #(.WIDTH(67), .ADDRESS_BITS(2)) snoop_fifo (
     .write_clk  (clk_host),
-    .write_hold (host_hold),
+    .write_hold (port_hold),
     .write_block(host_write_block),
     .write_clear(host_pointer_clear),
     .in_valid   (host_snp_valid),

@@ -57,6 +57,8 @@ module rpf_order #(
   logic [DEPTH-1:0][18:0]       entry_rpage;
   logic [DEPTH-1:0]             entry_clock;
   logic [DEPTH-1:0]             insert_at;
+  logic [DEPTH-1:0]             entry_done;
+  logic [DEPTH-1:0]             entry_live;
   logic [DEPTH-1:0]             candidate;
   logic [DEPTH-1:0]             oldest;
   logic                         event_any;
@@ -157,12 +159,18 @@ module rpf_order #(
   end
 
   // Age matrix: older[i][j] means entry i arrived before entry j
+  // A freed entry's row is cleared, since a replay's older mask is read from the
+  // columns and a stale row would make the entry's next, younger occupant look
+  // older than the entries that were waiting before it.
+  assign entry_done = {DEPTH{done_valid}} & (DEPTH'(1) << done_index);
+  assign entry_live = entry_valid & ~entry_done;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j < DEPTH; j++) begin
         if (insert_at[j]) begin
-          older[i][j] <= entry_valid[i] & (i != j);
-        end else if (insert_at[i]) begin
+          older[i][j] <= entry_live[i] & (i != j);
+        end else if (insert_at[i] || entry_done[i]) begin
           older[i][j] <= 1'b0;
         end
       end
@@ -195,6 +203,7 @@ module rpf_order #(
       for (int i = 0; i < DEPTH; i++) begin
         release_older[j] = release_older[j] | (older[j][i] & oldest[i]);
       end
+      release_older[j] = release_older[j] & entry_live[j];
     end
   end
 

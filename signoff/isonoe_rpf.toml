@@ -66,8 +66,8 @@ reason = "Gray pointers of the crossing FIFOs (the top bit of a Gray count is th
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["core_reset_sync.reset_stage"]
-reason = "core reset pin, asynchronous, into its synchronizer"
+to = ["core_reset_sync.core_sync.reset_stage", "core_reset_sync.host_sync.reset_stage"]
+reason = "core reset pin, asynchronous, into its synchronizers in the core and host domains"
 
 [[crossing]]
 scheme = "reset"
@@ -83,8 +83,8 @@ reason = "ring reset pin, asynchronous, into its synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset_sync.reset_stage[2]", "host_reset_sync.reset_stage[2]", "ring_reset_sync.reset_stage[2]"]
-reason = "each domain's synchronized reset, synchronized again where another domain must see it"
+from = ["core_reset_sync.core_rst", "core_reset_sync.host_sync.reset_stage[2]", "host_reset_sync.reset_stage[2]", "ring_reset_sync.reset_stage[2]"]
+reason = "each domain's synchronized reset, synchronized again where another domain must see it, and the host side's block of the core reset, synchronized into the core as its acknowledge"
 
 [[crossing]]
 scheme = "qualified"

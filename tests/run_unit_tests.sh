@@ -14,7 +14,7 @@ done
 sources=(
   rtl/rpf_sync.sv rtl/rpf_reset_sync.sv rtl/rpf_clock_gate.sv rtl/rpf_clock_mux.sv
   rtl/rpf_sram_256x256.sv rtl/rpf_sram_256x128.sv rtl/rpf_regfile_64x64.sv
-  rtl/rpf_async_fifo.sv rtl/rpf_rsp_fifo.sv rtl/rpf_host_if.sv rtl/rpf_ring_node.sv
+  rtl/rpf_async_fifo.sv rtl/rpf_rsp_fifo.sv rtl/rpf_host_if.sv rtl/rpf_core_reset.sv rtl/rpf_ring_node.sv
 )
 models=(rtl/macros/fakeram7_256x256.v rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_64x64.v)
 
@@ -61,7 +61,7 @@ run_bench rpf_clock_mux_tb "rtl/rpf_clock_mux.sv" \
   "+verilator+seed+1 +verilator+rand+reset+2" "+verilator+seed+2 +verilator+rand+reset+2" \
   "+verilator+seed+3 +verilator+rand+reset+2" "+verilator+seed+4 +verilator+rand+reset+2"
 
-host_files="rtl/rpf_host_if.sv rtl/rpf_async_fifo.sv rtl/rpf_rsp_fifo.sv rtl/rpf_sync.sv rtl/rpf_reset_sync.sv
+host_files="rtl/rpf_host_if.sv rtl/rpf_core_reset.sv rtl/rpf_async_fifo.sv rtl/rpf_rsp_fifo.sv rtl/rpf_sync.sv rtl/rpf_reset_sync.sv
   rtl/rpf_regfile_64x64.sv rtl/macros/fakeregfile_64x64.v"
 run_bench rpf_host_if_tb "$host_files" \
   "+core_ps=1111 +stall_pct=0 +verilator+seed+1 +verilator+rand+reset+2" \
@@ -96,7 +96,7 @@ fi
 # Four-state reset check
 if iverilog -g2012 -o "$out/periph_reset" -s rpf_periph_reset_tb tests/unit/rpf_periph_reset_tb.sv \
     rtl/rpf_sync.sv rtl/rpf_reset_sync.sv rtl/rpf_clock_mux.sv rtl/rpf_regfile_64x64.sv rtl/rpf_async_fifo.sv \
-    rtl/rpf_rsp_fifo.sv rtl/rpf_host_if.sv rtl/rpf_ring_node.sv rtl/macros/fakeregfile_64x64.v \
+    rtl/rpf_rsp_fifo.sv rtl/rpf_host_if.sv rtl/rpf_core_reset.sv rtl/rpf_ring_node.sv rtl/macros/fakeregfile_64x64.v \
     >"$out/periph_reset.build.log" 2>&1 &&
     vvp -n "$out/periph_reset" >"$out/periph_reset.log" 2>&1 && grep -q "^UNIT PASS" "$out/periph_reset.log"; then
   echo "pass: rpf_periph_reset_tb"

@@ -10,6 +10,7 @@ module rpf_host_if_tb;
   logic core_rst_n;
   logic host_rst;
   logic core_rst;
+  logic core_block;
 
   logic         host_req_valid;
   logic         host_req_ready;
@@ -37,7 +38,13 @@ module rpf_host_if_tb;
   logic         host_flush_ack;
 
   rpf_reset_sync host_reset_sync (.clk(clk_host), .rst_n_pin(host_rst_n), .rst(host_rst));
-  rpf_reset_sync core_reset_sync (.clk(clk_core), .rst_n_pin(core_rst_n), .rst(core_rst));
+  rpf_core_reset core_reset_sync (
+    .clk_core  (clk_core),
+    .clk_host  (clk_host),
+    .rst_n_pin (core_rst_n),
+    .core_rst  (core_rst),
+    .host_block(core_block)
+  );
 
   rpf_host_if dut (.*);
 
@@ -141,6 +148,10 @@ module rpf_host_if_tb;
     end
     if (checking && dut.core_rst_at_host && (host_req_ready || host_snp_ready)) begin
       $display("ERROR: %0t ready high while the core reset is seen", $time);
+      errors++;
+    end
+    if (checking && core_rst && (host_req_ready || host_snp_ready)) begin
+      $display("ERROR: %0t ready high while the core is in reset", $time);
       errors++;
     end
     if (checking && flush_open && (host_req_ready || host_snp_ready)) begin
@@ -359,6 +370,7 @@ module rpf_host_if_tb;
     // The reset counts as ended once both domains have left it
     repeat (4) @(posedge clk_host);
     repeat (4) @(posedge clk_core);
+    wait (!core_rst);
     reset_end.push_back($realtime);
   endtask
 

@@ -13,6 +13,7 @@ module rpf_periph_reset_tb;
   logic ring_rst_n = 1'b0;
   logic host_rst;
   logic core_rst;
+  logic core_block;
   logic ring_rst;
   logic clk_core;
   logic fast_on;
@@ -35,7 +36,9 @@ module rpf_periph_reset_tb;
   );
 
   rpf_reset_sync host_reset_sync (.clk(clk_host), .rst_n_pin(host_rst_n), .rst(host_rst));
-  rpf_reset_sync core_reset_sync (.clk(clk_core), .rst_n_pin(core_rst_n), .rst(core_rst));
+  rpf_core_reset core_reset_sync (
+    .clk_core(clk_core), .clk_host(clk_host), .rst_n_pin(core_rst_n), .core_rst(core_rst), .host_block(core_block)
+  );
   rpf_reset_sync ring_reset_sync (.clk(clk_ring), .rst_n_pin(ring_rst_n), .rst(ring_rst));
 
   logic         host_req_ready;
@@ -60,7 +63,7 @@ module rpf_periph_reset_tb;
 
   rpf_host_if host_if (
     .clk_host(clk_host), .clk_core(clk_core), .host_rst(host_rst), .core_rst(core_rst),
-    .host_req_valid(1'b0), .host_req_ready(host_req_ready), .host_req_data(96'h0),
+    .core_block(core_block), .host_req_valid(1'b0), .host_req_ready(host_req_ready), .host_req_data(96'h0),
     .host_snp_valid(1'b0), .host_snp_ready(host_snp_ready), .host_snp_data(67'h0),
     .host_rsp_valid(host_rsp_valid), .host_rsp_ready(1'b1), .host_rsp_tag(host_rsp_tag),
     .host_rsp_status(host_rsp_status), .host_rsp_data(host_rsp_data),
