@@ -61,7 +61,11 @@ Clocks
 operation, including while the block runs on the other one. The block's
 glitch-free mux needs edges of both to change over, and it has no way to leave
 a source that has stopped. The four functional clocks must also run while a
-reset is asserted, because the block's resets are synchronous.
+reset is asserted, because the block's resets are synchronous. This includes
+``clk_host`` while ``rst_core_n`` alone is low, because the core enters its
+reset only after the host side of the crossings has seen the reset, closed the
+request and snoop ports and acknowledged. Outside a reset, ``clk_host`` and
+``clk_ring`` may pause, and the transfers on their ports wait.
 
 The get, fill and retire ports are timed on the block's core clock, which is
 ``clk_fast`` in 400G mode and ``clk_slow`` in 200G mode. The transport and the
@@ -287,7 +291,12 @@ of 0x0003 to engine 0's ``MODE_CTRL`` is sent as 0x4010 and comes back as
 A core register access takes some tens of ring cycles. A node delays every
 arriving word by four ring cycles and holds up to two commands (four words),
 and a command that finds no room is dropped. Software must keep at most one
-command in flight on the ring. A command cut by a ring reset is dropped whole.
+command in flight on the ring.
+
+Every node of a ring and the ring controller must take the same
+``rst_ring_n``. A node whose reset takes effect while it sends a command can
+leave the header without its data word, and the next node, which is in reset
+as well, drops it. A command cut by a ring reset is therefore dropped whole.
 
 Keep-out
 ========

@@ -156,7 +156,8 @@ Response port (north, ``clk_host``)
    * - ``host_rsp_valid``
      - out
      - 1
-     - Response valid.
+     - Response valid. Once high it stays high, with tag, status and data
+       unchanged, until the host takes the response or a reset discards it.
    * - ``host_rsp_ready``
      - in
      - 1
@@ -242,7 +243,8 @@ RDMA get port (east, upper, ``clk_core``)
 
 The block holds 32 credits after a full reset. It sends a get only while it
 holds a credit. The transport returns a credit when it has taken the get out
-of its queue, and never returns more credits than gets sent.
+of its queue, which may be at any delay, and never returns more credits than
+gets sent.
 
 .. list-table:: Get format
    :header-rows: 1
@@ -268,7 +270,8 @@ of its queue, and never returns more credits than gets sent.
      - Host page number (40 bits), for the transport's error reports.
    * - 44:13
      - ``rkey``
-     - Remote memory key, from registers ``RKEY_LO`` and ``RKEY_HI``.
+     - Remote memory key, taken from ``RKEY_HI`` and ``RKEY_LO`` as they stand
+       in the core cycle before the get is sent.
    * - 12:0
      - ``seq``
      - Get sequence number, one more than the previous get's, modulo 8192.
@@ -305,10 +308,11 @@ RDMA fill port (east, lower, ``clk_core``)
      - 512
      - Line data.
 
-A fill whose epoch differs from the block's current epoch is accepted and
-dropped: it writes nothing and wakes nothing. The epoch is 0 after a full reset
-and is incremented when a core reset alone ends. The transport must deliver
-every fill before the fifteenth core reset that follows its get.
+Fills may come in any order. A fill whose epoch differs from the block's
+current epoch is accepted and dropped: it writes nothing and wakes nothing.
+The epoch is 0 after a full reset and is incremented when a core reset alone
+ends. The transport must deliver every fill before the fifteenth core reset
+that follows its get.
 
 Retire port (west, ``clk_core``)
 ================================
@@ -341,12 +345,16 @@ Retire port (west, ``clk_core``)
      - 512
      - Line data.
 
-Each completed page is sent once, as 64 lines in any order, the last of them
-with ``ret_last``. A core reset in the middle of a page's transfer leaves the
-lines already sent without a ``ret_last``. The page stays remote in the table,
-is fetched again by a later read and is then sent whole, so the DRAM
-controller must treat a page as written only at its ``ret_last``. Lines of two pages may interleave. Once a valid is raised it
+Each completed page is sent as 64 lines in any order, the last of them with
+``ret_last``. Lines of two pages may interleave. Once a valid is raised it
 stays high, with its address and data held, until the transfer.
+
+A core reset that takes effect before a page's turn to local (see Fills and
+retire) leaves the page remote in the table. The page is fetched again by a
+later read and then sent whole. A reset in the middle of its transfer leaves
+the lines already sent without a ``ret_last``, and a reset between its
+``ret_last`` and its turn to local has it sent whole a second time. The DRAM
+controller must therefore treat a page as written only at its ``ret_last``.
 
 Register ring (south, ``clk_ring``)
 ===================================
@@ -406,6 +414,11 @@ tens of ring cycles). The node sends nothing new in the meantime and holds
 any arriving words in a four-word buffer. Software must keep at most one
 command in flight on a ring.
 
+Every node of a ring and the ring controller must take the same
+``rst_ring_n``. A node whose ring reset takes effect while it sends a command
+can leave the header without its data word, and the next node, which is in
+reset as well, drops it.
+
 Registers
 ---------
 
@@ -423,14 +436,14 @@ Registers
    * - 0x001
      - ``SCRATCH``
      - RW
-     - Ring-domain scratch register, reset by ``rst_ring_n``.
+     - Ring-domain scratch register, reset to 0 by ``rst_ring_n``.
    * - 0x010
      - ``MODE_CTRL``
      - W
      - Bit 0 target mode (0 400G, 1 200G). Writing with bit 1 set starts a
        mode switch to the target mode. Writing with bit 1 clear and bit 2 set
-       resumes after a switch. A write with both clear does nothing. Other
-       bits are ignored.
+       resumes after a switch. A write with both clear does nothing and
+       leaves bit 4 of ``MODE_STATUS``. Other bits are ignored.
    * - 0x011
      - ``MODE_STATUS``
      - R
@@ -474,10 +487,11 @@ Registers
    * - 0x025
      - ``TBL_CMD``
      - RW
-     - Write 1 to read the entry at ``TBL_INDEX`` into ``TBL_DATA*``, 2 to
-       write ``TBL_DATA*`` to it. Reads back bit 15 busy, bit 14 refused
-       (the last write targeted an entry whose page is filling, and nothing
-       was written).
+     - Bits 1:0 of a write give the command, 1 to read the entry at
+       ``TBL_INDEX`` into ``TBL_DATA*`` and 2 to write ``TBL_DATA*`` to it.
+       Other values do nothing, and bits 15:2 are ignored. Reads back bit 15
+       busy and bit 14 refused (the last write command found the entry's page
+       filling and wrote nothing). A read command leaves bit 14 as it was.
    * - 0x030
      - ``CNT_MISS``
      - R
@@ -495,10 +509,11 @@ Registers
      - R
      - Fills dropped for a stale epoch.
 
-Other addresses read 0 and ignore writes. Core registers (0x010 and above)
-keep their values through a ring reset. The counters, ``RKEY_*`` and ``TBL_*``
-are cleared by a core reset. ``MODE_STATUS`` bits 0 and 15:8, ``CREDITS`` and
-``EPOCH`` are cleared only by a full reset.
+Other addresses read 0 and ignore writes. Bits that a row does not list read
+0 and ignore writes, and ``MODE_CTRL`` reads 0. Core registers (0x010 and
+above) keep their values through a ring reset. The counters, ``RKEY_*`` and
+``TBL_*`` are cleared by a core reset. ``MODE_STATUS`` bits 0 and 15:8,
+``CREDITS`` and ``EPOCH`` are cleared only by a full reset.
 
 Table entry (64 bits):
 
@@ -563,10 +578,11 @@ Fills and retire
 ----------------
 
 A page is complete when all 64 lines have landed and no read of it waits.
-It is then sent on the retire port, and after its last line has been taken the
-entry turns local and the slot is free. A page's data at the retire port is
-the data of its fills. With the transport and the DRAM controller never
-stalling, the block takes one fill and sends one retire line per core cycle.
+It is then sent on the retire port. The entry turns local and the slot is
+freed within 16 core cycles after the last line has been taken. A page's data
+at the retire port is the data of its fills. With the transport and the DRAM
+controller never stalling, the block takes one fill and sends one retire line
+per core cycle.
 
 Evictions
 ---------
@@ -594,7 +610,8 @@ Ring table writes
 A ``TBL_CMD`` write replaces the whole entry at ``TBL_INDEX``, in order with the
 requests already in the lookup pipeline. If the entry's present page is
 filling, nothing is written and ``TBL_CMD`` bit 14 is set. A ``TBL_CMD`` read
-returns the entry as the pipeline sees it (the newest write included).
+returns the stored entry (the newest write included), so an entry left filling
+by a core reset reads as state 2 with its old slot.
 While a table command is busy, a ring access to any ``TBL_*`` register is
 held and completes after the command, so the ring command simply takes
 longer. With one command in flight on the ring this cannot be seen. A table
