@@ -88,8 +88,8 @@
       "+test=same_page",
       "+test=set_conflict",
       "+test=slot_reuse",
-      "+test=order",
-      "+test=core_reset",
+      "+test=order,held_reuse",
+      "+test=core_reset,core_reset_ports",
       "+test=host_reset",
       "+test=ring_reset",
       "+test=resets_together",

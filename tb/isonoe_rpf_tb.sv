@@ -13,6 +13,16 @@ module isonoe_rpf_tb;
   localparam int MISS_TO_GET_LIMIT = 7;
   localparam int LINES_PER_KCYCLE_MIN = 995;
 
+  // The host side passes rst_core_n through three flops of its own, so the last transfer may be
+  // taken at the third clk_host edge after the fall, or the fourth if the first flop goes metastable
+  localparam int CORE_RESET_LAST_ACCEPT_EDGE = 4;
+  localparam int HOST_READY_CYCLES_MAX = 100;
+  localparam int CORE_RESET_PORT_ROUNDS = 40;
+
+  // Arrival of a new operation against the transfer of its page's last retire line, in host cycles
+  localparam int HELD_REUSE_LEAD_FIRST = -3;
+  localparam int HELD_REUSE_LEAD_LAST = 9;
+
   // Ports
   logic clk_fast;
   logic clk_slow;
@@ -99,6 +109,7 @@ module isonoe_rpf_tb;
   rpf_model model;
   rpf_random rng;
   string test_name;
+  string test_list[$];
   bit trace;
   bit trace_gets;
 
@@ -231,6 +242,10 @@ module isonoe_rpf_tb;
   realtime response_time[logic [14:0]];
   logic [14:0] last_accepted_tag;
   logic [14:0] last_snoop_tag;
+  realtime last_accepted_time;
+  realtime last_snoop_time;
+
+  typedef enum int {OPERATION_SNOOP, OPERATION_EVICTION, OPERATION_READ} operation_kind_t;
 
   // ring
   logic [15:0] ring_tx[$];
@@ -512,6 +527,7 @@ module isonoe_rpf_tb;
         req_presenting = 0;
         last_request_cycle = host_cycle;
         last_accepted_tag = host_req_data[93:79];
+        last_accepted_time = t;
         if (measure_armed && !measure_accepted) begin
           measure_accepted = 1;
           measure_accept_time = t;
@@ -522,6 +538,7 @@ module isonoe_rpf_tb;
         model.host_snoop(host_snp_data, t);
         snp_presenting = 0;
         last_snoop_tag = host_snp_data[66:52];
+        last_snoop_time = t;
         last_snoop_cycle = host_cycle;
       end
       if (host_rsp_valid && host_rsp_ready) begin
@@ -1924,6 +1941,186 @@ module isonoe_rpf_tb;
       check_registers("end of order");
     endtask
 
+    // Held entry reuse
+
+    function void host_operation(operation_kind_t kind, logic [39:0] page, int delay = 0);
+      case (kind)
+        OPERATION_SNOOP: host_snoop(page, '0, delay);
+        OPERATION_EVICTION: host_evict(page, delay);
+        default: host_read(page, 17, delay);
+      endcase
+    endfunction
+
+    function string operation_name(operation_kind_t kind);
+      case (kind)
+        OPERATION_SNOOP: return "snoop";
+        OPERATION_EVICTION: return "eviction";
+        default: return "read";
+      endcase
+    endfunction
+
+    function bit offers_taken();
+      return request_queue.size() == 0 && snoop_queue.size() == 0 && !req_presenting && !snp_presenting;
+    endfunction
+
+    task wait_offers_taken(realtime limit_ns);
+      realtime deadline;
+      deadline = $realtime + limit_ns;
+      while (!offers_taken() && $realtime < deadline) @(host_sampled);
+      if (!offers_taken()) fail("request or snoop not accepted in time");
+    endtask
+
+    function realtime last_retire_time(logic [39:0] page);
+      page_record record;
+      realtime latest;
+      record = model.page_get(page);
+      latest = -1.0;
+      foreach (record.versions[i]) begin
+        page_version version;
+        version = record.versions[i];
+        foreach (version.fetches[j])
+          if (version.fetches[j].completed && version.fetches[j].t_last_retire > latest)
+            latest = version.fetches[j].t_last_retire;
+      end
+      return latest;
+    endfunction
+
+    task wait_pending(logic [39:0] page, int count, string what);
+      int waited;
+      waited = 0;
+      while (model.page_get(page).pending > count && waited < 5000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (model.page_get(page).pending > count)
+        fail($sformatf("%s: page %0h still has %0d operations unanswered", what, page, model.page_get(page).pending));
+    endtask
+
+    // The first page's held entry is replayed and freed while the second page's is held again, so a
+    // new operation of the second page can take the freed entry as that page's replay starts. The last
+    // retire line is let go lead host cycles after the new operation is offered (before it, if negative).
+    task held_reuse_round(operation_kind_t held_kind, operation_kind_t new_kind, int lead, logic [39:0] first,
+                          logic [39:0] second, output realtime offset_ns);
+      logic [14:0] held_tag;
+      logic [14:0] new_tag;
+      realtime accepted;
+      realtime retired;
+      string side;
+      string what;
+      int waited;
+
+      // both pages filling
+      for (int line = 1; line < 64; line++) begin
+        withhold(first, line);
+        withhold(second, line);
+      end
+      host_read(first, 0);
+      host_read(second, 0);
+      wait_lines(first, 1);
+      wait_lines(second, 1);
+      wait_responses(2000.0, "critical lines");
+
+      // one held operation on each page, three host cycles apart
+      host_operation(held_kind, first);
+      wait_offers_taken(1000.0);
+      host_operation(held_kind, second, 3);
+      wait_offers_taken(1000.0);
+      held_tag = held_kind == OPERATION_SNOOP ? last_snoop_tag : last_accepted_tag;
+      wait_core(50);
+      if (model.page_get(first).pending != 1 || model.page_get(second).pending != 1)
+        fail($sformatf("%s of a filling page answered before its retire", operation_name(held_kind)));
+
+      // the first page retires and its entry frees, the second page's entry is held again
+      for (int line = 1; line < 64; line++) release_line(first, line);
+      wait_pending(first, 0, "first page retired");
+      wait_core(20);
+
+      // the second page retires up to its last line, which the DRAM controller holds back
+      dram_hold_page = second;
+      dram_hold_reached = 0;
+      dram_hold_enable = 1;
+      for (int line = 1; line < 64; line++) release_line(second, line);
+      waited = 0;
+      while (!dram_hold_reached && waited < 5000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (!dram_hold_reached) fail("retire of the second page never reached its last line");
+      wait_core(4);
+
+      // the new operation and the last line's transfer
+      response_time.delete();
+      if (lead >= 0) begin
+        host_operation(new_kind, second);
+        wait_host(lead);
+        dram_hold_enable = 0;
+      end else begin
+        dram_hold_enable = 0;
+        wait_host(-lead);
+        host_operation(new_kind, second);
+      end
+      wait_offers_taken(1000.0);
+      new_tag = new_kind == OPERATION_SNOOP ? last_snoop_tag : last_accepted_tag;
+      accepted = new_kind == OPERATION_SNOOP ? last_snoop_time : last_accepted_time;
+      waited = 0;
+      while (model.page_filling(second) && waited < 1000) begin
+        wait_core(1);
+        waited++;
+      end
+      retired = last_retire_time(second);
+      offset_ns = accepted - retired;
+      side = "after";
+      if (offset_ns < 0) side = "before";
+      what = $sformatf("held %ss, new %s %0.2f ns %s the last retire line", operation_name(held_kind),
+                       operation_name(new_kind), offset_ns < 0 ? -offset_ns : offset_ns, side);
+      if (trace) $display("%0.3f held_reuse: %s", $realtime, what);
+
+      // both operations of the second page answered, the held one first
+      wait_responses(2000.0, what);
+      if (!host_idle()) begin
+        // Stuck entries would hold back the rest of the sweep, so a core reset clears them
+        reset_core(MIN_RESET_CYCLES);
+      end else if (accepted < retired && response_time[held_tag] >= response_time[new_tag]) begin
+        fail($sformatf("%s: the new operation was answered before the held one", what));
+      end
+      wait_quiet(20000.0, what);
+    endtask
+
+    task test_held_reuse();
+      operation_kind_t held_kinds[2];
+      operation_kind_t new_kinds[3];
+      realtime offset_ns;
+      realtime earliest;
+      realtime latest;
+      int round;
+      held_kinds = '{OPERATION_SNOOP, OPERATION_EVICTION};
+      new_kinds = '{OPERATION_SNOOP, OPERATION_EVICTION, OPERATION_READ};
+      setup_pool(160, 104);
+      wait_quiet(20000.0, "setup");
+
+      // the new operation swept across the last line's transfer, every pair of kinds at each step,
+      // fresh pages each time
+      round = 0;
+      earliest = 1.0e9;
+      latest = -1.0e9;
+      for (int lead = HELD_REUSE_LEAD_LAST; lead >= HELD_REUSE_LEAD_FIRST; lead--)
+        foreach (held_kinds[h])
+          foreach (new_kinds[n]) begin
+            int base;
+            base = 16 * (round / 8) + round % 8;
+            held_reuse_round(held_kinds[h], new_kinds[n], lead, pool[base], pool[base + 8], offset_ns);
+            if (offset_ns < earliest) earliest = offset_ns;
+            if (offset_ns > latest) latest = offset_ns;
+            round++;
+          end
+      $display("held_reuse: new operations from %0.2f ns before to %0.2f ns after the last retire line", -earliest,
+               latest);
+      if (earliest > -8.0 || latest < 2.0)
+        fail($sformatf("held_reuse sweep covered %0.2f to %0.2f ns around the last retire line, not -8 to 2",
+                       earliest, latest));
+      check_registers("end of held_reuse");
+    endtask
+
     task test_core_reset();
       logic [39:0] filling[$];
       logic [15:0] value;
@@ -1987,6 +2184,109 @@ module isonoe_rpf_tb;
       reg_read(REG_MODE_STATUS, value);
       if (value[0] != 1) fail("a core reset in 200G mode left 200G");
       check_registers("end of core_reset");
+    endtask
+
+    // Host ports across a core reset
+
+    // Transfers taken while rst_core_n is low, and the time from its rise to host_req_ready high
+    task watch_core_reset_ports(output realtime last_accept_ns, output int last_accept_edge,
+                                output realtime ready_ns);
+      realtime fall_time;
+      realtime rise_time;
+      longint fall_cycle;
+      last_accept_ns = -1.0;
+      last_accept_edge = 0;
+      ready_ns = -1.0;
+      rise_time = -1.0;
+      wait (rst_core_n === 1'b0);
+      fall_time = $realtime;
+      fall_cycle = host_cycle;
+      fork
+        begin
+          wait (rst_core_n === 1'b1);
+          rise_time = $realtime;
+        end
+        while (ready_ns < 0) begin
+          realtime edge_time;
+          int edge_number;
+          @(host_sampled);
+          edge_time = $realtime + SAMPLE_AHEAD_NS;
+          edge_number = int'(host_cycle + 1 - fall_cycle);
+          if (rise_time < 0) begin
+            if (!host_req_valid || !host_snp_valid) fail("host stopped offering during a core reset");
+            if ((host_req_valid && host_req_ready) || (host_snp_valid && host_snp_ready)) begin
+              if (edge_number > CORE_RESET_LAST_ACCEPT_EDGE)
+                fail($sformatf("transfer accepted at clk_host edge %0d after rst_core_n fell (%0.3f ns), limit %0d",
+                               edge_number, edge_time - fall_time, CORE_RESET_LAST_ACCEPT_EDGE));
+              last_accept_ns = edge_time - fall_time;
+              last_accept_edge = edge_number;
+            end
+          end else if (host_req_ready) begin
+            ready_ns = edge_time - rise_time;
+          end else if (edge_time - rise_time > HOST_READY_CYCLES_MAX * host_period_ns) begin
+            fail($sformatf("host_req_ready still low %0d host cycles after the core reset ended",
+                           HOST_READY_CYCLES_MAX));
+            ready_ns = edge_time - rise_time;
+          end
+        end
+      join
+    endtask
+
+    task test_core_reset_ports();
+      logic [39:0] local_pages[2];
+      logic [39:0] remote_pages[2];
+      realtime ready_max[2];
+      realtime accept_max[2];
+      int accept_edge_max[2];
+      setup_pool(8, 120);
+      wait_quiet(20000.0, "setup");
+      local_pages = '{pool[0], pool[1]};
+      remote_pages = '{pool[2], pool[3]};
+      foreach (local_pages[i]) host_read(local_pages[i], 0);
+      wait_quiet(20000.0, "local pages");
+
+      for (int mode = 0; mode < 2; mode++) begin
+        if (mode == 1) mode_switch(1);
+        ready_max[mode] = 0;
+        accept_max[mode] = 0;
+        accept_edge_max[mode] = 0;
+        for (int round = 0; round < CORE_RESET_PORT_ROUNDS; round++) begin
+          realtime accept_ns;
+          int accept_edge;
+          realtime ready_ns;
+
+          // Both ports kept busy with operations that are answered at once. Offers start at most four
+          // host cycles before the fall: in 200G a longer run fills the FIFOs, and ready would drop early.
+          for (int i = 0; i < 16; i++) begin
+            host_read(local_pages[i % 2], rng.range(0, 63));
+            host_snoop(i % 4 < 2 ? local_pages[i % 2] : remote_pages[i % 2]);
+          end
+          wait_host(rng.range(0, 3));
+
+          // the pin falls between clock edges, at a random phase
+          @(posedge clk_host);
+          #(0.003 + 0.001 * rng.range(0, 993));
+          fork
+            reset_core(MIN_RESET_CYCLES);
+            watch_core_reset_ports(accept_ns, accept_edge, ready_ns);
+          join
+          request_queue.delete();
+          snoop_queue.delete();
+          if (ready_ns > ready_max[mode]) ready_max[mode] = ready_ns;
+          if (accept_ns > accept_max[mode]) accept_max[mode] = accept_ns;
+          if (accept_edge > accept_edge_max[mode]) accept_edge_max[mode] = accept_edge;
+          wait_responses(5000.0, "transfers after a core reset");
+        end
+      end
+
+      $display("FIGURE host_ready_after_core_reset_ns_400g %0.3f", ready_max[0]);
+      $display("FIGURE host_ready_after_core_reset_ns_200g %0.3f", ready_max[1]);
+      $display("FIGURE core_reset_last_accept_ns_400g %0.3f", accept_max[0]);
+      $display("FIGURE core_reset_last_accept_ns_200g %0.3f", accept_max[1]);
+      $display("FIGURE core_reset_last_accept_edge_400g %0d", accept_edge_max[0]);
+      $display("FIGURE core_reset_last_accept_edge_200g %0d", accept_edge_max[1]);
+      wait_quiet(20000.0, "end of core_reset_ports");
+      check_registers("end of core_reset_ports");
     endtask
 
     task test_host_reset();
@@ -2440,7 +2740,22 @@ module isonoe_rpf_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     trace_gets = $test$plusargs("trace_gets");
-    watchdog_ns = test_name == "set_conflict" || test_name == "resets_together" ? 200000.0 : 120000.0;
+
+    // A run can hold several tests, separated by commas, with a full reset between them
+    test_list.delete();
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    watchdog_ns = 0;
+    foreach (test_list[i])
+      watchdog_ns += test_list[i] == "set_conflict" || test_list[i] == "resets_together" ? 200000.0 : 120000.0;
     rng = new(seed);
     model = new();
     mapping_counter = 27'(seed * 32'h0001_9E37);
@@ -2480,6 +2795,8 @@ module isonoe_rpf_tb;
     snp_current = '0;
     last_request_cycle = 0;
     last_snoop_cycle = 0;
+    last_accepted_time = 0;
+    last_snoop_time = 0;
     tag_random = 0;
     host_max_outstanding = 120;
     req_ready_seen_low = 0;
@@ -2509,22 +2826,31 @@ module isonoe_rpf_tb;
       ring_in_valid = 0;
     end
     bench.full_reset(random_start);
-    case (test_name)
+    foreach (test_list[i]) begin
+      if (i > 0) bench.full_reset(0);
+      run_test(test_list[i]);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": bench.test_workload();
       "basic": bench.test_basic();
       "same_page": bench.test_same_page();
       "set_conflict": bench.test_set_conflict();
       "slot_reuse": bench.test_slot_reuse();
       "order": bench.test_order();
+      "held_reuse": bench.test_held_reuse();
       "core_reset": bench.test_core_reset();
+      "core_reset_ports": bench.test_core_reset_ports();
       "host_reset": bench.test_host_reset();
       "ring_reset": bench.test_ring_reset();
       "resets_together": bench.test_resets_together();
       "mode_switch": bench.test_mode_switch();
       "random": bench.test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
