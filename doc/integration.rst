@@ -174,7 +174,10 @@ Resets
 
 ``rst_core_n``, ``rst_host_n`` and ``rst_ring_n`` are active low and may be
 asserted asynchronously. Each is synchronized inside the block and takes
-effect four cycles of its own clock after the pin falls. What each does alone
+effect three or four edges of its own clock after the pin falls, except that
+the core reset waits until the host side has closed the request and snoop
+ports (at most 6.3 ns after the fall in 400G and 8.0 ns in 200G, with
+``clk_host`` running). What each does alone
 is given in *Isonoe-RPF interfaces*, section Resets, with these minimum
 lengths.
 
@@ -208,9 +211,13 @@ the request and snoop ports stay not ready until the block has discarded every
 host request it held, at most 64 ``clk_host`` cycles after the reset ends.
 Requests accepted before the reset get no response, so the CXL controller may
 reuse their tags at once. The ports can still accept for a few ``clk_host``
-cycles after ``rst_host_n`` falls, and for about four core and three host
-cycles after ``rst_core_n`` falls, and requests taken then are discarded as
-well. A ring reset alone loses a command in flight.
+cycles after ``rst_host_n`` falls, and requests taken then are discarded as
+well. After ``rst_core_n`` falls they accept up to the third ``clk_host`` edge
+(the fourth if a synchronizer goes metastable). Requests taken until then are
+answered or discarded, and none is accepted while the core is in reset. After
+a core reset alone the ports are ready again at most 9.4 ns after
+``rst_core_n`` rises in 400G and 11.0 ns in 200G. A ring reset alone loses a
+command in flight.
 Software should read ``MODE_STATUS`` again before acting on a switch that it
 may have started just before the ring reset.
 

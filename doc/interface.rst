@@ -298,7 +298,9 @@ RDMA fill port (east, lower, ``clk_core``)
      - out
      - 1
      - Fill accepted when valid and ready are high. High except in core
-       reset and while the core is drained for a mode switch.
+       reset and while the core is drained for a mode switch. After a core
+       reset alone it rises within eight ``clk_core`` cycles of
+       ``rst_core_n`` rising.
    * - ``fill_tag``
      - in
      - 15
@@ -686,15 +688,28 @@ clock, and ``rst_host_n`` also for 32 ``clk_core`` cycles. All three held low
 together for at least 32 ``clk_ring`` cycles, the longest of these minimums, is
 a full reset.
 
-A reset takes effect four cycles of its domain's clock after the pin falls,
-once its synchronizer has passed it. A port in another domain sees it later:
-``host_req_ready`` and ``host_snp_ready`` fall up to four ``clk_core`` and
-three ``clk_host`` cycles after ``rst_core_n`` falls. A transfer accepted before
-a port's ready falls is discarded with everything else that the reset clears,
-and ready stays low until the reset has ended and the port's logic is ready
-again. The logic needs
-8 cycles of reset to clear the crossings, so the 32-cycle minimum leaves a
-factor of four.
+A reset takes effect three edges of its domain's clock after the pin falls
+(four if its synchronizer's first flop goes metastable). The core reset is
+entered in step with the host side, so that no request or snoop is accepted
+while the core is in reset. ``rst_core_n`` is also synchronized on
+``clk_host``, and ``host_req_ready`` and ``host_snp_ready`` fall at the third
+``clk_host`` edge after ``rst_core_n`` falls (the fourth if metastable), so
+the last transfer can be taken at that edge. The core enters reset at the
+third ``clk_core`` edge after that, at most 6.3 ns after the fall in 400G and
+8.0 ns in 200G, one cycle more for each metastable synchronizer. A transfer
+accepted after the fall is answered or discarded with everything else that the
+reset clears, and ready stays low until the reset has ended and the port's
+logic is ready again. The logic needs 8 cycles of reset to clear the
+crossings, so the 32-cycle minimum leaves a factor of four.
+
+The core reset ends once both domains have seen ``rst_core_n`` high, at most
+6.3 ns after it rises in 400G and 8.0 ns in 200G. After a core reset alone,
+``fill_ready`` is high again one ``clk_core`` cycle later, within eight
+``clk_core`` cycles of the rise, and ``host_req_ready`` and ``host_snp_ready``
+at most 9.4 ns after the rise in 400G and 11.0 ns in 200G. Each synchronizer
+that goes metastable adds one cycle of its clock to these times. ``clk_host``
+must run while ``rst_core_n`` is low, since the core enters its reset only
+after the host side has seen it.
 
 .. list-table::
    :header-rows: 1

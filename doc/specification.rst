@@ -610,11 +610,54 @@ reset takes effect three edges of its clock after the pin falls (four if the
 first flop goes metastable) and ends as many edges after the pin rises. The
 other side of a crossing sees it through an ``rpf_sync``, two or three edges of
 its own clock later. The host ports can therefore still accept a transfer for
-up to about four ``clk_host`` cycles after ``rst_host_n`` falls, and for about
-four ``clk_core`` and three ``clk_host`` cycles after ``rst_core_n`` falls.
-Such a transfer is discarded with the rest. A crossing side zeroes its pointers
-at once when it sees the other side's reset, but waits four cycles in its own
-reset, so that the other side has blocked its reads before the pointers jump.
+up to about four ``clk_host`` cycles after ``rst_host_n`` falls, before the
+host reset takes effect, and such a transfer is discarded with the rest. A
+crossing side zeroes its pointers at once when it sees the other side's
+reset, but waits four cycles in its own reset, so that the other side has
+blocked its reads before the pointers jump.
+
+The core reset must not take effect while the host ports are still open, yet
+the host side would see the core's own synchronized reset two or three
+``clk_host`` edges late. So ``rpf_core_reset`` gives ``rst_core_n`` a second
+synchronizer on ``clk_host``, among the host sinks, whose output closes the
+request and snoop ports at once. That output returns to the core through an
+``rpf_sync`` as an acknowledge, and the core reset is a flop that rises when
+the core's own synchronizer and the acknowledge both show the reset and falls
+when both have dropped. The core therefore enters reset at the third
+``clk_core`` edge after the ports have closed, and leaves it only after the
+host side has seen the pin high, so a new reset always waits for a fresh
+acknowledge. Until the core reset takes effect the core runs on, and requests
+accepted before the ports closed can still be answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Core reset, from the ``rst_core_n`` edge
+     - 400G
+     - 200G
+   * - Last host transfer accepted (third ``clk_host`` edge)
+     - 3.0 ns
+     - 3.0 ns
+   * - Core in reset
+     - 6.3 ns
+     - 8.0 ns
+   * - Core out of reset, after the rise
+     - 6.3 ns
+     - 8.0 ns
+   * - ``fill_ready`` high, after the rise
+     - 7.4 ns
+     - 9.7 ns
+   * - ``host_req_ready`` and ``host_snp_ready`` high, after the rise
+     - 9.4 ns
+     - 11.0 ns
+
+The times are the latest at any phase of the clocks, each synchronizer
+resolving at its first edge. Each one that goes metastable adds a cycle of its
+clock. The testbench's ``core_reset_ports`` run measures the last acceptance
+at the third ``clk_host`` edge (3.0 ns) and ready again after 9.9 ns in 400G
+and 10.8 ns in 200G, counted to the first ``clk_host`` edge that samples it
+high.
 
 .. list-table::
    :header-rows: 1
@@ -658,11 +701,11 @@ Minimum lengths
      - What it must cover
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles (35.6 ns in 400G, 53.3 ns in 200G)
-     - Three synchronizer cycles, then the host side of the crossings must see
-       the core reset through its own synchronizer (about three ``clk_host``
-       cycles) and clear. Eight core cycles are needed, and the unit
-       testbench of the host interface passes at eight with both core
-       clocks.
+     - The host side's synchronizer and the acknowledge (6.3 ns in 400G,
+       8.0 ns in 200G before the core enters reset), then eight core cycles
+       for the host side of the crossings to see the core reset through its
+       own synchronizer and clear. The unit testbench of the host interface
+       passes at eight core cycles with both core clocks.
    * - ``rst_host_n``
      - 32 ``clk_host`` cycles and 32 ``clk_core`` cycles
      - Three host synchronizer cycles, then the core side of the crossings must
@@ -1161,7 +1204,9 @@ Verification
 ============
 
 The self-checking testbench is written from *Isonoe-RPF interfaces* against a
-reference model, at 16 slots, in twelve runs selected by ``+test=NAME``. Its
+reference model, at the design's 12 slots, and passes at 16 and 20 as well.
+It has fourteen tests in twelve runs, selected by ``+test=NAME`` (a run may
+name several, separated by commas, with a full reset between them). Its
 workload run reports ``fill_lines_per_kcycle`` and ``retire_lines_per_kcycle``
 (at least 995 each, measured 1,000 each) and ``miss_to_get_cycles`` (at most
 7, measured 7). Unit testbenches cover the clock mux (switching, phase widths
@@ -1169,5 +1214,9 @@ and power-up), the host interface (both core clocks, stalls and short resets),
 the ring node, the macro models and a four-state reset of the periphery. The
 floorplan check holds the placed design to its outline, utilization,
 keep-out, pin edges, macro orientation, routing layers and scan chains. The
-skew and insertion report of each clock tree is not written yet.
+skew and insertion report of each clock tree runs in every mode at SS, TT
+and FF, on the clock tree stage's database with wires estimated from
+placement (``make check-clocks``) and on the routed layout with extracted
+parasitics (``make check-clocks-final``, part of ``make signoff``). It fails
+on a tree over its skew, insertion or slew limit.
 *Isonoe-RPF design review* names the run that covers each known hazard.

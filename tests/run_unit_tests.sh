@@ -69,7 +69,8 @@ run_bench rpf_host_if_tb "$host_files" \
   "+core_ps=1111 +stall_pct=30 +verilator+seed+3 +verilator+rand+reset+2" \
   "+core_ps=1667 +stall_pct=30 +verilator+seed+4 +verilator+rand+reset+2" \
   "+core_ps=1111 +stall_pct=60 +verilator+seed+5 +verilator+rand+reset+2" \
-  "+core_ps=1667 +stall_pct=80 +reset_cycles=8 +verilator+seed+6 +verilator+rand+reset+2"
+  "+core_ps=1667 +stall_pct=80 +reset_cycles=8 +verilator+seed+6 +verilator+rand+reset+2" \
+  "+core_ps=1111 +stall_pct=80 +reset_cycles=8 +verilator+seed+7 +verilator+rand+reset+2"
 
 run_bench rpf_ring_node_tb "rtl/rpf_ring_node.sv rtl/rpf_sync.sv rtl/rpf_reset_sync.sv" \
   "+verilator+seed+1 +verilator+rand+reset+2" "+verilator+seed+2 +verilator+rand+reset+2" \
