@@ -6,7 +6,8 @@ The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
 review. R11 to R16 come from a second reading of the plan and the
 requirements, in which nothing was run. R17 and R18 come from the reset tests
-of the frozen RTL. Every fix is part of *Isonoe-RPF
+of the frozen RTL, and R19 and R20 are defects found in the frozen RTL after
+its first layouts, mended in the RTL and laid out again. Every fix is part of *Isonoe-RPF
 specification*. The last column names the Murphi runs of *Isonoe-RPF protocol
 models* (the passing runs and the variant that fails without the fix), the
 testbench runs (``+test=NAME``), the unit testbenches in ``tests/unit`` and
@@ -216,6 +217,38 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - None in the RTL. *Isonoe-RPF specification* states that a ring reset
        shorter than about six cycles can break the framing.
      - ``rpf_ring_node_tb`` with ``+reset_cycles=1``, a listed miss
+   * - R19
+     - Pages A and B are filling and each has a held snoop, A's in entry 0
+       and B's in entry 1. A turns local and entry 0 is answered and freed.
+       A new snoop of B arrives as B turns local, so B's replay of entry 1
+       and the new snoop's insert into entry 0 fall in one cycle. Entry 0's
+       age-matrix row still says it is older than entry 1, so each entry
+       holds the other back, no release event follows, and neither snoop is
+       ever answered. Under random traffic stranded entries fill the held
+       queue and the host ports stop.
+     - serious
+     - A freed entry's row of the age matrix is cleared, and a replay's
+       mask of older entries keeps only entries that are valid and not
+       completing in that cycle.
+     - ``+test=held_reuse`` (snoops and evictions held, a new snoop,
+       eviction or read swept from 9 ns before to 3 ns after the page's last
+       retire line), which leaves two operations unanswered before the fix
+   * - R20
+     - The host side saw the core reset only through a synchronizer of the
+       core's own synchronized reset, two or three ``clk_host`` edges after
+       the core had entered reset. Requests and snoops taken at those edges
+       were discarded without a response, while the core was already in
+       reset.
+     - serious
+     - ``rpf_core_reset``: the host side synchronizes ``rst_core_n`` itself
+       and closes the request and snoop ports, and the core enters reset
+       only after that block has come back as an acknowledge (*Isonoe-RPF
+       specification*, Resets).
+     - ``+test=core_reset_ports`` (40 core resets at random phases in each
+       mode with transfers always on offer), which sees transfers taken at
+       the fifth to seventh ``clk_host`` edge after the fall before the fix.
+       The unit testbench of the host interface checks ready against the
+       core reset itself.
 
 Landscape outline
 =================
