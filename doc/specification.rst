@@ -279,7 +279,11 @@ a page that already has a held entry. Their arrival order is kept in an age
 matrix. Release is coarse. Whenever a page turns local, a held entry completes
 or a slot becomes free, every entry is marked ready, and ready entries are
 replayed through C0 oldest first. A replay that has to wait again keeps its
-entry, so the entries of one page never change order. An entry is freed only
+entry, so the entries of one page never change order. A replay carries the
+set of valid entries older than its own, and C3 holds it again behind any of
+them that holds its page. A freed entry's row of the age matrix is cleared,
+so an operation that reuses the entry while an older entry's replay is in
+flight is never taken for an older one. An entry is freed only
 when its replay completes at C4. Replays cost lookup cycles only while entries
 are held.
 
