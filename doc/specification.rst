@@ -115,10 +115,11 @@ of each unit in the netlist of the flow's synthesis run at 16 slots.
      - 4
    * - synchronizers in the top
      - all
-     - Three reset synchronizers and the core's view of the other resets
-       and of the mux enables
+     - The core reset (``rpf_core_reset``, with its host-side synchronizer
+       and acknowledge), the host and ring reset synchronizers and the core's
+       view of the other resets and of the mux enables
      -
-     - 18
+     - 18 (24 with the present core reset)
    * - total
      -
      -
@@ -127,7 +128,8 @@ of each unit in the netlist of the flow's synthesis run at 16 slots.
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``rpf_sram_256x256``, ``rpf_sram_256x128``, ``rpf_regfile_64x64``,
-``rpf_clock_gate``, ``rpf_sync`` and ``rpf_reset_sync``.
+``rpf_clock_gate``, ``rpf_sync`` and ``rpf_reset_sync`` (``rpf_core_reset``
+is built from two ``rpf_reset_sync`` and one ``rpf_sync``).
 
 Size
 ----
