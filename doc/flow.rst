@@ -314,9 +314,19 @@ that lost two delay buffers that way went from 55 to 180 ps of slew
 (``runs/cts-12.rst``). In route-12-14 the tree read 343 ps of insertion and
 65 ps of skew at SS on the first route and 337 and 60 ps on the final
 layout. ``flow/eco.tcl`` then repairs setup, hold, slew and capacitance
-on the routed database with those parasitics, in up to three rounds, each
-routed again by ``flow/eco_route.tcl`` (the third with the slow corner
-alone, as sign-off times the port budgets). The first round also puts
+on the routed database with those parasitics, in up to five rounds, each
+routed again by ``flow/eco_route.tcl``. From the third round on, setup is
+repaired with the slow corner alone, as sign-off times the port budgets. The
+repair times the nets that it makes from their placement, which reads 30 to
+50 ps short of their routes on long nets, so what three rounds leave is
+mostly wire. The fourth round therefore repairs nothing and moves cells
+instead: each cell of a failing path goes to the midpoint of its two path
+neighbours, in four passes, unless another connection of the cell with less
+than 50 ps of slack gets longer. Registers, port buffers, clock cells and
+cells with more than eight loads stay. In route-12-16 this took the retire
+control gates that ``ret_ready`` reaches out of the hub and next to the
+west margin, and the worst setup slack went from -18.6 to -4.0 ps. The
+fifth round repairs again on the new routes. The first round also puts
 BUFx4 buffers after any clock gate whose registers all start more than
 74 ps before the latest ``clk_core`` sink (``flow/eco_gates.tcl``). Last, ``flow/eco_clock.tcl``
 reads every clock pin's slew at TT, gives the driver of any pin over 55 ps

@@ -8,12 +8,13 @@ source flow/route_kit.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set source [expr {$round == 1 ? "route" : "eco"}]
 
-# The third round repairs setup with the slow corner alone. The port budgets
-# count from the register nearest the mean clock arrival, and with both
-# corners loaded that register is chosen for both at once, so the first two
-# rounds judged the port paths at SS against another register than sign-off
-# does (route-12-7 read +0.8 ps there and -3.5 ps in sign-off, on ret_ready).
-set corners [expr {$round == 3 ? {slow} : {slow fast}}]
+# From the third round on, setup is repaired with the slow corner alone. The
+# port budgets count from the register nearest the mean clock arrival, and
+# with both corners loaded that register is chosen for both at once, so the
+# first two rounds judged the port paths at SS against another register than
+# sign-off does (route-12-7 read +0.8 ps there and -3.5 ps in sign-off, on
+# ret_ready).
+set corners [expr {$round >= 3 ? {slow} : {slow fast}}]
 read_kit_corners [dict filter {slow SS fast FF} key {*}$corners]
 read_db $build_dir/$source.odb
 set block [ord::get_db_block]
@@ -93,25 +94,125 @@ if {$round == 1} {
     source flow/eco_gates.tcl
 }
 
+# Detours
+# The fourth round moves cells instead of repairing. The repair times the
+# nets that it makes from their placement, which read 30 to 50 ps short of
+# their routes on the retire enable (route-12-16: round 1 estimated +11.5 ps
+# and routed -39.7 ps, round 3 +20.1 and -18.5 ps). What three rounds leave
+# is then wire, such as a path from ret_ready out to the retire control in
+# the hub and back to the west margin. Each cell of a failing path goes to
+# the midpoint of its two path neighbours, in a few passes, unless another
+# connection of the cell with less than 50 ps of slack gets longer.
+# Registers, port buffers, clock cells and cells with more than eight loads
+# stay where they are.
+set moved {}
+if {$round == 4} {
+    set dbu [$block getDbUnitsPerMicron]
+    set movable {}
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack] {
+        set cells {}
+        foreach pin [lreverse [[$path_end path] pins]] {
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[lindex $cells end] ne $inst} {
+                lappend cells $inst
+            }
+        }
+        lappend paths $cells
+        foreach inst $cells {
+            set name [$inst getName]
+            if {[dict exists $movable $name]} continue
+            set free [expr {![[$inst getMaster] isSequential] && [$inst getPlacementStatus] eq "PLACED"}]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+                    set free 0
+                }
+                if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 9} {
+                    set free 0
+                }
+            }
+            dict set movable $name $free
+        }
+    }
+
+    proc centre {inst} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    proc distance {a b} {
+        return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach cells $paths {
+            for {set k 1} {$k < [llength $cells] - 1} {incr k} {
+                set inst [lindex $cells $k]
+                if {![dict get $movable [$inst getName]]} continue
+                set previous [lindex $cells [expr {$k - 1}]]
+                set next [lindex $cells [expr {$k + 1}]]
+                set from [centre $inst]
+                set to [list [expr {([lindex [centre $previous] 0] + [lindex [centre $next] 0]) / 2}] \
+                            [expr {([lindex [centre $previous] 1] + [lindex [centre $next] 1]) / 2}]]
+                if {[distance $from $to] < 2 * $dbu} continue
+
+                # Other connections below the margin must not get longer
+                set allowed 1
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    foreach other [$net getITerms] {
+                        set other_inst [$other getInst]
+                        if {$other_inst eq $inst || $other_inst eq $previous || $other_inst eq $next} continue
+                        # An input depends on its driver, an output on each load
+                        if {[$iterm isOutputSignal] == [$other isOutputSignal]} continue
+                        set pin [expr {[$iterm isOutputSignal] ? $other : $iterm}]
+                        set sta_pin [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+                        set slack [get_property $sta_pin slack_max]
+                        if {$slack eq "INF" || $slack >= 50} continue
+                        if {[distance $to [centre $other_inst]] > [distance $from [centre $other_inst]] + $dbu} {
+                            set allowed 0
+                        }
+                    }
+                }
+                if {!$allowed} continue
+
+                set box [$inst getBBox]
+                $inst setLocation [expr {[lindex $to 0] - [$box getDX] / 2}] [expr {[lindex $to 1] - [$box getDY] / 2}]
+                if {[lsearch -exact $moved [$inst getName]] < 0} {
+                    lappend moved [$inst getName]
+                }
+            }
+        }
+    }
+    puts "Cells moved off detours: [llength $moved] on [llength $paths] failing paths"
+}
+
 # New and moved nets are timed from their placement, which reads shorter than
 # the route that they get. With margins of 10 ps and no slew margin, the first
 # routed ECO left 3 setup endpoints at -2.8 ps and 6 pins over the slew limit
 # (up to 391 ps against 320), on wire buffers that this step had added.
-with_constant_inputs_free {
-    repair_design -slew_margin 20 -cap_margin 20
-}
-repair_timing -setup -setup_margin 20
-# Hold repair may stop at its buffer limit with endpoints left. That is
-# reported, not fatal, so that the routed database is still written.
-if {"fast" in $corners && [catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
-    puts "Hold repair stopped: $message"
-}
+if {$round != 4} {
+    with_constant_inputs_free {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
+    repair_timing -setup -setup_margin 20
+    # Hold repair may stop at its buffer limit with endpoints left. That is
+    # reported, not fatal, so that the routed database is still written.
+    if {"fast" in $corners && [catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+        puts "Hold repair stopped: $message"
+    }
 
-# Hold buffers load the nets that they split, so slew is repaired again.
-with_constant_inputs_free {
-    repair_design -slew_margin 20 -cap_margin 20
+    # Hold buffers load the nets that they split, so slew is repaired again.
+    with_constant_inputs_free {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
 }
-set after [join [slack_lines $corners] "; "]
+# Moved cells keep their old parasitics until the route, so round 4 gives no estimate
+set after [expr {$round == 4 ? "not estimated" : [join [slack_lines $corners] "; "]}]
 puts "After repair, estimated: $after"
 
 # Placement of new and resized cells
@@ -123,7 +224,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Cells new or resized: [llength $changed]"
-place_only $changed
+place_only [concat $changed $moved]
 
 # Nets routed again: those whose pins changed, or whose cells changed or moved
 set touched {}
@@ -156,6 +257,6 @@ write_db $build_dir/eco_placed.odb
 
 set report [open $build_dir/reports/eco.txt a]
 puts $report "after repair, estimated: $after"
-puts $report "cells new or resized: [llength $changed], nets routed again: [llength $touched]"
+puts $report "cells new or resized: [llength $changed], moved: [llength $moved], nets routed again: [llength $touched]"
 close $report
 puts "ECO repair in [expr {[clock seconds] - $start}] s"

@@ -44,11 +44,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/clock_trim.odb $(FLOW_CONSTRAINTS) $(ROUTE_SC
 	@grep -A 12 'Final congestion report' $(FLOW_DIR)/logs/route.log | grep -E '^(Layer|Total)'
 	@head -n 4 $(FLOW_DIR)/reports/route.txt
 
-# Three rounds of repair on the routed database. The second starts from the
-# first's routed wires and parasitics, because the first round's estimates
-# for its new nets leave a few misses once they are routed. The third repairs
-# setup at the slow corner alone, as sign-off times it. A round with nothing
-# to repair writes no eco_placed.odb and routes nothing.
+# Five rounds on the routed database. The second starts from the first's
+# routed wires and parasitics, because the first round's estimates for its
+# new nets leave a few misses once they are routed. From the third on, setup
+# is repaired at the slow corner alone, as sign-off times it. The fourth
+# moves the cells of failing paths that detour, and the fifth repairs again.
+# A round with nothing to repair writes no eco_placed.odb and routes nothing.
 # The router can stop on a pin without an access point (DRT-1231). Its pin is
 # then listed in eco_pins.txt, and the route runs again with the wires of
 # that cell's nets destroyed, at most six times a round.
@@ -56,7 +57,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_CONSTRAINTS) flow/eco.tcl flow
 		flow/cts_kit.tcl flow/cts_trunk.tcl flow/cts_hang.tcl flow/cts_balance.tcl flow/sdc_read.tcl flow/config.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	@fail() { rm -f $@; exit 1; }; \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5; do \
 		ECO_ROUND=$$round $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/eco_$$round.log flow/eco.tcl \
 			> $(FLOW_DIR)/logs/eco_$$round.out || { tail -n 5 $(FLOW_DIR)/logs/eco_$$round.out; fail; }; \
 		[ -f $(FLOW_DIR)/eco_placed.odb ] || continue; \
