@@ -60,6 +60,42 @@ if {$round > 1 && ![needs_repair $corners]} {
     exit
 }
 
+# Routed slew
+# The repair reads slew from placement estimates, which miss a detoured
+# route (route-12-16: place5566/A at 345.6 ps on 45.7 fF of wire that the
+# estimate left under the 320 ps limit, through three rounds). The fifth
+# round notes every load pin over the limit at SS on its routed wire, more
+# than 40 um from its driver, and after the repair puts a BUFx12f halfway
+# along the line from the driver, driving that pin alone.
+set far_loads {}
+if {$round == 5} {
+    set dbu [$block getDbUnitsPerMicron]
+    set slew_report $build_dir/reports/eco_slew.txt
+    utl::redirectFileBegin $slew_report
+    report_check_types -max_slew -violators
+    utl::redirectFileEnd
+    set file [open $slew_report]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew]} {
+            if {[regexp {VIOLATED} $line]} {
+                error "ECO: slew line not read: $line"
+            }
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {![$iterm isInputSignal] || $driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < 40 * $dbu} continue
+        lappend far_loads [list $iterm $net [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $slew]
+    }
+    puts "Load pins over the slew limit at SS, far from their driver: [llength $far_loads]"
+}
+
 # Cells and connections before the repair
 set masters {}
 set locations {}
@@ -211,6 +247,26 @@ if {$round != 4} {
         repair_design -slew_margin 20 -cap_margin 20
     }
 }
+set index 0
+foreach load $far_loads {
+    lassign $load iterm old_net x y slew
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm getNet] ne $old_net} {
+        puts "Load $pin_name left alone: the repair changed its net"
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] slew_buffer_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $old_net
+    set net [odb::dbNet_create $block slew_net_$index]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    puts "Load $pin_name at [format %.1f $slew] ps: [$buffer getName] at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]])"
+    incr index
+}
+
 # Moved cells keep their old parasitics until the route, so round 4 gives no estimate
 set after [expr {$round == 4 ? "not estimated" : [join [slack_lines $corners] "; "]}]
 puts "After repair, estimated: $after"
