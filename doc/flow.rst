@@ -326,7 +326,11 @@ than 50 ps of slack gets longer. Registers, port buffers, clock cells and
 cells with more than eight loads stay. In route-12-16 this took the retire
 control gates that ``ret_ready`` reaches out of the hub and next to the
 west margin, and the worst setup slack went from -18.6 to -4.0 ps. The
-fifth round repairs again on the new routes. The first round also puts
+fifth round repairs again on the new routes. It also reads the slew of every
+load pin on its routed wire, because ``repair_design`` judges slew from
+placement estimates and misses a detoured route, and puts a BUFx12f halfway
+between the driver and any pin over the 320 ps limit that lies more than
+40 um away. The first round also puts
 BUFx4 buffers after any clock gate whose registers all start more than
 74 ps before the latest ``clk_core`` sink (``flow/eco_gates.tcl``). Last, ``flow/eco_clock.tcl``
 reads every clock pin's slew at TT, gives the driver of any pin over 55 ps

@@ -462,6 +462,17 @@ stay empty until the flow routes.
      - 0
      - not read
      - not read
+   * - `route-12-16 <route-12-full.rst>`_
+     - ff7ebcb, make signoff from an empty build folder
+     - 12
+     - first route, clock trim, final route, three ECO rounds, clock slew ECO, final, GDS, views, signoff (SIGNOFF FAIL: setup and one slew pin); clk_core 341 ps, 65 ps at SS
+     - -19.0 (signoff)
+     - -0.586
+     - +4.4 (FF, signoff)
+     - 0
+     - 0
+     - not read
+     - 33,630 (design area)
    * - `route-12-15a <route-12-full.rst>`_
      - 1137cd5, clock slew ECO and final files on route-12-14's ECO database, not kept
      - 12

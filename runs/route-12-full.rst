@@ -639,3 +639,64 @@ The other checks of the signoff command, the GDS, the views and the own
 checks were not run on it, and it reuses route-12-14's database, so it is
 no sign-off. A ``make signoff`` from an empty build folder at b46389b or
 later has not been run.
+
+route-12-16: the repaired RTL from an empty build folder
+========================================================
+
+Commit ff7ebcb mends the held queue's age matrix and enters the core reset
+in step with the host side (``rpf_core_reset``). ``make -j3 signoff
+NUM_THREADS=12 SIGNOFF_FLAGS=--record RUN_NAME=route-12-16`` ran in a fresh
+clone at that commit with an empty build folder, from 09:18 to 12:02, so
+2 hours 44 minutes, slowed by bench and test runs beside it. Synthesis gave
+49,056 cells. The new flops moved the placement, and with it the retire
+control::
+
+    clk_core at the tree stage: 343 ps insertion, 53 ps skew at SS (338 and 45 in route-12-14)
+    first route: slow setup -163.1 ps, hold 3.9 ps; fast setup -21.0 ps, hold -14.3 ps
+    clk_core before the trim: 9241 sinks, 276.4 to 351.4 ps at SS
+    final route: slow setup -132.8 ps, hold -13.5 ps; fast setup 8.9 ps, hold -11.1 ps
+    round 1, before: slow setup -123.3 ps; after repair, estimated: slow setup 11.5 ps
+    round 2, before: slow setup -39.7 ps; after repair, estimated: slow setup 20.1 ps
+    round 3, before: slow setup -9.2 ps; after repair, estimated: slow setup 20.1 ps
+    final: slow setup -18.7 ps, hold 22.8 ps; fast setup 131.4 ps, hold 4.4 ps
+
+The clock trees pass in every mode and corner (``clk_core`` 341 ps and
+65 ps at SS in 400g). The signoff command failed two checks::
+
+    FAIL  slack        53 of 54 items passed, 359 s
+            fail setup/400g/SS: -0.019046 ns (at least 0), ret_ready to retire.ret_data[322]$_DFF_P_/D; 44 of 25389 endpoints miss, by 0.5856 ns in all
+    FAIL  electrical   10 of 19 items passed, 351 s
+            fail slew/400g/SS: 1 pins over; worst place5566/A 0.3456 ns (at most 0.32)
+    SIGNOFF FAIL isonoe_rpf (not signed off): 26 passed; failed: slack, electrical
+
+Every other check passed, crossings, equivalence and the gate simulations
+of the new reset among them. The own checks passed apart from the routed
+pulse check, which this run did not reach.
+
+The worst path starts at ``ret_ready`` on the west edge, runs 85 um east
+to the OR2 and AND3 of the retire control, which the placer put in the hub
+beside ``retire.ret_valid`` and ``retire.skid_valid``, and comes back west
+through the enable tree of the 512 ``retire.ret_data`` registers. The
+wires alone took about 190 ps. Each repair round sized and buffered it
+from placement estimates, which read 30 to 50 ps short of the routes that
+followed, so three rounds did not close it. ``place5566/A`` is a load of
+a staging write data net (``wd_in[165]``) whose route detoured to 45.7 fF.
+``repair_design`` estimates that net from its placement, finds no
+violation, and leaves it.
+
+Commit db63971 adds a fourth ECO round, which moves the cells of a failing
+path to the midpoint of their path neighbours, and a fifth, which repairs
+again. Commit 5072f9e lets the fifth round also put a buffer halfway along
+the wire of any load pin that is over the slew limit on its route. Both
+were tried on this run's databases with the flow's scripts at twelve
+threads, outside make (the rounds' reports below). They are judged by
+route-12-17, not here::
+
+    round 4, before: slow setup -18.6 ps, hold 23.1 ps
+    cells new or resized: 0, moved: 24, nets routed again: 71
+    round 5, before: slow setup -4.1 ps, hold 23.2 ps
+    after repair, estimated: slow setup 20.4 ps, hold 23.2 ps
+    cells new or resized: 11, nets routed again: 22
+    routed: slow setup +8.1 ps (400g), hold at FF +4.4 ps
+    slew step and fifth round again on that database: 1 load pin, place5566/A at 345.6 ps, buffer at (49.0, 94.0)
+    routed: slow setup +2.9 ps, hold 22.8 ps; fast setup 186.1 ps, hold 4.4 ps; no slew or capacitance violation
