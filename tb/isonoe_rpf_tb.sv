@@ -1804,7 +1804,14 @@ module isonoe_rpf_tb;
       // hits queue behind a full response path while the page cannot retire
       begin
         logic [39:0] page;
+        logic [39:0] local_page;
         page = pool[40];
+        local_page = pool[41];
+        if (model.page_status(local_page) != PS_LOCAL) begin
+          if (model.page_status(local_page) != PS_REMOTE) host_evict(local_page);
+          host_read(local_page, 0);
+          wait_quiet(20000.0, "local page for the redirects");
+        end
         if (model.page_status(page) != PS_REMOTE) host_evict(page);
         wait_responses(5000.0, "eviction before the hits");
         dram_stall = 1;
@@ -1816,6 +1823,17 @@ module isonoe_rpf_tb;
         wait_host(1500);
         rsp_hold_low = 0;
         wait_responses(20000.0, "hits behind a full response path");
+
+        // Redirects and hits meet as the response path fills. Each round puts one more
+        // redirect ahead of six hits, which moves the first hit across the last free entries.
+        for (int redirects = 56; redirects < 72; redirects++) begin
+          rsp_hold_low = 1;
+          for (int i = 0; i < redirects; i++) host_read(local_page, i % 64);
+          for (int i = 0; i < 6; i++) host_read(page, (11 * i) % 64);
+          wait_host(400);
+          rsp_hold_low = 0;
+          wait_responses(5000.0, "redirects and hits behind a full response path");
+        end
         dram_stall = 0;
         wait_quiet(20000.0, "retire after the hits");
       end
