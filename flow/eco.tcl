@@ -238,13 +238,17 @@ if {$round != 4} {
     repair_timing -setup -setup_margin 20
     # Hold repair may stop at its buffer limit with endpoints left. That is
     # reported, not fatal, so that the routed database is still written.
-    if {"fast" in $corners && [catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
-        puts "Hold repair stopped: $message"
-    }
-
     # Hold buffers load the nets that they split, so slew is repaired again.
-    with_constant_inputs_free {
-        repair_design -slew_margin 20 -cap_margin 20
+    # Without a hold repair that second pass is left out: after a setup repair
+    # that cloned a gate it stopped on the clone's net, which the incremental
+    # global route had not yet routed (RSZ-0074, route-12-17 round 3).
+    if {"fast" in $corners} {
+        if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+            puts "Hold repair stopped: $message"
+        }
+        with_constant_inputs_free {
+            repair_design -slew_margin 20 -cap_margin 20
+        }
     }
 }
 set index 0
