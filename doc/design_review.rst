@@ -11,7 +11,7 @@ its first layouts, mended in the RTL and laid out again. Every fix is part of *I
 specification*. The last column names the Murphi runs of *Isonoe-RPF protocol
 models* (the passing runs and the variant that fails without the fix), the
 testbench runs (``+test=NAME``), the unit testbenches in ``tests/unit`` and
-the flow's checks. A clock tree check that is not written yet is marked so.
+the flow's checks.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +107,9 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - Budget of 20, 70, 170 and 90 ps, SLVT clock cells, a mux with one
        gating level, a double-width M7 trunk, north-band core sinks at the
        band's south edge, and a placed trunk at the floorplan stage.
-     - the skew and insertion report at the clock tree stage, not written
-       yet
+     - the skew and insertion report (``make check-clocks`` at the tree
+       stage, ``make check-clocks-final`` on the routed layout, every mode at
+       SS, TT and FF): ``clk_core`` 341 ps at SS in route-12-16
    * - R9
      - About 100 clock gates whose branches are not given to the tree builder
        miss the 80 ps skew, and the gated 512-bit fill register lands about
@@ -117,9 +118,10 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - serious
      - The tree builder builds everything below the trunk with every gated net
        listed. Registers that face a port use load enables.
-     - the skew and insertion report at the clock tree stage (skew and port
-       register spread), not written yet, then sign-off's clock checks after
-       routing
+     - the skew and insertion report at the tree stage and on the routed
+       layout (``clk_core`` skew 65 ps at SS in route-12-16), and sign-off's
+       clocks check (port registers near their mean), which passes in
+       route-12-16
    * - R10
      - The host reset synchronizer beside the keep-out sees about 50 ps of
        insertion against about 330 ps in the north band. Balancing it needs
@@ -128,8 +130,9 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - moderate
      - Each reset synchronizer is placed with its domain's sinks, the host's in
        the north band.
-     - the skew and insertion report at the clock tree stage, over every
-       ``clk_host`` sink, not written yet
+     - the skew and insertion report over every ``clk_host`` sink, at the
+       tree stage and on the routed layout: 58 ps of skew at SS in
+       route-12-16
    * - R11
      - After the switch the core resumes at once on the new clock, while the
        transport and the DRAM controller still run on the old one. Gets, fills
@@ -194,9 +197,9 @@ the flow's checks. A clock tree check that is not written yet is marked so.
      - Macro clock pins are placed about 20 ps ahead of the mean register
        arrival. Hold cells and channels are sized from that arrival, and setup
        into the macros is checked with the same offset.
-     - the skew and insertion report at the clock tree stage (macro arrival
-       against the register mean), not written yet, then sign-off hold at FF
-       after routing
+     - the skew and insertion report (macro clock pins 276 to
+       329 ps against a mean of 310 ps at SS in route-12-16), and
+       sign-off hold at FF after routing (+4.4 ps in route-12-16)
    * - R17
      - The host reset reaches ``clk_core`` through two synchronizers, one for
        the full reset detection and one for the host flush. A metastable

@@ -12,7 +12,7 @@ flow driven by make.
 
 <img src="runs/final_12slots.png" alt="routed layout, 12 slots" width="300">
 
-Routed and filled layout of run route-12-14 (commit 51dc68b), drawn from its DEF
+Routed and filled layout of run route-12-16 (commit ff7ebcb), drawn from its DEF
 by `flow/layout_image.py`: the six staging macros in two columns at the
 south flanking the hub, the page table in the middle band, the eight
 response crossing macros in the north band, the M8 and M9 supply straps over
@@ -21,119 +21,125 @@ everything, and the keep-out at the middle of the south edge.
 ## Where the block stands
 
 **It is not signed off, and release 1.2 (commit ac97bf2, run route-12-13)
-is still the last declared release.** Release 1.3 needs a `make signoff`
-from an empty build folder at its commit that passes the signoff command,
-and none has yet.
+is still the last declared release.** Its RTL has since been repaired, so
+a release needs a new `make signoff` from an empty build folder that
+passes the signoff command.
 
-`make signoff` from an empty build folder at commit 51dc68b (run
-route-12-14, a fresh clone beside the working checkout, 2 hours 4 minutes
-with `make -j3` and `NUM_THREADS=12`) met the `clk_core` targets for the
-first time: 337 ps of insertion and 60 ps of skew at SS in 400g (335 ps in
-200g, 338 ps in shift; TT 275 and 52 ps, FF 243 and 48 ps), against
-359 ps and 73 ps in release 1.2 (`runs/cts-12.rst`, attempt e). The signoff
-command then failed one check: one register clock pin,
-`response.rsp_data[17]`, had 71.4 ps of slew at TT against 60 ps, 68 um
-from its leaf buffer (SIGNOFF FAIL, 27 passed, clocks failed). Commit
-b46389b gives such a pin a buffer of its own beside it in the clock slew
-stage. Run route-12-15 ran that stage and the final files at b46389b on
-route-12-14's ECO database, and the signoff command's clocks, slack,
-electrical and routing checks on the result: all four pass (clock pins 0
-of 11,256 over 60 ps at TT, setup +14.5 ps, hold +8.8 ps). That is a
-partial run on a reused database, so it is no sign-off.
+Commit ff7ebcb mends two defects found in the frozen RTL (rows R19 and R20
+of `doc/design_review.rst`). A freed entry of the held queue kept its row
+of the age matrix, so a new operation that reused the entry while its
+page's older entry was being replayed was taken for an older one, and the
+two entries held each other back for good. And the host request and snoop
+ports stayed open for two `clk_host` edges after the core reset had taken
+effect, so transfers taken there were lost. The core reset is now entered
+in step with the host side (`rpf_core_reset`): the ports close at the
+third `clk_host` edge after `rst_core_n` falls, and the core enters reset
+only after that (*Isonoe-RPF interfaces*, Resets). The bench runs
+`held_reuse` and `core_reset_ports` fail on the old RTL and pass on the new
+one, and the whole bench passes at 12, 16 and 20 slots.
+
+`make signoff` from an empty build folder at ff7ebcb (run route-12-16,
+2 hours 44 minutes beside other jobs) gave SIGNOFF FAIL on two checks:
+setup at SS in 400g, -19.0 ps on `ret_ready` to `retire.ret_data`, and
+the slew of one pin, 345.6 ps against 320 on a detoured route. Every other
+check of the signoff command passed, the clock trees among them. Commits
+db63971, 5072f9e and 08d01d2 add two ECO rounds for these (cells of a
+failing path moved off its detour, then a repair, and a buffer halfway
+along any routed wire over the slew limit); tried on route-12-16's
+databases, they gave +2.9 ps of setup and no slew violation. Their run from
+an empty build folder, route-12-17, stopped in the third ECO round on a
+repair error that 08d01d2 mends (`runs/route-12-full.rst`), and has not
+finished.
 
 The routed mode-switch run still fails its pulse check: every steady high
-phase of `clk_fast` at the mux output is 554.6 ps at SS and 554.3 ps at FF,
-against 555.5 ps. Every other own script passes on route-12-14, and each
+phase of `clk_fast` at the mux output is 554.8 ps at SS and 554.4 ps at FF,
+against 555.5 ps. Every other own script passes on route-12-16, and each
 bad input is rejected.
-
-Since release 1.2 the tree below the mux places every H-tree root and node
-at the centre of its sinks, takes out the tree builder's root buffer behind
-each register tap, gives `scan_clk` the same pin buffer as `clk_fast`, and
-trims on the first route 17 ps under the limit. Each mode and corner now has
-a setup and a hold Liberty model (`doc/integration.rst`), checked against
-the block at every output. The signoff command runs beside the own checks
-in `make signoff`.
 
 ## Targets and results
 
-Figures are from run route-12-14 at commit 51dc68b, unless a row names another
-run. Timing rests on the kit's typical-only fakeram and fakeregfile views
-(derated 10%), so every timing figure is an estimate.
+Figures are from run route-12-16 at commit ff7ebcb (the repaired RTL, before
+the fourth and fifth ECO rounds), unless a row names another run. Timing
+rests on the kit's typical-only fakeram and fakeregfile views (derated 10%),
+so every timing figure is an estimate.
 
 | Target (the specification's) | Limit | Result | Status |
 |---|---|---|---|
 | Fill lines per 1,000 core cycles | at least 995 | 999 | met (bench) |
 | Retire lines per 1,000 core cycles | at least 995 | 1000 | met (bench) |
 | Miss to get, first miss on an idle block | at most 7 cycles | 7 | met (bench) |
-| Bench on RTL and on both netlists | 12 runs pass | 12 of 12 runs (19 of 19 items); gate simulation 24 of 24 | met |
-| Coverage and mutants | 90% lines and branches; signoff's mutant bars | lines 99.8%, branches 99.3%, mutants 90% (27 of 30) | met |
-| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | worst +14.6 ps (SS) | met |
-| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | worst +8.8 ps (FF) | met |
-| Slew, capacitance, fanout | Liberty and SDC | 0 pins over; worst slew 285 ps against 320 (SS) | met |
-| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 60 ps, 337 ps (extracted, 400g; 200g 335 ps, shift 338 ps); TT 52 and 275, FF 48 and 243 | met |
-| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 67 ps, 295 ps; FF 47 and 206 | met |
-| Clock-pin slew at TT (signoff's clocks check) | 60 ps | 71.4 ps at one pin of 11,256 in route-12-14; 0 pins over in route-12-15 (clock slew stage of b46389b on route-12-14's ECO database) | not met in route-12-14, met in route-12-15 |
-| Static IR drop | 3% per rail | 1.66% VDD, 1.63% VSS | met |
+| Bench on RTL and on both netlists | every run passes | 12 runs of 14 tests (19 of 19 items); gate simulation 24 of 24 | met |
+| Coverage and mutants | 90% lines and branches; signoff's mutant bars | lines 99.8%, branches 99.3%, mutants 93% (28 of 30) and 90% in control (18 of 20); 19 of 20 in control with the bench of e3f33a6 | met |
+| Setup, 400g, 200g and shift at SS, TT and FF, routed | slack >= 0 | -19.0 ps at SS in 400g, 44 endpoints (`ret_ready` to `retire.ret_data`); 200g +33.4 ps, shift +371 ps | not met |
+| Hold, 3 modes, SS, TT and FF, routed | slack >= 0 | worst +4.4 ps (FF) | met |
+| Slew, capacitance, fanout | Liberty and SDC | one pin over, `place5566/A` 345.6 ps against 320 (SS) | not met |
+| `clk_core` skew and insertion from the pin at SS | 80 ps, 350 ps | 65 ps, 341 ps (extracted, 400g; 200g 339 ps, shift 343 ps); TT 52 and 275, FF 47 and 241 | met |
+| `clk_host` skew and insertion at SS | 80 ps, 350 ps | 58 ps, 306 ps; FF 38 and 212 | met |
+| Clock-pin slew at TT (signoff's clocks check) | 60 ps | 0 pins over | met |
+| Static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS | met |
 | Signal routing | M1 to M7 | no signal above M7, 0 global-route overflow | met |
 | Detailed routing | no marker | 0 | met |
 | DRC, LVS, equivalence, crossings | signoff | pass | met |
-| Outline | 1.4:1 | 207.14 x 290.25 um | met |
-| Starting utilization | 53% | 53%, 57.1% at the end (cells, taps and macros) | met |
+| Outline | 1.4:1 | 207.04 x 289.98 um | met |
+| Starting utilization | 53% | 53%, 57.0% at the end (cells, taps and macros) | met |
 | Keep-out 30 x 30 um, south middle | no cells, no M1 to M5 | 0 cells, 0 shapes | met |
-| Scan chains | at most 2,000 flops | 5 x 1,844 core, 2 x 910 host, 1 x 212 ring, all shifted on the final netlist | met (own check) |
+| Scan chains | at most 2,000 flops | 5 x 1,845 or fewer core, 2 x 912 or fewer host, 1 x 212 ring, all shifted on the final netlist | met (own check) |
 | SLVT share | at most 35% of cells | 6.9% of cells | met (own check) |
 | Four-state reset simulation | no control output unknown | passes, three runs | met (own check) |
-| Mode-switch simulation, RTL | no phase < 555.5 ps, no lost or duplicated line | shortest phase 555.5 ps in 28 switches, 14,599 fills and 14,042 retire lines accounted | met (own check) |
-| Mode-switch simulation, routed netlist with SDF on the mux path, SS and FF | as on the RTL | lines: 3,979 fills and 3,431 retire lines, none lost or duplicated. Pulses: steady high phases of `clk_fast` 554.6 ps (SS) and 554.3 ps (FF); no phase after the first reset shorter than these | lines met, pulses not met (own check) |
-| Setup and hold Liberty models against the block's own timing | within 1% | setup models 0.77%, hold models 0.56% (12 inputs and all 1,247 clocked outputs, 3 modes, SS and FF) | met (own check) |
-| Placed cells | about 50,000 | 52,041 placed, 60,517 at the end (macros not counted) | planned size; hold buffers on top |
-| Power at TT, workload | reported | 149.7 mW | reported |
+| Mode-switch simulation, RTL | no phase < 555.5 ps, no lost or duplicated line | shortest phase 555.5 ps in 28 switches, 14,663 fills and 14,106 retire lines accounted | met (own check) |
+| Mode-switch simulation, routed netlist with SDF on the mux path, SS and FF | as on the RTL | lines: 3,979 fills and 3,431 retire lines, none lost or duplicated. Pulses: steady high phases of `clk_fast` 554.8 ps (SS) and 554.4 ps (FF); no phase after the first reset shorter than these | lines met, pulses not met (own check) |
+| Setup and hold Liberty models against the block's own timing | within 1% | setup models 0.79%, hold models 0.58% (12 inputs and all 1,247 clocked outputs, 3 modes, SS and FF) | met (own check) |
+| Placed cells | about 50,000 | 51,498 placed, 58,974 at the end (macros not counted) | planned size; hold buffers on top |
+| Power at TT, workload | reported | 149.3 mW | reported |
 
 The block is one flat level, so there is no hierarchy whose flat timing
 needs its own check.
 
 ## RTL freeze
 
-The RTL is frozen at commit de9734a, the last commit that changed `rtl/`.
-From there on an RTL change needs a reason from a report, a review or a
-failing test. The frozen netlist at 53% starting utilization gives a die of
-207.144 x 290.25 um (60,123.5 um2) and a core of 204.984 x 288.09 um. Since
-the freeze, synthesis maps the clock mux onto NAND2 gates and a NAND3
+The RTL was frozen at commit de9734a. Commit ff7ebcb changed it after the
+freeze to mend the two defects above (design review R19 and R20), and the
+layout is built again from that RTL, with the whole bench passing at 12,
+16 and 20 slots. The netlist at 53% starting utilization gives a die of
+207.036 x 289.98 um and a core of 204.876 x 287.82 um. Since the freeze,
+synthesis maps the clock mux onto NAND2 gates and a NAND3
 (`runs/mode-switch-routed.rst`), which the RTL does not see.
 
 ## What is closed and what is open
 
 Closed: the interface and specification, the design review table, the two
 Murphi models (`make model`, outside CI), the RTL with its reference model,
-its twelve-run bench and the reset tests, the constraints of the three
-modes, the flow from synthesis through placement, clock trees, a clock
-trim between two routes, a scripted three-round ECO with a clock slew stage
-after it, the final files, the GDS and the hand-off views with a setup and
-a hold Liberty model for each mode and corner (`make views`, described in
-`doc/integration.rst`), and the project's own checks (scan shift,
-four-state reset, mode switch on the RTL and on the routed netlist, SLVT
-share, clock skew and insertion, floorplan and routed layout, Liberty
-models against the block by kind), each seen to fail on a bad input (`make
-own-checks-bad`). In route-12-14 setup and hold close in every mode at SS,
-TT and FF in the signoff command, the static drop is 1.66% on VDD and 1.63%
-on VSS, the layout has no routing or DRC marker, and the `clk_core` and
-`clk_host` trees meet their insertion and skew targets at every corner
-(attempt e, after four attempts that missed).
+its bench of fourteen tests in twelve runs and the reset tests, the
+constraints of the three modes, the flow from synthesis through placement,
+clock trees, a clock trim between two routes, a scripted ECO of up to five
+rounds with a clock slew stage after it, the final files, the GDS and the
+hand-off views with a setup and a hold Liberty model for each mode and
+corner (`make views`, described in `doc/integration.rst`), and the
+project's own checks (scan shift, four-state reset, mode switch on the RTL
+and on the routed netlist, SLVT share, clock skew and insertion, floorplan
+and routed layout, Liberty models against the block by kind), each seen to
+fail on a bad input (`make own-checks-bad`). In route-12-16 hold closes in
+every mode at SS, TT and FF in the signoff command, the static drop is
+1.44% on VDD and 1.71% on VSS, the layout has no routing or DRC marker, and
+the `clk_core` and `clk_host` trees meet their insertion and skew targets
+at every corner.
 
 Open:
 
-- Release 1.3: a `make signoff` from an empty build folder at b46389b or
-  later, which carries the clock slew stage's fix, has not been run. Its
-  stages up to the ECO have the same inputs as route-12-14's.
+- Setup at SS in 400g (-19.0 ps) and one slew pin (345.6 ps) in
+  route-12-16, and a `make signoff` from an empty build folder at 08d01d2
+  or later, which carries the fourth and fifth ECO rounds and the mend of
+  the third round's repair error. Run route-12-17 at that commit was still
+  running from its ECO stage when these figures were written.
 - The pulse check of the routed mode-switch run (in `signoff/pending`):
-  every steady high phase of `clk_fast` at the mux output is 0.9 ps (SS)
-  and 1.2 ps (FF) short of 555.5 ps, from the remaining difference between
+  every steady high phase of `clk_fast` at the mux output is 0.7 ps (SS)
+  and 1.1 ps (FF) short of 555.5 ps, from the remaining difference between
   the rising and falling delays of the mux path. No phase at a switch is
   shorter than the steady ones. Any such difference leaves one phase under
   the source's half period, and no choice of the kit's cell sizes for the
   mux path brought it under 0.5 ps at both corners.
 - Two bench items in `signoff/pending` (a ring reset shorter than
-  specified, and one mutant draw).
+  specified, and the seed-2 mutant draw, 24 of 30).
 - The register taps of `clk_core` drive their trees without the spaced
   routing rule of the H-tree, because with it the global route detoured
   (`runs/cts-12.rst`). The three west margin taps are the most crowded;
@@ -175,10 +181,14 @@ and the floorplan check on the routed layout (`make check-clocks-final`,
 own-checks`, `make own-checks-bad`), the signoff command running beside
 the own checks. From an empty build folder it took 2 hours 4 minutes with
 `make -j3 signoff NUM_THREADS=12` and nothing else on the machine's 15
-cores (route-12-14): 13 minutes to the clock trees, 25 and 23 for the
-two routes, 14 for the ECO, 12 for the clock slew stage and 35 for the
-final files, the views, the signoff command and the own checks. A run at another thread
-count routes differently, so it does not repeat a run exactly. Stage targets: `make synth
+cores (route-12-14, three ECO rounds): 13 minutes to the clock trees, 25
+and 23 for the two routes, 14 for the ECO, 12 for the clock slew stage and
+35 for the final files, the views, the signoff command and the own checks.
+The fourth and fifth ECO rounds add about 30 minutes when they run. A run
+at another thread count routes differently, so it does not repeat a run
+exactly. Even at twelve threads, route-12-16 and route-12-17 placed two of
+51,498 cells with another mirroring, so the stages after placement differ
+between them. Stage targets: `make synth
 floorplan place cts-tree cts route eco final gds views` (`route` runs the first route, the clock trim and the final route), with `make
 check-floorplan`, `make check-tree`, `make check-clocks`, `make report-hold`
 and `make report-modes` to judge a stage. Also `make model` (rumur), `make
