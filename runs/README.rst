@@ -462,6 +462,17 @@ stay empty until the flow routes.
      - 0
      - not read
      - not read
+   * - `route-12-17 <route-12-full.rst>`_
+     - db63971 to e3f33a6, make signoff from an empty build folder
+     - 12
+     - first route, clock trim, final route, ECO rounds 1 and 2; stopped in round 3 (RSZ-0074), started again at 08d01d2 from the ECO stage
+     - -3.1 (flow, before round 3)
+     -
+     - +21.6 (SS, flow)
+     - 0
+     - 0
+     - not read
+     - not read
    * - `route-12-16 <route-12-full.rst>`_
      - ff7ebcb, make signoff from an empty build folder
      - 12

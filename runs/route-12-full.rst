@@ -700,3 +700,35 @@ route-12-17, not here::
     routed: slow setup +8.1 ps (400g), hold at FF +4.4 ps
     slew step and fifth round again on that database: 1 load pin, place5566/A at 345.6 ps, buffer at (49.0, 94.0)
     routed: slow setup +2.9 ps, hold 22.8 ps; fast setup 186.1 ps, hold 4.4 ps; no slew or capacitance violation
+
+route-12-17: the fourth and fifth ECO rounds from an empty build folder
+=======================================================================
+
+``make -j3 signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record
+RUN_NAME=route-12-17`` started at 12:02 in a fresh clone at db63971 with an
+empty build folder. Its checkout was moved to 5072f9e (the fifth round's
+slew step) and to e3f33a6 (bench and documents only) before its ECO stage
+began. Its synthesis and floorplan wrote the same files as route-12-16's,
+but its placement mirrored two cells differently (``_52902_`` and one
+response header flop), so everything after placement differs a little::
+
+    first route: slow setup -156.7 ps, hold 5.3 ps; fast setup -12.4 ps, hold -14.5 ps
+    clk_core before the trim: 9241 sinks, 277.7 to 351.7 ps at SS
+    final route: slow setup -143.4 ps, hold -10.4 ps; fast setup -5.0 ps, hold -8.9 ps
+    round 1, before: slow setup -133.5 ps; after repair, estimated: slow setup 11.2 ps
+    round 2, before: slow setup -20.8 ps; after repair, estimated: slow setup 22.1 ps
+    round 3, before: slow setup -3.1 ps, hold 21.6 ps
+
+The third round stopped the flow in its second ``repair_design``::
+
+    [INFO RSZ-0049] Cloned 1 instances.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_55849_/Y' and net '_25070_' at grid (124545, 93195): found route to 1 pins, expected 3
+    Error: eco.tcl, 249 RSZ-0074
+
+The setup repair had cloned a gate, and the slew repair that follows it
+asked the incremental global route for a net that it had not routed yet.
+That second slew repair exists for the hold buffers, and the third to
+fifth rounds repair no hold, so commit 08d01d2 runs it only after a hold
+repair. make removed the ECO database of the failed recipe, so ``make
+signoff`` was started again at 08d01d2 in the same build folder at 14:13,
+and ran the ECO stage from its first round.
