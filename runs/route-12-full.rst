@@ -732,3 +732,23 @@ fifth rounds repair no hold, so commit 08d01d2 runs it only after a hold
 repair. make removed the ECO database of the failed recipe, so ``make
 signoff`` was started again at 08d01d2 in the same build folder at 14:13,
 and ran the ECO stage from its first round.
+
+From the ECO stage at 08d01d2 the rounds repeated the first attempt's
+figures exactly up to the third, which now finished::
+
+    round 3, before: slow setup -3.1 ps, hold 21.6 ps; cells new or resized: 18, nets routed again: 57
+    round 4, before: slow setup -15.2 ps, hold 21.6 ps; cells new or resized: 0, moved: 95, nets routed again: 266
+    round 5, before: slow setup -149.6 ps, hold 21.6 ps; cells new or resized: 18, nets routed again: 31
+    clock buffers resized: 1, pins given a buffer: 0, pins over 55.0 ps left: 0
+    final: slow setup 0.3 ps, hold 21.3 ps; fast setup 174.3 ps, hold 4.7 ps
+
+The fourth round made the worst path much worse before the fifth mended
+it. It moved 95 cells, among them the INVx1 and AO21x1 of the low-half
+retire enable, next to the west margin, where they then drove their side
+loads in the hub over a long wire (14.8 and 18.9 fF, 194 and 246 ps of
+slew), and ``ret_ready`` to ``retire.ret_data[27]`` read -149.5 ps. The
+move's rule checks that no other connection under 50 ps of slack gets
+longer, but not the load that a longer output net puts on the moved cell
+itself, which slows the path through it. The fifth round sized those cells
+up and left +0.5 ps after its route. The rule needs that load in its test,
+and that is not done.
