@@ -10,14 +10,13 @@ either side of a 30 x 30 um keep-out at the middle of that edge. Signals
 inside the block use M1 to M7, and the supply pins are straps on M9. Ports,
 registers and behaviour are specified in *Isonoe-RPF interfaces*.
 
-These notes describe the block with the RTL of commit ff7ebcb, with figures
-from run route-12-16 (that commit, from an empty build folder) unless
-stated. That run is not signed off: setup at SS in 400g misses by 19.0 ps
-and one pin's slew by 25.6 ps, and the routed mode-switch run misses its
-pulse limit by about a picosecond (see the README). Release 1.2 (commit
-ac97bf2, run route-12-13) is the last declared release, with the RTL before
-that commit and one Liberty model for each mode and corner in place of the
-setup and hold models below.
+These notes describe release 1.3, commit 08d01d2, with figures from its
+run route-12-17 (SIGNOFF PASS) unless stated. Its routed mode-switch run
+misses the pulse limit by about a picosecond, as in every release (see the
+README). Release 1.2 (commit ac97bf2, run route-12-13) had the RTL before
+commit ff7ebcb, whose core reset and held queue differ, and one Liberty
+model for each mode and corner in place of the setup and hold models
+below.
 
 Placement
 =========
@@ -74,10 +73,10 @@ DRAM controller must run on the same PLL output as the block in each mode.
 
 The top balances its own clock tree against the block's insertion, measured
 from the block's clock pin to its registers and macro clock pins on the
-routed layout (``make check-clocks-final``, run route-12-16). The mean is the
+routed layout (``make check-clocks-final``, run route-12-17). The mean is the
 arrival that the port budgets count from. Both trees meet their budgets of
-350 ps of insertion and 80 ps of skew at every corner (``clk_core`` 341 ps
-and 65 ps at SS in 400g).
+350 ps of insertion and 80 ps of skew at every corner (``clk_core`` 342 ps
+and 64 ps at SS in 400g).
 
 .. list-table::
    :header-rows: 1
@@ -89,28 +88,28 @@ and 65 ps at SS in 400g).
      - FF mean / latest (ps)
    * - 400g
      - ``clk_fast``
-     - 310 / 341
-     - 247 / 275
-     - 215 / 241
+     - 311 / 342
+     - 248 / 276
+     - 216 / 242
    * - 200g
      - ``clk_slow``
-     - 308 / 339
-     - 246 / 273
-     - 214 / 240
+     - 309 / 340
+     - 247 / 274
+     - 214 / 241
    * - shift
      - ``scan_clk``
-     - 312 / 343
-     - 249 / 276
-     - 216 / 242
+     - 312 / 344
+     - 250 / 277
+     - 217 / 243
    * - every mode
      - ``clk_host``
      - 284 / 306
      - 227 / 244
-     - 198 / 212
+     - 198 / 211
    * - every mode
      - ``clk_ring``
-     - 125 / 138
-     - 96 / 108
+     - 125 / 137
+     - 96 / 107
      - 81 / 91
 
 In shift the report frees the clock gates' scan enable, as the Liberty
@@ -324,7 +323,7 @@ The supply pins are ``VDD`` and ``VSS``, 20 straps each on M9, 1.6 um wide,
 running the full height of the block 10.8 um apart, with ``VSS`` 3.2 um west
 of each ``VDD``. The NIC's grid must reach every strap. The block's own
 static drop, fed at those straps, uses 1.44% on ``VDD`` and 1.71% on ``VSS``
-of the specification's 3% per rail (run route-12-16). The drops of the two
+of the specification's 3% per rail (run route-12-17). The drops of the two
 levels add, so the NIC's grid up to the straps has 1.56% on ``VDD`` and 1.29%
 on ``VSS`` left.
 
@@ -334,7 +333,7 @@ Pin order of the wide ports
 The three 512-bit buses are placed in bit order by the floorplan, on the
 kit's tracks, 0.288 um apart. The order of every bit, with its edge, layer
 and position, is in ``doc/pin_order.csv``, written by ``flow/pin_order.tcl``
-from the final database of run route-12-16 (``make pin-order`` writes it
+from the final database of run route-12-17 (``make pin-order`` writes it
 again). Positions are the centres of the pins in R0, from the lower left
 corner of the block.
 
@@ -483,7 +482,7 @@ What was not checked
   block and its models rests on them with a 10% derate and is an estimate.
 * The setup and hold models were compared with the block's own timing at 12
   inputs and at every output in each mode at SS and FF
-  (``tests/liberty_check.sh``, run route-12-16). The setup models agree
+  (``tests/liberty_check.sh``, run route-12-17). The setup models agree
   within 0.79% and the hold models within 0.58%, both at
   ``ring_out_data[15]`` at FF. The other inputs and the TT models were not
   compared.
@@ -495,5 +494,5 @@ What was not checked
 * The mode-switch simulation on the routed netlist carries SDF delays on
   the clock mux path only, and the rest of the netlist runs at zero delay.
   Its pulse check fails on the steady high phases of ``clk_fast``, which the
-  mux path leaves 0.7 ps (SS) and 1.1 ps (FF) short of 555.5 ps (run route-12-16)
+  mux path leaves 0.7 ps (SS) and 1.1 ps (FF) short of 555.5 ps (run route-12-17)
   (``runs/mode-switch-routed.rst``).

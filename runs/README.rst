@@ -463,16 +463,16 @@ stay empty until the flow routes.
      - not read
      - not read
    * - `route-12-17 <route-12-full.rst>`_
-     - db63971 to e3f33a6, make signoff from an empty build folder
+     - db63971 to 08d01d2, make signoff from an empty build folder; ECO stage and later run again at 08d01d2 after RSZ-0074 in round 3
      - 12
-     - first route, clock trim, final route, ECO rounds 1 and 2; stopped in round 3 (RSZ-0074), started again at 08d01d2 from the ECO stage
-     - -3.1 (flow, before round 3)
-     -
-     - +21.6 (SS, flow)
+     - first route, clock trim, final route, five ECO rounds, clock slew ECO, final, GDS, views, signoff (SIGNOFF PASS); clk_core 342 ps, 64 ps at SS
+     - +0.2 (signoff)
+     - 0
+     - +4.7 (FF, signoff)
      - 0
      - 0
-     - not read
-     - not read
+     - 58,933
+     - 33,628 (design area)
    * - `route-12-16 <route-12-full.rst>`_
      - ff7ebcb, make signoff from an empty build folder
      - 12

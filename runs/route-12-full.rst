@@ -752,3 +752,20 @@ longer, but not the load that a longer output net puts on the moved cell
 itself, which slows the path through it. The fifth round sized those cells
 up and left +0.5 ps after its route. The rule needs that load in its test,
 and that is not done.
+
+The signoff command passed every check::
+
+    PASS  slack        54 of 54 items passed, 276 s
+    PASS  electrical   19 of 19 items passed, 272 s
+    PASS  clocks       (0 of 11262 clock pins over 60 ps at TT, worst 40.6 ps)
+    figures: ... setup_slack_ns=0.000221 hold_slack_ns=0.004713 ... power_mw=149.33
+    SIGNOFF PASS isonoe_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock trees pass in every mode and corner (``clk_core`` 342 and 64 ps
+at SS in 400g), the drop is 1.44% on VDD and 1.71% on VSS, and the worst
+signal slew is 292.5 ps. Of the own checks only the routed pulse check
+fails (554.8 ps at SS, 554.4 ps at FF), and every bad input is caught.
+Release 1.3 is declared on this run at 08d01d2. It is not an uninterrupted
+run from an empty build folder at that commit: the checkout moved during
+the run, and the ECO stage and all after it ran a second time at 08d01d2
+in the same folder, from 14:13 to the end of the signoff command at 16:03.
