@@ -757,8 +757,8 @@ The signoff command passed every check::
 
     PASS  slack        54 of 54 items passed, 276 s
     PASS  electrical   19 of 19 items passed, 272 s
-    PASS  clocks       (0 of 11262 clock pins over 60 ps at TT, worst 40.6 ps)
-    figures: ... setup_slack_ns=0.000221 hold_slack_ns=0.004713 ... power_mw=149.33
+    PASS  clocks       33 of 33 items passed, 1358 s
+    figures: synth_cells=49056 power_mw=149.33 setup_slack_ns=0.000221 hold_slack_ns=0.004713
     SIGNOFF PASS isonoe_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The clock trees pass in every mode and corner (``clk_core`` 342 and 64 ps
