@@ -473,6 +473,17 @@ stay empty until the flow routes.
      - 0
      - 58,933
      - 33,628 (design area)
+   * - `eco-12-16t <route-12-full.rst>`_
+     - db63971 and 5072f9e, ECO rounds 4 and 5 run by hand on route-12-16's third-round database, outside make
+     - 12
+     - round 4 (24 cells moved), round 5, round 5 again with the routed slew step; not a release run
+     - +2.9 (flow's timing, extracted)
+     - 0
+     - +4.4 (FF, flow)
+     - 0
+     - 0
+     - not read
+     - not read
    * - `route-12-16 <route-12-full.rst>`_
      - ff7ebcb, make signoff from an empty build folder
      - 12
