@@ -59,6 +59,7 @@ module isonoe_rpf #(
   logic fast_on_core;
   logic slow_on_core;
   logic core_rst;
+  logic core_rst_next;
   logic core_rst_host_block;
   logic host_rst;
   logic ring_rst;
@@ -77,11 +78,12 @@ module isonoe_rpf #(
   );
 
   rpf_core_reset core_reset_sync (
-    .clk_core  (clk_core),
-    .clk_host  (clk_host),
-    .rst_n_pin (rst_core_n),
-    .core_rst  (core_rst),
-    .host_block(core_rst_host_block)
+    .clk_core     (clk_core),
+    .clk_host     (clk_host),
+    .rst_n_pin    (rst_core_n),
+    .core_rst     (core_rst),
+    .core_rst_next(core_rst_next),
+    .host_block   (core_rst_host_block)
   );
 
   rpf_reset_sync host_reset_sync (.clk(clk_host), .rst_n_pin(rst_host_n), .rst(host_rst));
@@ -479,6 +481,7 @@ module isonoe_rpf #(
   rpf_sequencer #(.SLOTS(SLOTS)) sequencer (
     .clk            (clk_core),
     .rst            (core_rst),
+    .rst_next       (core_rst_next),
     .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
@@ -512,6 +515,7 @@ module isonoe_rpf #(
   rpf_staging #(.SLOTS(SLOTS)) staging (
     .clk             (clk_core),
     .rst             (core_rst),
+    .rst_next        (core_rst_next),
     .flush           (host_flush),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
@@ -549,6 +553,7 @@ module isonoe_rpf #(
   rpf_retire #(.SLOTS(SLOTS)) retire (
     .clk         (clk_core),
     .rst         (core_rst),
+    .rst_next    (core_rst_next),
     .scan_en     (scan_en),
     .complete    (complete),
     .slot_page   (slot_page),

@@ -4,6 +4,7 @@ module rpf_core_reset (
   input  logic clk_host,
   input  logic rst_n_pin,
   output logic core_rst,
+  output logic core_rst_next,
   output logic host_block
 );
 
@@ -17,12 +18,10 @@ module rpf_core_reset (
   // The host side blocks its ports as soon as its own synchronizer passes the pin, and the
   // core enters reset only when that block has come back as the acknowledge. It leaves
   // reset when both have dropped, so a new reset always waits for a fresh acknowledge.
+  assign core_rst_next = core_rst ? (request | acknowledge) : (request & acknowledge);
+
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      core_rst <= request | acknowledge;
-    end else begin
-      core_rst <= request & acknowledge;
-    end
+    core_rst <= core_rst_next;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module rpf_retire #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   scan_en,
 
   // completed pages
@@ -304,15 +305,20 @@ module rpf_retire #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ret_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else begin
-      if (!ret_valid || leaving) begin
-        ret_valid <= skid_valid | r2_valid;
-        skid_valid <= skid_valid & r2_valid;
-      end else if (r2_valid) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (!ret_valid || leaving) begin
+      skid_valid <= skid_valid & r2_valid;
+    end else if (r2_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // Valid falls at the edge at which the core enters reset, so that no line is taken in reset
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
+      ret_valid <= 1'b0;
+    end else if (!ret_valid || leaving) begin
+      ret_valid <= skid_valid | r2_valid;
     end
   end
 

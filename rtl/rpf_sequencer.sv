@@ -7,6 +7,7 @@ module rpf_sequencer #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   scan_en,
 
   // allocation from the lookup
@@ -125,7 +126,9 @@ module rpf_sequencer #(
       chosen_page = chosen_page | (slot_page[s] & {40{chosen_onehot[s]}});
     end
   end
-  assign send = ~rst & ~get_stop & (credits != 6'd0) & (critical_any | regular_any);
+  // No get leaves in the cycle that ends with the core entering reset, so none is sent in reset
+  // and the kept credit count and sequence number stay exact.
+  assign send = ~rst & ~rst_next & ~get_stop & (credits != 6'd0) & (critical_any | regular_any);
 
   // Slot progress
   always_ff @(posedge clk) begin

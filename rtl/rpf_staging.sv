@@ -7,6 +7,7 @@ module rpf_staging #(
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_next,
   input  logic          flush,
 
   // fill port
@@ -129,11 +130,18 @@ module rpf_staging #(
   // they need neither a load enable nor a clock gate.
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_ready <= 1'b0;
       f0_valid <= 1'b0;
     end else begin
-      fill_ready <= ~ports_quiet;
       f0_valid <= fill_valid & fill_ready;
+    end
+  end
+
+  // Ready falls at the edge at which the core enters reset, so that no fill is taken in reset
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= ~ports_quiet;
     end
   end
 

@@ -39,11 +39,12 @@ module rpf_host_if_tb;
 
   rpf_reset_sync host_reset_sync (.clk(clk_host), .rst_n_pin(host_rst_n), .rst(host_rst));
   rpf_core_reset core_reset_sync (
-    .clk_core  (clk_core),
-    .clk_host  (clk_host),
-    .rst_n_pin (core_rst_n),
-    .core_rst  (core_rst),
-    .host_block(core_block)
+    .clk_core     (clk_core),
+    .clk_host     (clk_host),
+    .rst_n_pin    (core_rst_n),
+    .core_rst     (core_rst),
+    .core_rst_next(),
+    .host_block   (core_block)
   );
 
   rpf_host_if dut (.*);
