@@ -89,7 +89,7 @@
       "+test=set_conflict",
       "+test=slot_reuse",
       "+test=order,held_reuse",
-      "+test=core_reset,core_reset_ports",
+      "+test=core_reset,core_reset_ports,core_reset_transport",
       "+test=host_reset",
       "+test=ring_reset",
       "+test=resets_together",

@@ -19,6 +19,16 @@ module isonoe_rpf_tb;
   localparam int HOST_READY_CYCLES_MAX = 100;
   localparam int CORE_RESET_PORT_ROUNDS = 40;
 
+  // The core enters reset at the third clk_core edge after the host side's third clk_host edge from
+  // the fall. It leaves at the later of the fourth clk_core edge after the rise and the third after
+  // the host side's third edge from the rise.
+  localparam int CORE_RESET_HOST_EDGES = 3;
+  localparam int CORE_RESET_CORE_EDGES = 3;
+  localparam int CORE_RESET_EXIT_CORE_EDGES = 4;
+  localparam int FILL_READY_RISE_CYCLES_MAX = 8;
+  localparam int CORE_RESET_TRANSPORT_ROUNDS = 64;
+  localparam int CORE_RESET_TRANSPORT_BACKLOG = 24;
+
   // Arrival of a new operation against the transfer of its page's last retire line, in host cycles
   localparam int HELD_REUSE_LEAD_FIRST = -3;
   localparam int HELD_REUSE_LEAD_LAST = 9;
@@ -215,6 +225,28 @@ module isonoe_rpf_tb;
   bit retire_watch;
   logic [39:0] retire_started[$];
   logic [39:0] retire_finished[$];
+
+  // core ports around a core reset
+  typedef struct {
+    realtime t;
+    bit fill_valid;
+    bit fill_ready;
+    bit get_valid;
+    bit gets_pending;
+    bit ret_valid;
+    bit ret_ready;
+  } core_port_sample_t;
+
+  typedef struct {
+    bit fill_offered;
+    bit gets_pending;
+    bit retire_offered;
+    realtime fill_last_ns;
+    realtime get_last_ns;
+    realtime retire_last_ns;
+    realtime ready_ns;
+    realtime entry_phase_ns;
+  } core_reset_round_t;
 
   // host
   typedef struct {
@@ -2307,6 +2339,278 @@ module isonoe_rpf_tb;
       check_registers("end of core_reset_ports");
     endtask
 
+    // Core ports across a core reset
+
+    function realtime edge_after(realtime edges[$], realtime after, int count, bit tie_counts);
+      int seen;
+      seen = 0;
+      foreach (edges[i])
+        if (edges[i] > after || (tie_counts && edges[i] == after)) begin
+          seen++;
+          if (seen == count) return edges[i];
+        end
+      return -1.0;
+    endfunction
+
+    function bit gets_to_send();
+      if (model.credits <= 0) return 0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (model.slot_owner[slot] != null && model.slot_owner[slot].gets < LINES) return 1;
+      return 0;
+    endfunction
+
+    // An edge on the same picosecond as a change of rst_core_n may be seen either way by the RTL, so
+    // each rule takes it the way that cannot fail a correct core: before the fall, after the rise for
+    // the end of the quiet window and before the rise for the fill_ready deadline.
+    task watch_core_reset_transport(string mode_name, output core_reset_round_t result);
+      realtime fall_time;
+      realtime rise_time;
+      realtime host_edges[$];
+      realtime core_edges[$];
+      core_port_sample_t samples[$];
+      bit done;
+      realtime host_third;
+      realtime entry_edge;
+      realtime exit_edge;
+      realtime ready_deadline;
+      int first_index;
+      int edge_index;
+      bit ready_seen;
+      result.fill_offered = 0;
+      result.gets_pending = 0;
+      result.retire_offered = 0;
+      result.fill_last_ns = -1.0;
+      result.get_last_ns = -1.0;
+      result.retire_last_ns = -1.0;
+      result.ready_ns = -1.0;
+      result.entry_phase_ns = -1.0;
+
+      // edges and port samples until a few cycles past the fill_ready deadline
+      wait (rst_core_n === 1'b0);
+      fall_time = $realtime;
+      rise_time = -1.0;
+      done = 0;
+      fork
+        begin
+          wait (rst_core_n === 1'b1);
+          rise_time = $realtime;
+        end
+        while (!done) begin
+          @(posedge clk_host);
+          host_edges.push_back($realtime);
+        end
+        while (!done) begin
+          if (port_slow) @(posedge clk_slow);
+          else @(posedge clk_fast);
+          core_edges.push_back($realtime);
+          if (rise_time >= 0 && $realtime > rise_time + (FILL_READY_RISE_CYCLES_MAX + 4) * core_period())
+            done = 1;
+        end
+        while (!done) begin
+          core_port_sample_t sample;
+          @(core_sampled);
+          sample.t = $realtime;
+          sample.fill_valid = fill_valid;
+          sample.fill_ready = fill_ready;
+          sample.get_valid = get_valid;
+          sample.gets_pending = gets_to_send();
+          sample.ret_valid = ret_valid;
+          sample.ret_ready = ret_ready;
+          samples.push_back(sample);
+        end
+      join
+
+      // entry, exit and the deadline for fill_ready
+      host_third = edge_after(host_edges, fall_time, CORE_RESET_HOST_EDGES, 0);
+      entry_edge = edge_after(core_edges, host_third, CORE_RESET_CORE_EDGES, 0);
+      exit_edge = edge_after(core_edges, rise_time, CORE_RESET_EXIT_CORE_EDGES, 1);
+      begin
+        realtime host_exit;
+        realtime core_exit;
+        host_exit = edge_after(host_edges, rise_time, CORE_RESET_HOST_EDGES, 1);
+        core_exit = edge_after(core_edges, host_exit, CORE_RESET_CORE_EDGES, 1);
+        if (host_exit < 0 || core_exit < 0) exit_edge = -1.0;
+        else if (core_exit > exit_edge) exit_edge = core_exit;
+      end
+      ready_deadline = edge_after(core_edges, rise_time, FILL_READY_RISE_CYCLES_MAX + 1, 0);
+      if (host_third < 0 || entry_edge < 0 || exit_edge < 0 || ready_deadline < 0) begin
+        fail("core port watch: too few clock edges recorded around a core reset");
+        return;
+      end
+      first_index = 0;
+      while (core_edges[first_index] <= host_third) first_index++;
+      result.entry_phase_ns = core_edges[first_index] - host_third;
+
+      // each sample belongs to the first edge after it
+      edge_index = 0;
+      ready_seen = 0;
+      foreach (samples[i]) begin
+        core_port_sample_t sample;
+        realtime edge_time;
+        sample = samples[i];
+        while (edge_index < core_edges.size() && core_edges[edge_index] < sample.t) edge_index++;
+        if (edge_index >= core_edges.size()) break;
+        edge_time = core_edges[edge_index];
+        if (edge_time <= fall_time) continue;
+
+        if (edge_time == entry_edge) begin
+          result.fill_offered = sample.fill_valid;
+          result.gets_pending = sample.gets_pending;
+          result.retire_offered = sample.ret_valid;
+        end
+
+        // last transfers after the fall
+        if (edge_time <= exit_edge) begin
+          if (sample.fill_valid && sample.fill_ready) result.fill_last_ns = edge_time - fall_time;
+          if (sample.get_valid) result.get_last_ns = edge_time - fall_time;
+          if (sample.ret_valid && sample.ret_ready) result.retire_last_ns = edge_time - fall_time;
+        end
+
+        // quiet from the edge after the entry to the exit
+        if (edge_time > entry_edge && edge_time <= exit_edge) begin
+          string where;
+          where = $sformatf("at clk_core edge %0d after the third clk_host edge, %0.3f ns after the fall (%s)",
+                            edge_index - first_index + 1, edge_time - fall_time, mode_name);
+          if (sample.fill_valid && sample.fill_ready) fail({"fill accepted ", where});
+          else if (sample.fill_ready) fail({"fill_ready high ", where});
+          if (sample.get_valid) fail({"get sent ", where});
+          if (sample.ret_valid && sample.ret_ready) fail({"retire line taken ", where});
+          else if (sample.ret_valid) fail({"ret_valid high ", where});
+        end
+
+        // fill_ready back after the exit; the figure is the edge that raised it
+        if (edge_time > exit_edge && !ready_seen && sample.fill_ready) begin
+          ready_seen = 1;
+          result.ready_ns = core_edges[edge_index - 1] - rise_time;
+          if (edge_time > ready_deadline)
+            fail($sformatf("fill_ready rose %0.3f ns after rst_core_n rose (%s), later than %0d clk_core cycles",
+                           result.ready_ns, mode_name, FILL_READY_RISE_CYCLES_MAX));
+        end
+      end
+      if (!ready_seen)
+        fail($sformatf("fill_ready still low %0d clk_core cycles after rst_core_n rose (%s)",
+                       FILL_READY_RISE_CYCLES_MAX, mode_name));
+    endtask
+
+    task test_core_reset_transport();
+      string mode_names[2];
+      realtime fill_last_max[2];
+      realtime get_last_max[2];
+      realtime retire_last_max[2];
+      realtime ready_max[2];
+      mode_names = '{"400g", "200g"};
+      setup_pool(16, 128);
+      wait_quiet(20000.0, "setup");
+      dram_ready_percent = 50;
+
+      for (int mode = 0; mode < 2; mode++) begin
+        int fills_offered;
+        int gets_pending;
+        int retires_offered;
+        int drops_before;
+        realtime phase_min;
+        realtime phase_max;
+        if (mode == 1) mode_switch(1);
+        fill_last_max[mode] = 0;
+        get_last_max[mode] = 0;
+        retire_last_max[mode] = 0;
+        ready_max[mode] = 0;
+        fills_offered = 0;
+        gets_pending = 0;
+        retires_offered = 0;
+        phase_min = 1.0e9;
+        phase_max = 0;
+        drops_before = model.total_drops;
+        for (int round = 0; round < CORE_RESET_TRANSPORT_ROUNDS; round++) begin
+          logic [39:0] retiring;
+          logic [39:0] fetching[4];
+          int base;
+          int waited;
+          core_reset_round_t result;
+          base = (5 * round) % pool.size();
+          retiring = pool[base];
+          foreach (fetching[k]) fetching[k] = pool[(base + 1 + k) % pool.size()];
+          if (model.page_status(retiring) != PS_REMOTE) host_evict(retiring);
+          foreach (fetching[k])
+            if (model.page_status(fetching[k]) != PS_REMOTE) host_evict(fetching[k]);
+          wait_responses(5000.0, "evictions before a core reset");
+
+          // one page complete and held at the retire port
+          dram_stall = 1;
+          host_read(retiring, rng.range(0, 63));
+          wait_lines(retiring, LINES);
+          waited = 0;
+          while (!ret_valid && waited < 200) begin
+            wait_core(1);
+            waited++;
+          end
+
+          // four more misses, their fills held back until the transport has a backlog
+          fill_stall = 1;
+          foreach (fetching[k]) host_read(fetching[k], rng.range(0, 63));
+          waited = 0;
+          while (transport_pool.size() < CORE_RESET_TRANSPORT_BACKLOG && waited < 2000) begin
+            wait_core(1);
+            waited++;
+          end
+          if (transport_pool.size() < CORE_RESET_TRANSPORT_BACKLOG)
+            fail($sformatf("transport holds %0d fills before a core reset, expected %0d", transport_pool.size(),
+                           CORE_RESET_TRANSPORT_BACKLOG));
+          fill_stall = 0;
+          dram_stall = 0;
+          wait_core(rng.range(1, 8));
+
+          // the fall a step later in the clk_host cycle each round
+          @(posedge clk_host);
+          #(0.004 + 0.99 * round / CORE_RESET_TRANSPORT_ROUNDS);
+          fork
+            reset_core(MIN_RESET_CYCLES);
+            watch_core_reset_transport(mode_names[mode], result);
+          join
+          if (!result.fill_offered) fail($sformatf("no fill on offer at the entry edge of core reset %0d", round));
+          fills_offered += result.fill_offered;
+          gets_pending += result.gets_pending;
+          retires_offered += result.retire_offered;
+          if (result.fill_last_ns > fill_last_max[mode]) fill_last_max[mode] = result.fill_last_ns;
+          if (result.get_last_ns > get_last_max[mode]) get_last_max[mode] = result.get_last_ns;
+          if (result.retire_last_ns > retire_last_max[mode]) retire_last_max[mode] = result.retire_last_ns;
+          if (result.ready_ns > ready_max[mode]) ready_max[mode] = result.ready_ns;
+          if (result.entry_phase_ns >= 0 && result.entry_phase_ns < phase_min) phase_min = result.entry_phase_ns;
+          if (result.entry_phase_ns > phase_max) phase_max = result.entry_phase_ns;
+
+          // stale fills come back and are dropped
+          wait_quiet(20000.0, "stale fills after a core reset");
+        end
+        $display("core_reset_transport %s: %0d resets, at the entry edge a fill offered in %0d, gets pending in %0d",
+                 mode_names[mode], CORE_RESET_TRANSPORT_ROUNDS, fills_offered, gets_pending);
+        $display("core_reset_transport %s: a retire line offered at the entry edge in %0d", mode_names[mode],
+                 retires_offered);
+        $display("core_reset_transport %s: first clk_core edge %0.3f to %0.3f ns after the third clk_host edge",
+                 mode_names[mode], phase_min, phase_max);
+        if (gets_pending == 0 || retires_offered == 0)
+          fail($sformatf("core_reset_transport %s: no reset met a pending get or an offered retire line",
+                         mode_names[mode]));
+        if (model.total_drops == drops_before) fail("no stale fill came back after the core resets");
+
+        // every page fetched again after the resets
+        foreach (pool[i])
+          if (model.page_status(pool[i]) != PS_REMOTE) host_evict(pool[i]);
+        wait_responses(5000.0, "evictions after the core resets");
+        foreach (pool[i]) host_read(pool[i], (7 * i) % 64);
+        wait_quiet(60000.0, "traffic after the core resets");
+        check_registers($sformatf("end of core_reset_transport in %s", mode_names[mode]));
+      end
+
+      $display("FIGURE core_reset_last_fill_ns_400g %0.3f", fill_last_max[0]);
+      $display("FIGURE core_reset_last_fill_ns_200g %0.3f", fill_last_max[1]);
+      $display("FIGURE core_reset_last_get_ns_400g %0.3f", get_last_max[0]);
+      $display("FIGURE core_reset_last_get_ns_200g %0.3f", get_last_max[1]);
+      $display("FIGURE core_reset_last_retire_ns_400g %0.3f", retire_last_max[0]);
+      $display("FIGURE core_reset_last_retire_ns_200g %0.3f", retire_last_max[1]);
+      $display("FIGURE fill_ready_after_core_reset_ns_400g %0.3f", ready_max[0]);
+      $display("FIGURE fill_ready_after_core_reset_ns_200g %0.3f", ready_max[1]);
+    endtask
+
     task test_host_reset();
       logic [39:0] page;
       setup_pool(32, 56);
@@ -2862,6 +3166,7 @@ module isonoe_rpf_tb;
       "held_reuse": bench.test_held_reuse();
       "core_reset": bench.test_core_reset();
       "core_reset_ports": bench.test_core_reset_ports();
+      "core_reset_transport": bench.test_core_reset_transport();
       "host_reset": bench.test_host_reset();
       "ring_reset": bench.test_ring_reset();
       "resets_together": bench.test_resets_together();
