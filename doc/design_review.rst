@@ -6,7 +6,7 @@ The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
 review. R11 to R16 come from a second reading of the plan and the
 requirements, in which nothing was run. R17 and R18 come from the reset tests
-of the frozen RTL, and R19 and R20 are defects found in the frozen RTL after
+of the frozen RTL, and R19 to R21 are defects found in the frozen RTL after
 its first layouts, mended in the RTL and laid out again. Every fix is part of *Isonoe-RPF
 specification*. The last column names the Murphi runs of *Isonoe-RPF protocol
 models* (the passing runs and the variant that fails without the fix), the
@@ -252,6 +252,19 @@ the flow's checks.
        the fifth to seventh ``clk_host`` edge after the fall before the fix.
        The unit testbench of the host interface checks ready against the
        core reset itself.
+   * - R21
+     - A fill is on offer and gets are waiting as ``rst_core_n`` falls.
+       ``fill_ready``, ``get_valid`` and ``ret_valid`` are port registers
+       that the core reset clears, so they fall one ``clk_core`` edge after
+       the core has entered reset. At that edge a fill is taken and dropped,
+       a get is sent, and a retire line can be taken.
+     - moderate
+     - ``fill_ready`` and ``ret_valid`` are cleared from the core reset
+       flop's next state, and the sequencer sends no get while it is high,
+       so all three fall at the edge at which the core enters reset.
+     - ``+test=core_reset_transport`` (64 core resets in each mode, the fall
+       stepped across the ``clk_host`` cycle), which sees a fill taken and a
+       get sent at that later edge in every reset before the fix
 
 Landscape outline
 =================

@@ -176,7 +176,7 @@ Resets
 asserted asynchronously. Each is synchronized inside the block and takes
 effect three or four edges of its own clock after the pin falls, except that
 the core reset waits until the host side has closed the request and snoop
-ports (at most 6.3 ns after the fall in 400G and 8.0 ns in 200G, with
+ports (at most 6.4 ns after the fall in 400G and 8.0 ns in 200G, with
 ``clk_host`` running). What each does alone
 is given in *Isonoe-RPF interfaces*, section Resets, with these minimum
 lengths.
@@ -262,11 +262,15 @@ A core reset alone needs no reset or action on the transport.
   transport neither loses a get nor returns a credit twice. A transport reset
   that loses gets also loses their credits, and only a full reset of the block
   restores 32.
-* ``fill_ready`` is low during the reset, so the transport holds its fills.
-  The fill epoch (the top four bits of the tag, ``get_data[127:124]`` and
-  ``fill_tag[14:11]``) advances as the reset ends. Fills of gets sent before the reset are then
-  accepted and dropped without being written, and are counted in
-  ``CNT_DROP``.
+* ``fill_ready``, ``get_valid`` and ``ret_valid`` fall at the edge at which
+  the core enters reset and stay low until it ends, so the transport holds its
+  fills and the DRAM controller sees no retire line in the reset. The last get,
+  fill and retire line can be taken at that edge, and a fill taken there is
+  discarded by the reset.
+* The fill epoch (the top four bits of the tag, ``get_data[127:124]`` and
+  ``fill_tag[14:11]``) advances as the reset ends. Fills of gets sent before
+  the reset are then accepted and dropped without being written, and are
+  counted in ``CNT_DROP``.
 * The epoch has 16 values. The transport must deliver every fill before the
   fifteenth core reset that follows its get, or a stale fill could match the
   current epoch again.

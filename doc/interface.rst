@@ -298,8 +298,8 @@ RDMA fill port (east, lower, ``clk_core``)
      - out
      - 1
      - Fill accepted when valid and ready are high. High except in core
-       reset and while the core is drained for a mode switch. After a core
-       reset alone it rises within eight ``clk_core`` cycles of
+       reset and while the core is drained for a mode switch (see Resets).
+       After a core reset alone it rises within eight ``clk_core`` cycles of
        ``rst_core_n`` rising.
    * - ``fill_tag``
      - in
@@ -695,21 +695,27 @@ while the core is in reset. ``rst_core_n`` is also synchronized on
 ``clk_host``, and ``host_req_ready`` and ``host_snp_ready`` fall at the third
 ``clk_host`` edge after ``rst_core_n`` falls (the fourth if metastable), so
 the last transfer can be taken at that edge. The core enters reset at the
-third ``clk_core`` edge after that, at most 6.3 ns after the fall in 400G and
-8.0 ns in 200G, one cycle more for each metastable synchronizer. A transfer
-accepted after the fall is answered or discarded with everything else that the
-reset clears, and ready stays low until the reset has ended and the port's
-logic is ready again. The logic needs 8 cycles of reset to clear the
-crossings, so the 32-cycle minimum leaves a factor of four.
+third ``clk_core`` edge after that, at most 6.4 ns after the fall in 400G and
+8.0 ns in 200G, one cycle more for each metastable synchronizer.
+``get_valid``, ``fill_ready`` and ``ret_valid`` fall at that same edge, so the
+last get can be sent, and the last fill and retire line taken, at that edge.
+They stay low until the core reset has ended. A get that the reset keeps back
+spends no credit and no sequence number. A transfer accepted after the fall is
+answered or discarded with everything else that the reset clears, and ready
+stays low until the reset has ended and the port's logic is ready again. The
+logic needs 8 cycles of reset to clear the crossings, so the 32-cycle minimum
+leaves a factor of four.
 
-The core reset ends once both domains have seen ``rst_core_n`` high, at most
-6.3 ns after it rises in 400G and 8.0 ns in 200G. After a core reset alone,
-``fill_ready`` is high again one ``clk_core`` cycle later, within eight
-``clk_core`` cycles of the rise, and ``host_req_ready`` and ``host_snp_ready``
-at most 9.4 ns after the rise in 400G and 11.0 ns in 200G. Each synchronizer
-that goes metastable adds one cycle of its clock to these times. ``clk_host``
-must run while ``rst_core_n`` is low, since the core enters its reset only
-after the host side has seen it.
+The core reset ends at the later of the fourth ``clk_core`` edge after
+``rst_core_n`` rises and the third ``clk_core`` edge after the third
+``clk_host`` edge after the rise, at most 6.4 ns after the rise in 400G and
+8.0 ns in 200G. After a core reset alone, ``fill_ready`` is high again one
+``clk_core`` cycle later, at most 7.5 ns after the rise in 400G and 9.7 ns in
+200G, and ``host_req_ready`` and ``host_snp_ready`` at most 9.4 ns after the
+rise in 400G and 11.0 ns in 200G. The times are the latest at any phase of the
+rated clocks. Each synchronizer that goes metastable adds one cycle of its
+clock to them. ``clk_host`` must run while ``rst_core_n`` is low, since the
+core enters its reset only after the host side has seen it.
 
 .. list-table::
    :header-rows: 1
@@ -721,8 +727,9 @@ after the host side has seen it.
        queue and core registers clear, and every request and snoop accepted
        before it is discarded without a response. The request, snoop and
        response crossings are cleared. ``host_req_ready`` and
-       ``host_snp_ready`` are low and ``get_valid``, ``fill_ready`` and
-       ``ret_valid`` are low while it is asserted. Credits, epoch, get
+       ``host_snp_ready`` are low from the third ``clk_host`` edge after the
+       fall, and ``get_valid``, ``fill_ready`` and ``ret_valid`` from the edge
+       at which the core enters reset, until the reset ends. Credits, epoch, get
        sequence number and mode are kept. The epoch is incremented as it
        ends, so fills of gets sent before it are dropped. Table entries left
        filling are treated as remote.

@@ -347,8 +347,8 @@ epoch is stale, in which case it is dropped and counted in ``CNT_DROP``. In F1
 the line's bitmap bit is set and the reads waiting on it wake, so the data is
 in the bank one cycle before the bitmap shows the line. A get is sent only for
 a slot that owns its staging rows, so a fill always has space. ``fill_ready``
-is a register, low in core reset and while the core is drained, switching or
-held.
+is a register, low in core reset (from the edge at which it is entered, see
+Resets) and while the core is drained, switching or held.
 
 Woken reads move to the 8-entry ready queue, one per cycle in cycles without a
 C3 test, and a read whose line has landed at C3 goes there directly. The ready
@@ -635,6 +635,14 @@ host side has seen the pin high, so a new reset always waits for a fresh
 acknowledge. Until the core reset takes effect the core runs on, and requests
 accepted before the ports closed can still be answered.
 
+The core's own ports must close at the edge at which the core enters reset,
+not one edge later, since a port register that the reset clears would still
+take a transfer at the next edge. So ``rpf_core_reset`` also gives out the
+core reset flop's next state. ``fill_ready`` and ``ret_valid`` are cleared
+by it, and the sequencer sends no get while it is high, so the credit count
+and the get sequence number, which the reset keeps, count only gets that
+left.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -645,25 +653,30 @@ accepted before the ports closed can still be answered.
    * - Last host transfer accepted (third ``clk_host`` edge)
      - 3.0 ns
      - 3.0 ns
-   * - Core in reset
-     - 6.3 ns
+   * - Core in reset, and ``get_valid``, ``fill_ready`` and ``ret_valid``
+       low (third ``clk_core`` edge after that)
+     - 6.4 ns
      - 8.0 ns
    * - Core out of reset, after the rise
-     - 6.3 ns
+     - 6.4 ns
      - 8.0 ns
    * - ``fill_ready`` high, after the rise
-     - 7.4 ns
+     - 7.5 ns
      - 9.7 ns
    * - ``host_req_ready`` and ``host_snp_ready`` high, after the rise
      - 9.4 ns
      - 11.0 ns
 
-The times are the latest at any phase of the clocks, each synchronizer
-resolving at its first edge. Each one that goes metastable adds a cycle of its
+The times are the latest at any phase of the rated clocks, rounded up to
+0.1 ns, each synchronizer resolving at its first edge. Each one that goes metastable adds a cycle of its
 clock. The testbench's ``core_reset_ports`` run measures the last acceptance
 at the third ``clk_host`` edge (3.0 ns) and ready again after 9.9 ns in 400G
 and 10.8 ns in 200G, counted to the first ``clk_host`` edge that samples it
-high.
+high. Its ``core_reset_transport`` run (64 resets in each mode, the fall
+stepped across the ``clk_host`` cycle, with a fill on offer and gets to send)
+takes the last fill and get 6.143 ns after the fall in 400G and 7.895 ns in
+200G, and sees ``fill_ready`` raised 7.331 ns and 9.196 ns after the rise, at
+12 slots.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +720,7 @@ Minimum lengths
      - What it must cover
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles (35.6 ns in 400G, 53.3 ns in 200G)
-     - The host side's synchronizer and the acknowledge (6.3 ns in 400G,
+     - The host side's synchronizer and the acknowledge (6.4 ns in 400G,
        8.0 ns in 200G before the core enters reset), then eight core cycles
        for the host side of the crossings to see the core reset through its
        own synchronizer and clear. The unit testbench of the host interface
@@ -1213,7 +1226,7 @@ Verification
 
 The self-checking testbench is written from *Isonoe-RPF interfaces* against a
 reference model, at the design's 12 slots, and passes at 16 and 20 as well.
-It has fourteen tests in twelve runs, selected by ``+test=NAME`` (a run may
+It has fifteen tests in twelve runs, selected by ``+test=NAME`` (a run may
 name several, separated by commas, with a full reset between them). Its
 workload run reports ``fill_lines_per_kcycle`` and ``retire_lines_per_kcycle``
 (at least 995 each, measured 1,000 each) and ``miss_to_get_cycles`` (at most
