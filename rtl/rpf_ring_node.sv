@@ -167,6 +167,7 @@ module rpf_ring_node (
   logic [9:0]  bridge_address;
   logic [15:0] bridge_data;
   logic [1:0]  node_state;
+  logic        out_valid;
   logic [1:0]  data_source;
   logic [15:0] core_value;
 
@@ -177,15 +178,15 @@ module rpf_ring_node (
       node_state <= NODE_IDLE;
       request <= 1'b0;
       scratch <= '0;
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       case (node_state)
         NODE_IDLE: begin
           if (slot_full[head_index]) begin
             if (!target) begin
-              ring_out_valid <= 1'b1;
+              out_valid <= 1'b1;
               ring_out_data <= done ? header : {header[15:14], hops - 4'd1, address};
               data_source <= FROM_COMMAND;
               node_state <= NODE_DATA;
@@ -193,7 +194,7 @@ module rpf_ring_node (
               if (write && address[3:0] == 4'h1) begin
                 scratch <= command_data;
               end
-              ring_out_valid <= 1'b1;
+              out_valid <= 1'b1;
               ring_out_data <= {1'b1, header[14:0]};
               data_source <= write ? FROM_COMMAND : FROM_LOCAL;
               node_state <= NODE_DATA;
@@ -210,7 +211,7 @@ module rpf_ring_node (
         NODE_WAIT: begin
           if (bridge_ack) begin
             request <= 1'b0;
-            ring_out_valid <= 1'b1;
+            out_valid <= 1'b1;
             ring_out_data <= {1'b1, header[14:0]};
             data_source <= write ? FROM_COMMAND : FROM_CORE;
             node_state <= NODE_DATA;
@@ -218,7 +219,7 @@ module rpf_ring_node (
         end
 
         default: begin
-          ring_out_valid <= 1'b1;
+          out_valid <= 1'b1;
           case (data_source)
             FROM_LOCAL: ring_out_data <= local_value;
             FROM_CORE: ring_out_data <= core_value;
@@ -229,6 +230,10 @@ module rpf_ring_node (
       endcase
     end
   end
+
+  // The word register clears one edge after the reset takes effect, so the port is gated
+  // with the reset itself and no word leaves a node in reset.
+  assign ring_out_valid = out_valid & ~ring_rst;
 
   // Core side of the bridge
   logic       request_at_core;
