@@ -91,7 +91,7 @@
       "+test=order,held_reuse",
       "+test=core_reset,core_reset_ports,core_reset_transport",
       "+test=host_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,ring_reset_port",
       "+test=resets_together",
       "+test=mode_switch",
       "+test=random +seed=1"

@@ -29,6 +29,12 @@ module isonoe_rpf_tb;
   localparam int CORE_RESET_TRANSPORT_ROUNDS = 64;
   localparam int CORE_RESET_TRANSPORT_BACKLOG = 24;
 
+  // The ring reset takes effect at the third clk_ring edge after rst_ring_n falls and ends at the third
+  // after it rises
+  localparam int RING_RESET_EDGES = 3;
+  localparam int RING_RESET_PHASES = 10;
+  localparam int RING_RESET_PASSES = 2;
+
   // Arrival of a new operation against the transfer of its page's last retire line, in host cycles
   localparam int HELD_REUSE_LEAD_FIRST = -3;
   localparam int HELD_REUSE_LEAD_LAST = 9;
@@ -247,6 +253,13 @@ module isonoe_rpf_tb;
     realtime ready_ns;
     realtime entry_phase_ns;
   } core_reset_round_t;
+
+  // ring port around a ring reset
+  typedef struct {
+    bit word_before_entry;
+    bit word_at_entry;
+    logic [15:0] entry_word;
+  } ring_reset_round_t;
 
   // host
   typedef struct {
@@ -2718,6 +2731,222 @@ module isonoe_rpf_tb;
       check_registers("end of ring_reset");
     endtask
 
+    // Ring port across a ring reset
+
+    // Edges from the one after which a command's header is driven to those at which its header and
+    // data word come back on ring_out
+    task ring_timeline(input logic [15:0] header, input logic [15:0] data, input logic [15:0] header_back,
+                       input logic [15:0] data_back, output int header_edge, output int data_edge);
+      longint start;
+      header_edge = -1;
+      data_edge = -1;
+      wait_ring(1);
+      start = ring_cycle;
+      ring_tx.push_back(header);
+      ring_tx.push_back(data);
+      while (data_edge < 0 && ring_cycle < start + 200) begin
+        @(ring_sampled);
+        if (ring_rx.size() >= 1 && header_edge < 0) header_edge = int'(ring_cycle - start);
+        if (ring_rx.size() >= 2) data_edge = int'(ring_cycle - start);
+      end
+      if (data_edge < 0) begin
+        fail($sformatf("ring command %04h got no answer", header));
+      end else if (ring_rx[0] !== header_back || ring_rx[1] !== data_back) begin
+        fail($sformatf("ring command %04h %04h came back as %04h %04h, expected %04h %04h", header, data, ring_rx[0],
+                       ring_rx[1], header_back, data_back));
+      end
+      ring_rx.delete();
+    endtask
+
+    // Every sample is taken just before its clk_ring edge. An edge on the same picosecond as a change
+    // of rst_ring_n is counted before the fall and after the rise, the way that cannot fail a correct node.
+    task watch_ring_reset_port(string where, output ring_reset_round_t result);
+      realtime fall_time;
+      realtime rise_time;
+      realtime ring_edges[$];
+      realtime sample_times[$];
+      logic sample_valid[$];
+      logic [15:0] sample_data[$];
+      bit done;
+      realtime entry_edge;
+      realtime exit_edge;
+      int first_index;
+      int edge_index;
+      result.word_before_entry = 0;
+      result.word_at_entry = 0;
+      result.entry_word = '0;
+
+      // edges and samples up to the end of the reset
+      wait (rst_ring_n === 1'b0);
+      fall_time = $realtime;
+      rise_time = -1.0;
+      done = 0;
+      fork
+        begin
+          wait (rst_ring_n === 1'b1);
+          rise_time = $realtime;
+        end
+        while (!done) begin
+          @(posedge clk_ring);
+          ring_edges.push_back($realtime);
+          if (rise_time >= 0 && edge_after(ring_edges, rise_time, RING_RESET_EDGES, 1) >= 0) done = 1;
+        end
+        while (!done) begin
+          @(ring_sampled);
+          sample_times.push_back($realtime);
+          sample_valid.push_back(ring_out_valid);
+          sample_data.push_back(ring_out_data);
+        end
+      join
+
+      entry_edge = edge_after(ring_edges, fall_time, RING_RESET_EDGES, 0);
+      exit_edge = edge_after(ring_edges, rise_time, RING_RESET_EDGES, 1);
+      if (entry_edge < 0 || exit_edge < 0) begin
+        fail("ring port watch: too few clk_ring edges recorded around a ring reset");
+        return;
+      end
+      first_index = 0;
+      while (ring_edges[first_index] <= fall_time) first_index++;
+
+      // each sample belongs to the first edge after it
+      edge_index = 0;
+      foreach (sample_times[i]) begin
+        realtime edge_time;
+        int edge_number;
+        while (edge_index < ring_edges.size() && ring_edges[edge_index] <= sample_times[i]) edge_index++;
+        if (edge_index >= ring_edges.size()) break;
+        edge_time = ring_edges[edge_index];
+        if (edge_time <= fall_time) continue;
+        edge_number = edge_index - first_index + 1;
+
+        if (edge_number == RING_RESET_EDGES - 1) result.word_before_entry = sample_valid[i];
+        if (edge_time == entry_edge) begin
+          result.word_at_entry = sample_valid[i];
+          result.entry_word = sample_data[i];
+        end
+
+        // quiet from the edge after the entry up to the third edge after the rise
+        if (edge_time > entry_edge && edge_time <= exit_edge && sample_valid[i] !== 1'b0) begin
+          if (edge_time > rise_time) begin
+            int after_rise;
+            after_rise = 0;
+            foreach (ring_edges[j])
+              if (ring_edges[j] >= rise_time && ring_edges[j] <= edge_time) after_rise++;
+            fail($sformatf("ring_out_valid high at clk_ring edge %0d after rst_ring_n rose (%s)", after_rise, where));
+          end else begin
+            fail($sformatf("ring_out_valid high at clk_ring edge %0d after rst_ring_n fell, %0.3f ns after the fall (%s)",
+                           edge_number, edge_time - fall_time, where));
+          end
+        end
+      end
+    endtask
+
+    task test_ring_reset_port();
+      string names[4];
+      logic [15:0] headers[4];
+      logic [15:0] data_words[4];
+      logic [15:0] headers_back[4];
+      logic [15:0] data_back[4];
+      int rounds;
+      int entry_words;
+      int entry_headers;
+      int entry_data;
+      int before_entry_words;
+
+      // forwarded, local read, local write and core read
+      names = '{"forwarded read", "ID read", "SCRATCH write", "CREDITS read"};
+      headers[0] = {1'b0, 1'b0, 4'd1, REG_ID};
+      data_words[0] = 16'h0DEA;
+      headers_back[0] = {1'b0, 1'b0, 4'd0, REG_ID};
+      data_back[0] = data_words[0];
+      headers[1] = {1'b0, 1'b0, 4'd0, REG_ID};
+      data_words[1] = 16'h0DEA;
+      headers_back[1] = {1'b1, 1'b0, 4'd0, REG_ID};
+      data_back[1] = ID_VALUE;
+      headers[2] = {1'b0, 1'b1, 4'd0, REG_SCRATCH};
+      data_words[2] = 16'h2D2D;
+      headers_back[2] = {1'b1, 1'b1, 4'd0, REG_SCRATCH};
+      data_back[2] = data_words[2];
+      headers[3] = {1'b0, 1'b0, 4'd0, REG_CREDITS};
+      data_words[3] = 16'h0DEA;
+      headers_back[3] = {1'b1, 1'b0, 4'd0, REG_CREDITS};
+      data_back[3] = 16'(model.credits);
+
+      rounds = 0;
+      entry_words = 0;
+      entry_headers = 0;
+      entry_data = 0;
+      before_entry_words = 0;
+      foreach (names[kind]) begin
+        int header_edge;
+        int data_edge;
+        ring_timeline(headers[kind], data_words[kind], headers_back[kind], data_back[kind], header_edge, data_edge);
+        $display("ring_reset_port %s: header back at clk_ring edge %0d after it was driven, data word at %0d",
+                 names[kind], header_edge, data_edge);
+
+        // The reset takes effect three edges after the fall, so these offsets place its first cycle at
+        // every edge from the one that takes the header in to the one after the data word leaves. The
+        // second pass moves each fall by half a cycle.
+        for (int round = 0; round < RING_RESET_PASSES * (data_edge + 1); round++) begin
+          ring_reset_round_t result;
+          int step;
+          int offset;
+          realtime phase;
+          string where;
+          step = round % (data_edge + 1);
+          offset = step + 1 - RING_RESET_EDGES;
+          phase = 0.3 + 9.4 * ((3 * step + 5 * (round / (data_edge + 1))) % RING_RESET_PHASES) /
+                  (RING_RESET_PHASES - 1);
+          where = $sformatf("round %0d, %s, fall %0.2f ns into clk_ring cycle %0d of the command", rounds,
+                            names[kind], phase, offset);
+
+          // the header is driven just after edge 0 of the command
+          wait_ring(1);
+          fork
+            begin
+              wait_ring(offset < 0 ? -offset : 0);
+              ring_tx.push_back(headers[kind]);
+              ring_tx.push_back(data_words[kind]);
+            end
+            begin
+              wait_ring(offset > 0 ? offset : 0);
+              @(posedge clk_ring);
+              #(phase);
+              fork
+                reset_ring(MIN_RESET_CYCLES, rounds % 2);
+                watch_ring_reset_port(where, result);
+              join
+            end
+          join
+
+          if (result.word_at_entry) begin
+            entry_words++;
+            if (result.entry_word === headers_back[kind]) entry_headers++;
+            else if (result.entry_word === data_back[kind]) entry_data++;
+          end
+          before_entry_words += result.word_before_entry;
+          rounds++;
+        end
+      end
+
+      // ring commands work after the resets
+      reg_write(REG_SCRATCH, 16'h5AC3);
+      expect_reg(REG_SCRATCH, 16'h5AC3, "SCRATCH after the ring resets");
+      expect_reg(REG_ID, ID_VALUE, "ID after the ring resets");
+
+      // The sweep must still reach the last edge at which a word may leave. Verilator 5.046 folds these
+      // counters to their initial values when this check directly follows the sweep, so it comes after
+      // the ring accesses.
+      $display("ring_reset_port: %0d ring resets, a word leaving at the third clk_ring edge after the fall in %0d",
+               rounds, entry_words);
+      $display("ring_reset_port: of those a header in %0d and a data word in %0d, a word at the second edge in %0d",
+               entry_headers, entry_data, before_entry_words);
+      if (entry_words == 0 && before_entry_words == 0)
+        fail("ring_reset_port: no ring reset met a word leaving at the second or third clk_ring edge after the fall");
+      $display("FIGURE ring_reset_last_edge_words %0d", entry_words);
+      check_registers("end of ring_reset_port");
+    endtask
+
     // One reset asserted a given number of cycles after a read and a snoop are offered. The read is
     // of a local page (a redirect) or of a landed line of a filling page (data through the response
     // macros). Line 63 of the filling page is withheld so that it stays filling; after a core reset
@@ -3169,6 +3398,7 @@ module isonoe_rpf_tb;
       "core_reset_transport": bench.test_core_reset_transport();
       "host_reset": bench.test_host_reset();
       "ring_reset": bench.test_ring_reset();
+      "ring_reset_port": bench.test_ring_reset_port();
       "resets_together": bench.test_resets_together();
       "mode_switch": bench.test_mode_switch();
       "random": bench.test_random();
