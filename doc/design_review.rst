@@ -6,7 +6,7 @@ The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
 review. R11 to R16 come from a second reading of the plan and the
 requirements, in which nothing was run. R17 and R18 come from the reset tests
-of the frozen RTL, and R19 to R21 are defects found in the frozen RTL after
+of the frozen RTL, and R19 to R22 are defects found in the frozen RTL after
 its first layouts, mended in the RTL and laid out again. Every fix is part of *Isonoe-RPF
 specification*. The last column names the Murphi runs of *Isonoe-RPF protocol
 models* (the passing runs and the variant that fails without the fix), the
@@ -265,6 +265,16 @@ the flow's checks.
      - ``+test=core_reset_transport`` (64 core resets in each mode, the fall
        stepped across the ``clk_host`` cycle), which sees a fill taken and a
        get sent at that later edge in every reset before the fix
+   * - R22
+     - The ring node is sending a command's header or data word as its ring
+       reset takes effect. ``ring_out_valid`` is a register that the reset
+       clears one ``clk_ring`` edge later, so a word leaves the node in the
+       first cycle of its reset.
+     - minor
+     - ``ring_out_valid`` is the word register gated with the ring reset.
+     - ``+test=ring_reset_port`` (86 ring resets stepped across the passage
+       of four kinds of command), which sees a word at the fourth
+       ``clk_ring`` edge after the fall in 16 of them before the fix
 
 Landscape outline
 =================

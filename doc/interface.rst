@@ -741,8 +741,11 @@ core enters its reset only after the host side has seen it.
        stay low until the core has finished discarding, which is at most 64
        ``clk_host`` cycles after the reset ends.
    * - ``rst_ring_n``
-     - The ring node clears and a command in flight is lost. Core registers
-       and the mode are kept.
+     - The ring node clears and a command in flight is lost.
+       The reset takes effect at the third ``clk_ring`` edge after the fall
+       and ends at the third after the rise. ``ring_out_valid`` is low from
+       the edge at which it takes effect until it ends, so the last word can
+       leave at that edge. Core registers and the mode are kept.
    * - full reset
      - Everything above, and mode 400G, 32 credits, epoch 0, sequence 0.
 

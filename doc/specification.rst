@@ -702,7 +702,9 @@ takes the last fill and get 6.143 ns after the fall in 400G and 7.895 ns in
 
 The ring node keeps its framing of header and data words through a ring
 reset, so a command cut by the reset is dropped whole and its data word is
-never read as a header. A core register access in progress when the ring
+never read as a header. Its output word register clears one edge after the
+reset takes effect, so ``ring_out_valid`` is that register gated with the
+reset, and no word leaves the node in reset. A core register access in progress when the ring
 resets is finished by the core side of the bridge, which returns to idle
 before the ring's next command can start. After a core reset alone the ring
 side still requests, so the access is repeated. An access whose completion
@@ -1226,7 +1228,7 @@ Verification
 
 The self-checking testbench is written from *Isonoe-RPF interfaces* against a
 reference model, at the design's 12 slots, and passes at 16 and 20 as well.
-It has fifteen tests in twelve runs, selected by ``+test=NAME`` (a run may
+It has sixteen tests in twelve runs, selected by ``+test=NAME`` (a run may
 name several, separated by commas, with a full reset between them). Its
 workload run reports ``fill_lines_per_kcycle`` and ``retire_lines_per_kcycle``
 (at least 995 each, measured 1,000 each) and ``miss_to_get_cycles`` (at most
