@@ -109,7 +109,8 @@ the flow's checks.
        band's south edge, and a placed trunk at the floorplan stage.
      - the skew and insertion report (``make check-clocks`` at the tree
        stage, ``make check-clocks-final`` on the routed layout, every mode at
-       SS, TT and FF): ``clk_core`` 342 ps at SS in route-12-17
+       SS, TT and FF): ``clk_core`` 358 ps at SS in route-12-18, 8 ps over
+       (listed in ``signoff/pending``; 342 ps in route-12-17)
    * - R9
      - About 100 clock gates whose branches are not given to the tree builder
        miss the 80 ps skew, and the gated 512-bit fill register lands about
@@ -119,9 +120,9 @@ the flow's checks.
      - The tree builder builds everything below the trunk with every gated net
        listed. Registers that face a port use load enables.
      - the skew and insertion report at the tree stage and on the routed
-       layout (``clk_core`` skew 64 ps at SS in route-12-17), and sign-off's
+       layout (``clk_core`` skew 80 ps at SS in route-12-18), and sign-off's
        clocks check (port registers near their mean), which passes in
-       route-12-17
+       route-12-18
    * - R10
      - The host reset synchronizer beside the keep-out sees about 50 ps of
        insertion against about 330 ps in the north band. Balancing it needs
@@ -131,8 +132,8 @@ the flow's checks.
      - Each reset synchronizer is placed with its domain's sinks, the host's in
        the north band.
      - the skew and insertion report over every ``clk_host`` sink, at the
-       tree stage and on the routed layout: 58 ps of skew at SS in
-       route-12-17
+       tree stage and on the routed layout: 50 ps of skew at SS in
+       route-12-18
    * - R11
      - After the switch the core resumes at once on the new clock, while the
        transport and the DRAM controller still run on the old one. Gets, fills
@@ -197,9 +198,9 @@ the flow's checks.
      - Macro clock pins are placed about 20 ps ahead of the mean register
        arrival. Hold cells and channels are sized from that arrival, and setup
        into the macros is checked with the same offset.
-     - the skew and insertion report (macro clock pins 278 to
-       330 ps against a mean of 311 ps at SS in route-12-17), and
-       sign-off hold at FF after routing (+4.7 ps in route-12-17)
+     - the skew and insertion report (macro clock pins 289 to
+       320 ps against a mean of 313 ps at SS in route-12-18), and
+       sign-off hold at FF after routing (+7.7 ps in route-12-18)
    * - R17
      - The host reset reaches ``clk_core`` through two synchronizers, one for
        the full reset detection and one for the host flush. A metastable

@@ -3,20 +3,21 @@ Isonoe-RPF integration notes
 =============================
 
 The NIC carries two Isonoe-RPF engines, one per port. Each is a flat hard
-block, ``isonoe_rpf``, of 207.036 x 289.98 um at 12 slots.
+block, ``isonoe_rpf``, of 207.14 x 290.25 um at 12 slots.
 The host port faces north, the RDMA get and fill ports east, the retire port
 west, and the ring, clock, reset and test pins are on the south edge on
 either side of a 30 x 30 um keep-out at the middle of that edge. Signals
 inside the block use M1 to M7, and the supply pins are straps on M9. Ports,
 registers and behaviour are specified in *Isonoe-RPF interfaces*.
 
-These notes describe release 1.3, commit 08d01d2, with figures from its
-run route-12-17 (SIGNOFF PASS) unless stated. Its routed mode-switch run
-misses the pulse limit by about a picosecond, as in every release (see the
-README). Release 1.2 (commit ac97bf2, run route-12-13) had the RTL before
-commit ff7ebcb, whose core reset and held queue differ, and one Liberty
-model for each mode and corner in place of the setup and hold models
-below.
+These notes describe release 1.4, commit 29d892b, with figures from its
+run route-12-18 unless stated, in which the signoff command passes. Two of
+the project's own checks fail on it: ``clk_core`` insertion at SS is 8 ps
+over its budget, and the routed mode-switch run misses the pulse limit by
+about a picosecond, as in every release (see the README). Release 1.3
+(commit 08d01d2, run route-12-17) had the RTL before commits 1a56d35 and
+2746d71, in which the get, fill and retire ports and the ring output stayed
+active for one cycle after their domain had entered reset.
 
 Placement
 =========
@@ -73,10 +74,11 @@ DRAM controller must run on the same PLL output as the block in each mode.
 
 The top balances its own clock tree against the block's insertion, measured
 from the block's clock pin to its registers and macro clock pins on the
-routed layout (``make check-clocks-final``, run route-12-17). The mean is the
-arrival that the port budgets count from. Both trees meet their budgets of
-350 ps of insertion and 80 ps of skew at every corner (``clk_core`` 342 ps
-and 64 ps at SS in 400g).
+routed layout (``make check-clocks-final``, run route-12-18). The mean is the
+arrival that the port budgets count from. ``clk_host`` meets its budgets of
+350 ps of insertion and 80 ps of skew at every corner. ``clk_core`` meets
+them at TT and FF, and at SS its latest sink is 8 ps over the insertion
+budget (358 ps in 400g, with 80 ps of skew), so the top must allow for it.
 
 .. list-table::
    :header-rows: 1
@@ -88,29 +90,29 @@ and 64 ps at SS in 400g).
      - FF mean / latest (ps)
    * - 400g
      - ``clk_fast``
-     - 311 / 342
-     - 248 / 276
-     - 216 / 242
+     - 313 / 358
+     - 249 / 295
+     - 216 / 263
    * - 200g
      - ``clk_slow``
-     - 309 / 340
-     - 247 / 274
-     - 214 / 241
+     - 311 / 356
+     - 248 / 293
+     - 215 / 262
    * - shift
      - ``scan_clk``
-     - 312 / 344
-     - 250 / 277
-     - 217 / 243
+     - 315 / 359
+     - 251 / 296
+     - 217 / 264
    * - every mode
      - ``clk_host``
-     - 284 / 306
-     - 227 / 244
-     - 198 / 211
+     - 284 / 302
+     - 228 / 243
+     - 200 / 212
    * - every mode
      - ``clk_ring``
-     - 125 / 137
-     - 96 / 107
-     - 81 / 91
+     - 123 / 130
+     - 95 / 101
+     - 80 / 85
 
 In shift the report frees the clock gates' scan enable, as the Liberty
 models do, so every register behind a gate is counted there too.
@@ -326,9 +328,9 @@ Power
 The supply pins are ``VDD`` and ``VSS``, 20 straps each on M9, 1.6 um wide,
 running the full height of the block 10.8 um apart, with ``VSS`` 3.2 um west
 of each ``VDD``. The NIC's grid must reach every strap. The block's own
-static drop, fed at those straps, uses 1.44% on ``VDD`` and 1.71% on ``VSS``
-of the specification's 3% per rail (run route-12-17). The drops of the two
-levels add, so the NIC's grid up to the straps has 1.56% on ``VDD`` and 1.29%
+static drop, fed at those straps, uses 1.58% on ``VDD`` and 1.73% on ``VSS``
+of the specification's 3% per rail (run route-12-18). The drops of the two
+levels add, so the NIC's grid up to the straps has 1.42% on ``VDD`` and 1.27%
 on ``VSS`` left.
 
 Pin order of the wide ports
@@ -337,7 +339,7 @@ Pin order of the wide ports
 The three 512-bit buses are placed in bit order by the floorplan, on the
 kit's tracks, 0.288 um apart. The order of every bit, with its edge, layer
 and position, is in ``doc/pin_order.csv``, written by ``flow/pin_order.tcl``
-from the final database of run route-12-17 (``make pin-order`` writes it
+from the final database of run route-12-18 (``make pin-order`` writes it
 again). Positions are the centres of the pins in R0, from the lower left
 corner of the block.
 
@@ -353,12 +355,12 @@ corner of the block.
      - north, M5
      - bit 0 at the west
      - 0.288
-     - 1.884, 75.324
+     - 1.932, 75.372
    * - ``host_rsp_data[511:256]``
      - north, M5
      - bit 256 at the west
      - 0.288
-     - 131.436, 204.876
+     - 131.484, 204.924
    * - ``fill_data[511:0]``
      - east, M4
      - bit 0 at the south
@@ -486,9 +488,9 @@ What was not checked
   block and its models rests on them with a 10% derate and is an estimate.
 * The setup and hold models were compared with the block's own timing at 12
   inputs and at every output in each mode at SS and FF
-  (``tests/liberty_check.sh``, run route-12-17). The setup models agree
-  within 0.79% and the hold models within 0.58%, both at
-  ``ring_out_data[15]`` at FF. The other inputs and the TT models were not
+  (``tests/liberty_check.sh``, run route-12-18). The setup models agree
+  within 0.87% and the hold models within 0.63%, both at
+  ``ring_out_data[4]`` at FF. The other inputs and the TT models were not
   compared.
 * The hold model moves each clock-to-output table by one offset, so its
   slope against the output load is the latest path's, taken at the late
@@ -498,5 +500,5 @@ What was not checked
 * The mode-switch simulation on the routed netlist carries SDF delays on
   the clock mux path only, and the rest of the netlist runs at zero delay.
   Its pulse check fails on the steady high phases of ``clk_fast``, which the
-  mux path leaves 0.7 ps (SS) and 1.1 ps (FF) short of 555.5 ps (run route-12-17)
+  mux path leaves 0.7 ps (SS) and 1.1 ps (FF) short of 555.5 ps (run route-12-18)
   (``runs/mode-switch-routed.rst``).

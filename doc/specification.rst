@@ -919,8 +919,9 @@ At placement, with ideal clocks at SS in 400G mode, the worst setup slack is
 +26.8 ps (from the C4 register of ``rpf_lookup`` to the table write enable) and
 the worst hold slack +10.8 ps before any hold repair. On the routed layout
 the signoff command times all three modes at SS, TT and FF with extracted
-parasitics. In route-12-17 the worst setup slack is +0.2 ps and the worst hold
-slack +4.7 ps, and the clock tree report passes in every mode and corner.
+parasitics. In route-12-18 the worst setup slack is +17.5 ps and the worst hold
+slack +7.4 ps. The clock tree report passes at TT and FF, and at SS the
+latest ``clk_core`` sink is 8 ps over the 350 ps insertion budget.
 
 Floorplan
 =========

@@ -462,6 +462,17 @@ stay empty until the flow routes.
      - 0
      - not read
      - not read
+   * - `route-12-18 <route-12-full.rst>`_
+     - 29d892b, make signoff from an empty build folder, uninterrupted
+     - 12
+     - first route, clock trim, final route, five ECO rounds, clock slew ECO, final, GDS, views, signoff (SIGNOFF PASS); own clock tree report fails, clk_core 358 ps, 80 ps at SS
+     - +17.5 (signoff)
+     - 0
+     - +7.4 (FF, signoff)
+     - 0
+     - 0
+     - 59,985
+     - 33,695 (design area)
    * - `route-12-17 <route-12-full.rst>`_
      - db63971 to 08d01d2, make signoff from an empty build folder; ECO stage and later run again at 08d01d2 after RSZ-0074 in round 3
      - 12

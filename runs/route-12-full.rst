@@ -769,3 +769,77 @@ Release 1.3 is declared on this run at 08d01d2. It is not an uninterrupted
 run from an empty build folder at that commit: the checkout moved during
 the run, and the ECO stage and all after it ran a second time at 08d01d2
 in the same folder, from 14:13 to the end of the signoff command at 16:03.
+
+route-12-18: core ports and ring output closed in reset
+=======================================================
+
+Commits 1a56d35 and 2746d71 close the get, fill and retire ports at the
+``clk_core`` edge at which the core enters reset, and the ring output at
+the ``clk_ring`` edge at which the ring reset takes effect. Before them all
+four stayed active for one more cycle, and a fill on offer was taken and
+dropped in every core reset. The bench runs ``core_reset_transport`` and
+``ring_reset_port`` fail on the RTL before and pass after, at 12, 16 and 20
+slots. ``make -j3 signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record
+RUN_NAME=route-12-18`` ran in a fresh clone at 29d892b with an empty build
+folder, from 17:45 to 21:41 (3 hours 56 minutes), with the checkout
+unchanged and nothing stopped or restarted. make ended with status 2 on the
+two own checks below. Its final route needed 40 iterations of the detailed
+router (8 in route-12-17) and took an hour, and the ECO took 68 minutes.
+Synthesis gave 49,745 cells and placement 52,236::
+
+    first route: slow setup -58.1 ps, hold -6.6 ps; fast setup 101.9 ps, hold -24.5 ps
+    clk_core before the trim: 9241 sinks, 300.6 to 381.2 ps at SS
+    final route: slow setup -64.5 ps, hold -7.3 ps; fast setup 91.9 ps, hold -23.9 ps
+    round 1, before: slow setup -70.8 ps; cells new or resized: 906, nets routed again: 1704
+    clk_core clock gates delayed: 0, sinks 277.3 to 356.1 ps at SS before, floor 282.1 ps
+    round 2, before: slow setup -14.6 ps; cells new or resized: 21
+    round 3, before: slow setup -44.6 ps; cells new or resized: 4
+    round 4, before: slow setup -40.2 ps, hold 15.3 ps; cells new or resized: 0, moved: 105, nets routed again: 257
+    round 5, before: slow setup 17.5 ps, hold 18.0 ps; nothing to repair, eco.odb kept
+    final: slow setup 17.5 ps, hold 15.6 ps; fast setup 184.8 ps, hold 7.7 ps
+
+The failing path of rounds 3 and 4 was again ``ret_ready`` to
+``retire.ret_data``. On round 3's database its capture registers on the
+west margin are clocked 47 ps before the mean that the port budget counts
+from (258.4 against 305.7 ps). The fourth round's moves closed it this time.
+
+The signoff command passed every check::
+
+    PASS  slack        54 of 54 items passed, 282 s
+    PASS  electrical   19 of 19 items passed, 279 s
+    PASS  clocks       33 of 33 items passed, 1300 s
+    figures: synth_cells=49745 power_mw=149.77 setup_slack_ns=0.017524 hold_slack_ns=0.007354
+    SIGNOFF PASS isonoe_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's clock tree report on the routed layout fails in every mode
+at SS, on ``clk_core`` insertion::
+
+    FAIL 400g  clk_fast  slow     sinks  9251  insertion   358 ps  skew   80 ps  mean   313 ps  macros 289 to 320
+         earliest staging.f0_data[67]$_DFF_P_/CLK, latest response.rsp_data[95]$_DFF_P_/CLK
+    FAIL 200g  clk_slow  slow     sinks  9251  insertion   356 ps  skew   80 ps  mean   311 ps  macros 287 to 318
+    FAIL shift scan_clk  slow     sinks  9251  insertion   359 ps  skew   80 ps  mean   315 ps  macros 290 to 321
+
+TT (295 ps, 71 ps) and FF (263 ps, 68 ps) pass, as does ``clk_host`` (302
+ps and 50 ps at SS). The tree was already late at the tree stage: 365 ps
+and a mean of 344 ps at SS, against 343 ps and 320 ps in route-12-17. The
+tree stage put the 100 clock gates on 14 taps instead of 11, and the gate
+of response data lane 1 in the north band now hangs on the north gate
+trunk (``core_trunk_1``, ``core_gates_1``, ``core_gates_1_00``) with two
+buffer levels below the gate, 346 ps to ``response.rsp_data[95]`` at the
+tree stage, where route-12-17 reached it from the south gate trunk in
+330 ps. The tree builder balanced the rest to that branch, with delay
+buffers of 85 ps above the south half. The trim between the routes took
+23 of those delay buffers out (three in route-12-14) and moved the bottom
+of the window down, but no delay buffer stands above the latest branch, so
+its top stayed at 356 ps after the final route. What would mend it is a
+shorter path to the north-band gates (their own tap on the north trunk, or
+one buffer level below the gate), which changes the tree stage and needs a
+new run. Not done.
+
+Of the other own checks, the floorplan check of the routed layout, the
+Liberty check (setup models within 0.87%, hold models within 0.63%), the
+four-state reset, the mode switch on the RTL, scan shift through all eight
+chains and the SLVT share (7.4%) pass. The routed mode-switch run fails its
+pulse check as before (steady high phases of 554.8 ps at SS and 554.4 ps
+at FF) and passes its line accounting. All twelve bad inputs of ``make
+own-checks-bad`` were caught.
