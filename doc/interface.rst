@@ -713,8 +713,8 @@ The core reset ends at the later of the fourth ``clk_core`` edge after
 ``clk_core`` cycle later, at most 7.5 ns after the rise in 400G and 9.7 ns in
 200G, and ``host_req_ready`` and ``host_snp_ready`` at most 9.4 ns after the
 rise in 400G and 11.0 ns in 200G. The times are the latest at any phase of the
-rated clocks, rounded up to 0.1 ns. Each synchronizer that goes metastable adds one cycle of its
-clock to them. ``clk_host`` must run while ``rst_core_n`` is low, since the
+rated clocks, rounded up to 0.1 ns. Each synchronizer that goes metastable
+adds one cycle of its clock to them. ``clk_host`` must run while ``rst_core_n`` is low, since the
 core enters its reset only after the host side has seen it.
 
 .. list-table::

@@ -782,7 +782,9 @@ dropped in every core reset. The bench runs ``core_reset_transport`` and
 slots. ``make -j3 signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record
 RUN_NAME=route-12-18`` ran in a fresh clone at 29d892b with an empty build
 folder, from 17:45 to 21:41 (3 hours 56 minutes), with the checkout
-unchanged and nothing stopped or restarted. make ended with status 2 on the
+unchanged and nothing stopped or restarted. Two earlier starts, at
+1a56d35 and 5bd5a0c, were stopped in placement and in synthesis to take in
+the new bench test and the ring node's mend. make ended with status 2 on the
 two own checks below. Its final route needed 40 iterations of the detailed
 router (8 in route-12-17) and took an hour, and the ECO took 68 minutes.
 Synthesis gave 49,745 cells and placement 52,236::
@@ -822,12 +824,14 @@ at SS, on ``clk_core`` insertion::
 TT (295 ps, 71 ps) and FF (263 ps, 68 ps) pass, as does ``clk_host`` (302
 ps and 50 ps at SS). The tree was already late at the tree stage: 365 ps
 and a mean of 344 ps at SS, against 343 ps and 320 ps in route-12-17. The
-tree stage put the 100 clock gates on 14 taps instead of 11, and the gate
-of response data lane 1 in the north band now hangs on the north gate
-trunk (``core_trunk_1``, ``core_gates_1``, ``core_gates_1_00``) with two
-buffer levels below the gate, 346 ps to ``response.rsp_data[95]`` at the
-tree stage, where route-12-17 reached it from the south gate trunk in
-330 ps. The tree builder balanced the rest to that branch, with delay
+tree stage put the 100 clock gates on 14 taps instead of 11. The placer
+put the gate of response data lane 1 above the middle of the core this
+time, so it hangs on the north gate trunk (``core_trunk_1``,
+``core_gates_1``, ``core_gates_1_00``) with two buffer levels below the
+gate, 346 ps to ``response.rsp_data[95]`` at the tree stage, where
+route-12-17 had the gate in the south half and reached it from the south
+gate trunk (``core_gates_0``) in 330 ps. The tree builder balanced the
+rest to that branch, with delay
 buffers of 85 ps above the south half. The trim between the routes took
 23 of those delay buffers out (three in route-12-14) and moved the bottom
 of the window down, but no delay buffer stands above the latest branch, so

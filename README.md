@@ -41,9 +41,9 @@ interfaces*, Resets; design review R21 and R22). The bench runs
 1a56d35 and 2746d71 and pass now, and the whole bench passes at 12, 16 and
 20 slots.
 
-In route-12-18 the tree stage hung the gate of one response data lane on
-the north gate trunk, and the whole `clk_core` tree was balanced to that
-branch, so its latest sinks end 8 ps over the insertion budget at SS
+In route-12-18 the placer put the clock gate of one response data lane in
+the north half of the core, so the tree stage hung it on the north gate
+trunk, and the whole `clk_core` tree was balanced to that branch, so its latest sinks end 8 ps over the insertion budget at SS
 (`runs/route-12-full.rst`).
 
 ## Targets and results
@@ -119,9 +119,10 @@ Open:
 
 - `clk_core` insertion at SS on the routed layout of route-12-18 (in
   `signoff/pending`): 358 ps in 400g, 356 ps in 200g and 359 ps in shift
-  against 350 ps, with 80 ps of skew. The tree stage hung the gate of
-  response data lane 1 on the north gate trunk with two buffer levels below
-  it, and balanced the tree to that branch. A shorter path to the
+  against 350 ps, with 80 ps of skew. The placer put the gate of response
+  data lane 1 in the north half, the tree stage hung it on the north gate
+  trunk with two buffer levels below it, and balanced the tree to that
+  branch. A shorter path to the
   north-band gates was not tried, since it changes the tree stage and needs
   a new run.
 - The pulse check of the routed mode-switch run (in `signoff/pending`):
