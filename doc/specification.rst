@@ -1082,7 +1082,14 @@ of the sinks below it, not at the centre of its box, which often lies on a
 macro. The clock gates of each half have an H-tree of their own beside it,
 fed from the same trunk net, so that a gated branch starts one stage
 earlier and the gate's delay is paid ahead of its gated tree. Each gate tap
-drives the clock gates of its box directly. The tree builder builds below
+drives the clock gates of its box directly. The gated branches are the
+latest of the tree, so the gate H-tree takes the shortest way: each of its
+buffers stands at the corner of its gates' bounding box nearest to the
+buffer above, and a node that would stand within 15 um of the buffer above
+is left out. Before the gate H-trees are built, every clock gate is moved
+to the centre of the registers that it drives. The tree builder moves the
+gates there in any case, and a gate sorted by its placed position could
+end up in the other half, at the end of a long wire from its tap. The tree builder builds below
 every register tap and every gated net, all listed, because a gated branch
 left out is not built or balanced. It puts a root buffer behind each tap,
 which is taken out again, so that the tap buffer drives the first level of

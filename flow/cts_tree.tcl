@@ -70,6 +70,23 @@ foreach port {clk_fast clk_slow scan_clk clk_ring} {
     move_sinks $loads $buffered
 }
 
+# Clock gates at their registers
+# The tree builder moves every clock gate to the centre of the registers that
+# it drives, up to 60 um and across the middle of the core, after the gate
+# H-trees below have been built on the placed positions. A gate then hangs on
+# a tap of the wrong half, at the end of a long wire. Each gate is moved
+# there first, so that its tap is chosen where it will stay.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+    if {![llength $gated]} continue
+    lassign [free_point {*}[centroid $gated]] x y
+    $inst setLocation [um $x] [um $y]
+    incr gates_moved
+}
+puts "Clock gates moved to their registers: $gates_moved"
+
 # clk_core trunk and H-tree
 # The trunk leaves the mux beside the keep-out and feeds the H-tree of the
 # south half, and through a second buffer at the middle of the core the
@@ -77,6 +94,9 @@ foreach port {clk_fast clk_slow scan_clk clk_ring} {
 # four to sixteen taps, every buffer at the centre of the sinks below it.
 # The clock gates of each half have an H-tree of their own from the same
 # trunk buffer, which pays for the gate's delay ahead of its gated tree.
+# Its buffers stand at the near corner of the gates below them, since the
+# gated branches are the latest of the tree and a detour through the centre
+# of a half costs them 20 to 40 ps.
 set core_root [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
 set core_registers {}
 set core_gates {}
@@ -120,8 +140,8 @@ foreach iterm $core_gates {
     }
 }
 set gate_taps [concat \
-    [split_tree core_gates_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx16f_ASAP7_75t_SL 1 sinks] \
-    [split_tree core_gates_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx16f_ASAP7_75t_SL 1 sinks]]
+    [split_tree core_gates_0 $south [list $x0 $y0 $x1 $y_middle] 2 $trunk BUFx16f_ASAP7_75t_SL 1 near 15.0] \
+    [split_tree core_gates_1 $north [list $x0 $y_middle $x1 $y1] 2 $north_trunk BUFx16f_ASAP7_75t_SL 1 near 15.0]]
 set tap_nets [concat $register_taps $gate_taps]
 puts "clk_core: [llength $core_registers] registers on [llength $register_taps] taps, [llength $core_gates] clock gates on [llength $gate_taps] taps"
 

@@ -92,6 +92,25 @@ proc gather {pattern x y} {
     return $row
 }
 
+# Bounding box of the instances of iterms
+proc sink_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location_um [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Point of a box nearest to a point
+proc nearest_in_box {box point} {
+    lassign $box x0 y0 x1 y1
+    lassign $point x y
+    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
 # An H-tree over a box: a buffer at the box's centre drives the centres of
 # its four quarters, or of its two halves across a box more than twice as
 # long as it is wide, down to levels splits. The sinks of each last box move
@@ -100,14 +119,28 @@ proc gather {pattern x y} {
 # With centre "sinks" each buffer sits at the centre of the sinks below it
 # instead. Where the macros leave a box's sinks to one side, its centre can
 # lie far from all of them, and a buffer there lengthens every path below.
-proc split_tree {name sinks box levels input_net master {depth 0} {centre box}} {
+# With centre "near" each buffer sits at the point of its sinks' bounding box
+# nearest to the buffer above it, so that no branch runs past its sinks and
+# back. A node that would stand less than fold um from the buffer above it is
+# not built, and its branches hang on that buffer's net, since the two
+# buffers would add a stage in series and no reach.
+proc split_tree {name sinks box levels input_net master {depth 0} {centre box} {fold 0.0}} {
     lassign $box x0 y0 x1 y1
     set point [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    set parent [[$input_net getFirstOutput] getInst]
+    lassign [location_um $parent] parent_x parent_y
     if {$centre eq "sinks"} {
         set point [centroid $sinks]
+    } elseif {$centre eq "near"} {
+        set point [nearest_in_box [sink_box $sinks] [list $parent_x $parent_y]]
     }
-    set net [clock_buffer $name $master {*}$point $input_net]
-    dict lappend ::tree_levels $depth $net
+    if {$levels > 0 && [$parent getName] eq "[string range $name 0 end-3]_buffer" \
+            && abs([lindex $point 0] - $parent_x) + abs([lindex $point 1] - $parent_y) < $fold} {
+        set net $input_net
+    } else {
+        set net [clock_buffer $name $master {*}$point $input_net]
+        dict lappend ::tree_levels $depth $net
+    }
     if {$levels == 0} {
         move_sinks $sinks $net
         return [list $name]
@@ -126,7 +159,7 @@ proc split_tree {name sinks box levels input_net master {depth 0} {centre box}} 
         lassign [split $part ""] east north
         set sub_box [list [expr {$east ? $x_middle : $x0}] [expr {$north ? $y_middle : $y0}] \
             [expr {$east ? $x1 : $x_middle}] [expr {$north ? $y1 : $y_middle}]]
-        lappend taps {*}[split_tree ${name}_$part $part_sinks $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}] $centre]
+        lappend taps {*}[split_tree ${name}_$part $part_sinks $sub_box [expr {$levels - 1}] $net $master [expr {$depth + 1}] $centre $fold]
     }
     return $taps
 }
