@@ -235,7 +235,13 @@ if {$round != 4} {
     with_constant_inputs_free {
         repair_design -slew_margin 20 -cap_margin 20
     }
-    repair_timing -setup -setup_margin 20
+    # The setup repair can stop on a net whose incremental global route
+    # covers only some of its pins (RSZ-0074, route-12-19 round 3, on a
+    # buffer net of 42 loads). That is reported, not fatal: the round keeps
+    # what was repaired, and the next round reads the routed result.
+    if {[catch {repair_timing -setup -setup_margin 20} message]} {
+        puts "Setup repair stopped: $message"
+    }
     # Hold repair may stop at its buffer limit with endpoints left. That is
     # reported, not fatal, so that the routed database is still written.
     # Hold buffers load the nets that they split, so slew is repaired again.
