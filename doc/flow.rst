@@ -305,7 +305,7 @@ so on route-12-12 the south half of the tree ended about 20 ps late and
 one retire skid gate's far leaves 50 ps late. ``flow/clock_trim.tcl`` reads
 the latency of every ``clk_core`` sink at SS on the first route
 (``route_first.odb``). It takes out tree-stage delay buffers above every
-sink later than 333 ps, the lowest one first, and then puts BUFx4 buffers in
+sink later than 328 ps, the lowest one first, and then puts BUFx4 buffers in
 front of each leaf net that starts more than 68 ps before the new latest
 sink. It then removes every wire, and the final route starts from the
 trimmed layout. Clock nets routed again into a finished route take the

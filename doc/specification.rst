@@ -1117,11 +1117,12 @@ That balance rests on estimated wires, and the routed clock nets that cross
 the staging columns, whose M6 tracks carry the buses, come out slower than
 their estimate. The layout is therefore routed twice. On the first route's
 extracted parasitics, the clock trim takes out the tree-stage delay buffers
-above every sink later than 333 ps at SS (17 ps under the limit, as far as
-the final route of run route-12-13 moved a branch against its first route),
-the lowest one first, and puts
+above every sink later than 328 ps at SS, the lowest one first, and puts
 delay buffers in front of every leaf net that then starts more than 68 ps
-before the latest sink. The final route starts again from the trimmed
+before the latest sink. The ceiling leaves 22 ps of the limit for what comes
+after it: the final route has moved branches by up to 17 ps against the
+first route, the ECO moves the latest sink by about 2 ps, and shift mode
+ends 2 ps after 400g. The final route starts again from the trimmed
 layout. The first ECO round then delays any clock gate whose registers all
 start more than 74 ps before the latest sink, on the short net from the gate
 to its buffer.

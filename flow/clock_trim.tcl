@@ -27,9 +27,12 @@ est::set_parasitics_src placement
 # routed again into a finished route take the leftover tracks, and in a
 # trial on route-12-11's route an H-tree net that lost two delay buffers
 # that way went from 55 to 180 ps of slew.
-# The ceiling stands 17 ps under the 350 ps limit, because the final route of
-# route-12-13 moved clk_core branches by up to 17 ps against its first route.
-set trim_ceiling 333e-12
+# The ceiling stands 22 ps under the 350 ps limit. The final route moves
+# clk_core branches by up to 17 ps against the first route (route-12-13; the
+# latest sink by 15 ps in route-12-19), the ECO and the clock slew stage
+# move the latest sink by about 2 ps more (route-12-18), and shift ends
+# 2 ps after 400g.
+set trim_ceiling 328e-12
 set trim_window 68e-12
 set trim_stage 15e-12
 
