@@ -110,7 +110,9 @@ the flow's checks.
      - the skew and insertion report (``make check-clocks`` at the tree
        stage, ``make check-clocks-final`` on the routed layout, every mode at
        SS, TT and FF): ``clk_core`` 358 ps at SS in route-12-18, 8 ps over
-       (listed in ``signoff/pending``; 342 ps in route-12-17)
+       (listed in ``signoff/pending``; 342 ps in route-12-17, and 348 ps on
+       the final route of route-12-19, before the ECO, with the tree stage
+       of 9d029ac)
    * - R9
      - About 100 clock gates whose branches are not given to the tree builder
        miss the 80 ps skew, and the gated 512-bit fill register lands about

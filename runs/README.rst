@@ -462,6 +462,28 @@ stay empty until the flow routes.
      - 0
      - not read
      - not read
+   * - `route-12-19 <route-12-full.rst>`_
+     - 9d029ac, make signoff from an empty build folder, uninterrupted until it stopped
+     - 12
+     - first route, clock trim, final route, ECO rounds 1 and 2; stopped in round 3 on RSZ-0074 (no final files, no signoff). Final route before the ECO: clk_core 346 ps (400g), 348 ps (shift), 75 ps skew at SS, every mode and corner passing the own report
+     - +5.2 (round 3 before, flow)
+     - 0
+     - +21.8 (SS, round 3 before, flow)
+     - 0
+     - 0
+     - not read
+     - 33,653 (design area, final route)
+   * - `cts-12-20t <route-12-full.rst>`_
+     - placement of route-12-18, tree scripts in the working tree, outside make (the last kept as 9d029ac)
+     - 12
+     - clock trees only: gates moved to their registers first, gate H-tree at the near corner, nodes within 15 um folded; clk_core 365 -> 355 ps at SS, latest sink without a delay buffer 358.7 -> 337.4 ps; eight other changes tried and not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `route-12-18 <route-12-full.rst>`_
      - 29d892b, make signoff from an empty build folder, uninterrupted
      - 12

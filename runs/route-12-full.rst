@@ -847,3 +847,138 @@ chains and the SLVT share (7.4%) pass. The routed mode-switch run fails its
 pulse check as before (steady high phases of 554.8 ps at SS and 554.4 ps
 at FF) and passes its line accounting. All twelve bad inputs of ``make
 own-checks-bad`` were caught.
+
+route-12-19: clock gates placed before their taps are chosen
+=============================================================
+
+The clock tree report on route-12-18's routed layout missed the ``clk_core``
+insertion budget at SS (358 ps against 350). Reading the tree stage on
+route-12-18's placement showed that the tree builder moves every clock gate
+to the centre of the registers that it drives, after the gate H-trees have
+been built on the placed positions: 96 of the 100 gates moved, up to 60 um,
+and 7 crossed the middle of the core. The gate of response data lane 1 was
+placed at y = 161 um, sorted to the north half, and then moved to 102 um,
+59 um from its north tap. The north gate H-tree also ran its branches up to
+the centre of the north gates and back. With the gates moved first, the
+order entries' gates beside the north trunk buffer were reached from the
+middle of the core (104, 146 um) through the root at (158, 196) and back to
+a tap at (118, 146)::
+
+    core_trunk_1_buffer        100.6 ps   at 104.2 145.7
+    core_gates_1_buffer        148.9 ps   at 157.6 195.6
+    core_gates_1_10_buffer     191.1 ps   at 161.1 192.6
+    core_gates_1_10_00_buffer  236.0 ps   at 117.6 146.2
+    order.entry[6] gate CLK    267.9 ps   at 112.3 144.3, latest register 356.3 ps
+
+Commit 9d029ac moves each gate to its registers' centre before the gate
+H-trees are built, and places every gate H-tree buffer at the corner of its
+gates' bounding box nearest to the buffer above, leaving out a node that
+would stand within 15 um of it.
+
+The tree stage was tried on route-12-18's placement, outside make
+(route-12-19 then wrote a placement database identical to route-12-18's). The figure that
+decides the routed insertion is the latest sink with no delay buffer above
+it, since the clock trim between the routes can only take delay buffers
+out; the tree-stage insertion also counts register branches that the
+balance delayed and the trim can bring down.
+
+.. list-table:: Tree stage on route-12-18's placement, 400g, SS, estimated (ps)
+   :header-rows: 1
+
+   * - Tree stage
+     - Insertion
+     - Skew
+     - Latest sink without a delay buffer above
+   * - as in route-12-18 (29d892b)
+     - 365
+     - 49
+     - 358.7 (``order.entry[6]``)
+   * - gates moved to their registers first
+     - 358
+     - 54
+     - 356.3 (``order.entry[6]``)
+   * - and gate H-tree buffers at the near corner
+     - 355
+     - 53
+     - 354.0 (``scoreboard.page_store[11]``)
+   * - and a node within 15 um of its parent left out (9d029ac)
+     - 355
+     - 59
+     - 337.4 (``scoreboard.page_store[11]``)
+
+Other changes were tried and not kept, each measured as the latest leaf
+when the tree was built (372 ps in route-12-18's tree, 363 ps with the gates
+moved first): the tree builder's root buffer under each gate taken out
+(451 ps with ICGx2, 388 ps with ICGx5, since a gate drives the leaf buffers
+slowly), the north gate root taken out, so that the north trunk buffer drives the
+first level of the gate H-tree (368 ps, the north registers' latest leaf
+moving from 326 to 363 ps), one H-tree level for the gates (373 ps), the
+node folding with the nodes at their gates' centres (390 ps, on the west
+response lanes, whose root then also drives the folded node's taps), clock
+buffers above 20 fF sized BUFx24 (375 ps), gate taps limited to six gates
+(latest sink without a delay buffer 348 ps), and late gates raised one
+level before the subtree delays (366 ps, the raised gates slow the nets
+they join). The north gate root of the kept tree drives 77.1 fF, 112% of
+its load limit, which the stage reports.
+
+``make -j3 signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record
+RUN_NAME=route-12-19`` ran in a fresh clone at 9d029ac with an empty build
+folder from 00:13, with the checkout unchanged. Synthesis and placement
+wrote the same databases as route-12-18, and the tree stage the same
+database as the trial above. The first route, the trim and the final route
+gave::
+
+    first route: slow setup -117.8 ps, hold 24.2 ps; fast setup 47.5 ps, hold -13.9 ps
+    clk_core before the trim: 9241 sinks, 283.3 to 355.7 ps at SS
+    predicted after that: 252.1 to 330.6 ps, window floor 262.6 ps
+    final route: slow setup -65.2 ps, hold 20.3 ps; fast setup 110.8 ps, hold -4.1 ps
+    round 1, before: slow setup -65.2 ps; clk_core sinks 271.1 to 345.7 ps at SS
+    round 2, before: slow setup -4.5 ps, hold 22.0 ps; fast setup 145.6 ps, hold 9.6 ps
+    round 3, before: slow setup 5.2 ps, hold 21.8 ps
+
+The first ECO round needed four route attempts (three stopped on pins
+without an access point, 52 minutes in all). In the third round the setup
+repair stopped the run::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place4577/Y' and net 'net4577' at grid (8265, 18525): found route to 1 pins, expected 42
+    Error: eco.tcl, 253 RSZ-0074
+    make: *** [mk/route.mk:59: build/flow/eco.odb] Error 1
+
+make removed ``eco.odb``, so no final files, GDS, views, signoff command or
+own checks were run on this layout. The project's clock tree report was
+run by hand on the final route's database and its extracted parasitics
+(``route.odb``, before the ECO), beside route-12-18's final route:
+
+.. list-table:: Clock tree report on the final route, before the ECO (ps)
+   :header-rows: 1
+
+   * - Clock, mode, corner
+     - route-12-18: insertion, skew
+     - route-12-19: insertion, skew
+   * - ``clk_fast``, 400g, SS
+     - 356, 79
+     - 346, 75
+   * - ``clk_slow``, 200g, SS
+     - not run
+     - 344, 75
+   * - ``scan_clk``, shift, SS
+     - not run
+     - 348, 75
+   * - ``clk_fast``, 400g, TT and FF
+     - not run
+     - 273, 56 and 237, 48
+   * - ``clk_host``, SS
+     - 302, 50
+     - 303, 52
+
+Every mode and corner passes on route-12-19's final route. The latest
+sink is now a retire skid register (``retire.skid_data[334]``), and in
+route-12-18 the ECO and the clock slew stage moved the latest sink by 2 ps
+(356 to 358 ps), so shift would end at about 350 ps. Two commits follow
+from the run. bf4067a lets a setup repair that stops on RSZ-0074 report
+and go on, as the hold repair already does. 6fcf5c5 lowers the clock trim's
+ceiling from 333 to 328 ps, because the final route put the latest sink
+15.4 ps after the trim's prediction (330.6 to 346 ps), which with the
+ECO's 2 ps and shift's 2 ps leaves no margin at 333 ps. The trim stage alone,
+run on this run's first route with the new ceiling, takes out 16 delay
+buffers instead of 12 and predicts 327.2 ps instead of 330.6 ps.

@@ -41,9 +41,18 @@ interfaces*, Resets; design review R21 and R22). The bench runs
 1a56d35 and 2746d71 and pass now, and the whole bench passes at 12, 16 and
 20 slots.
 
-In route-12-18 the placer put the clock gate of one response data lane in
-the north half of the core, so the tree stage hung it on the north gate
-trunk, and the whole `clk_core` tree was balanced to that branch, so its latest sinks end 8 ps over the insertion budget at SS
+The flow at the head of the tree differs from release 1.4 in the clock
+tree stage, the clock trim and the ECO (commits 9d029ac, 6fcf5c5 and
+bf4067a). The tree builder moves every clock gate to the centre of the
+registers that it drives, so the tree stage now moves the gates there
+before their taps are chosen, and the gate H-tree takes the shortest way to
+them (*Isonoe-RPF specification*, Clock trees). Run route-12-19, a `make
+signoff` at 9d029ac, stopped in the third ECO round on an OpenROAD error
+(RSZ-0074), so it has no final layout and no sign-off. On its final route,
+before the ECO, the clock tree report passes in every mode and corner, with
+`clk_core` at 346 ps in 400g and 348 ps in shift at SS and 75 ps of skew
+(356 ps and 79 ps on route-12-18's final route). A release with these
+changes needs a new `make signoff` from an empty build folder
 (`runs/route-12-full.rst`).
 
 ## Targets and results
@@ -117,14 +126,13 @@ corner.
 
 Open:
 
-- `clk_core` insertion at SS on the routed layout of route-12-18 (in
+- `clk_core` insertion at SS on the routed layout of release 1.4 (in
   `signoff/pending`): 358 ps in 400g, 356 ps in 200g and 359 ps in shift
-  against 350 ps, with 80 ps of skew. The placer put the gate of response
-  data lane 1 in the north half, the tree stage hung it on the north gate
-  trunk with two buffer levels below it, and balanced the tree to that
-  branch. A shorter path to the
-  north-band gates was not tried, since it changes the tree stage and needs
-  a new run.
+  against 350 ps, with 80 ps of skew. The tree stage of 9d029ac and the
+  trim ceiling of 6fcf5c5 mend it on the final route of route-12-19 (346
+  and 348 ps before the ECO), but no layout with them has been finished.
+  The north gate H-tree root of that tree drives 77 fF, 112% of its load
+  limit, which the tree stage reports.
 - The pulse check of the routed mode-switch run (in `signoff/pending`):
   every steady high phase of `clk_fast` at the mux output is 0.7 ps (SS)
   and 1.1 ps (FF) short of 555.5 ps, from the remaining difference between
