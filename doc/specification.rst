@@ -1084,7 +1084,7 @@ fed from the same trunk net, so that a gated branch starts one stage
 earlier and the gate's delay is paid ahead of its gated tree. Each gate tap
 drives the clock gates of its box directly. The gated branches are the
 latest of the tree, so the gate H-tree takes the shortest way: each of its
-buffers stands at the corner of its gates' bounding box nearest to the
+buffers stands at the point of its gates' bounding box nearest to the
 buffer above, and a node that would stand within 15 um of the buffer above
 is left out. Before the gate H-trees are built, every clock gate is moved
 to the centre of the registers that it drives. The tree builder moves the

@@ -94,9 +94,9 @@ puts "Clock gates moved to their registers: $gates_moved"
 # four to sixteen taps, every buffer at the centre of the sinks below it.
 # The clock gates of each half have an H-tree of their own from the same
 # trunk buffer, which pays for the gate's delay ahead of its gated tree.
-# Its buffers stand at the near corner of the gates below them, since the
-# gated branches are the latest of the tree and a detour through the centre
-# of a half costs them 20 to 40 ps.
+# Its buffers stand at the point of their gates' box nearest to the buffer
+# above, since the gated branches are the latest of the tree and a detour
+# through the centre of a half costs them 20 to 40 ps.
 set core_root [[[$block findInst {clock_mux/clk_core_combine}] findITerm Y] getNet]
 set core_registers {}
 set core_gates {}

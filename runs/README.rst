@@ -476,7 +476,7 @@ stay empty until the flow routes.
    * - `cts-12-20t <route-12-full.rst>`_
      - placement of route-12-18, tree scripts in the working tree, outside make (the last kept as 9d029ac)
      - 12
-     - clock trees only: gates moved to their registers first, gate H-tree at the near corner, nodes within 15 um folded; clk_core 365 -> 355 ps at SS, latest sink without a delay buffer 358.7 -> 337.4 ps; eight other changes tried and not kept
+     - clock trees only: gates moved to their registers first, gate H-tree buffers at the nearest point of their gates' box, nodes within 15 um of their parent left out; clk_core 365 -> 355 ps at SS, latest sink without a delay buffer 358.7 -> 337.4 ps; eight other changes tried and not kept
      -
      -
      -

@@ -897,7 +897,7 @@ balance delayed and the trim can bring down.
      - 358
      - 54
      - 356.3 (``order.entry[6]``)
-   * - and gate H-tree buffers at the near corner
+   * - and gate H-tree buffers at the nearest point of their gates' box
      - 355
      - 53
      - 354.0 (``scoreboard.page_store[11]``)
