@@ -871,7 +871,7 @@ a tap at (118, 146)::
     order.entry[6] gate CLK    267.9 ps   at 112.3 144.3, latest register 356.3 ps
 
 Commit 9d029ac moves each gate to its registers' centre before the gate
-H-trees are built, and places every gate H-tree buffer at the corner of its
+H-trees are built, and places every gate H-tree buffer at the point of its
 gates' bounding box nearest to the buffer above, leaving out a node that
 would stand within 15 um of it.
 
