@@ -162,14 +162,7 @@ set host_sinks [$host_net getITerms]
 set net [clock_buffer host_pin $pin_buffer 92.0 2.0 $host_net]
 set net [clock_buffer host_trunk_0 $trunk_buffer 96.0 64.0 $net]
 set net [clock_buffer host_trunk_1 $trunk_buffer 104.0 134.0 $net]
-set xs {}
-set ys {}
-foreach iterm $host_sinks {
-    lassign [location_um [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-}
-set host_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set host_box [sink_box $host_sinks]
 set host_taps [split_tree host_tree $host_sinks $host_box 3 $net BUFx24_ASAP7_75t_SL]
 puts "clk_host: [llength $host_sinks] sinks on [llength $host_taps] taps over [format {%.1f %.1f %.1f %.1f} {*}$host_box]"
 
