@@ -982,3 +982,19 @@ ceiling from 333 to 328 ps, because the final route put the latest sink
 ECO's 2 ps and shift's 2 ps leaves no margin at 333 ps. The trim stage alone,
 run on this run's first route with the new ceiling, takes out 16 delay
 buffers instead of 12 and predicts 327.2 ps instead of 330.6 ps.
+
+The ECO change was tried by running the ECO rounds by hand at bf4067a on
+this run's final route database, at 12 threads, outside make. Rounds 1 and
+2 repeated the run exactly (the same three stopped route attempts, and
++5.2 ps before round 3). Round 3's setup repair stopped on RSZ-0074 again,
+was reported, and the round went on::
+
+    round 3, before: slow setup 5.2 ps, hold 21.8 ps
+    Setup repair stopped: RSZ-0074
+    after repair, estimated: slow setup 15.2 ps, hold 21.8 ps
+    cells new or resized: 1, moved: 0, nets routed again: 2
+    detailed route violations: 0
+    round 4, before: slow setup 3.0 ps, hold 21.8 ps
+
+The later rounds, the clock slew stage, the final files and every check
+after them were not run on this database.
