@@ -48,7 +48,9 @@ registers that it drives, so the tree stage now moves the gates there
 before their taps are chosen, and the gate H-tree takes the shortest way to
 them (*Isonoe-RPF specification*, Clock trees). Run route-12-19, a `make
 signoff` at 9d029ac, stopped in the third ECO round on an OpenROAD error
-(RSZ-0074), so it has no final layout and no sign-off. On its final route,
+(RSZ-0074), so it has no final layout and no sign-off. From bf4067a the
+ECO reports that error and goes on, which was tried by hand on the run's
+database through the third round. On its final route,
 before the ECO, the clock tree report passes in every mode and corner, with
 `clk_core` at 346 ps in 400g and 348 ps in shift at SS and 75 ps of skew
 (356 ps and 79 ps on route-12-18's final route). A release with these
