@@ -130,9 +130,10 @@ Open:
 
 - `clk_core` insertion at SS on the routed layout of release 1.4 (in
   `signoff/pending`): 358 ps in 400g, 356 ps in 200g and 359 ps in shift
-  against 350 ps, with 80 ps of skew. The tree stage of 9d029ac and the
-  trim ceiling of 6fcf5c5 mend it on the final route of route-12-19 (346
-  and 348 ps before the ECO), but no layout with them has been finished.
+  against 350 ps, with 80 ps of skew. With the tree stage of 9d029ac the
+  final route of route-12-19 gives 346 ps in 400g and 348 ps in shift
+  before the ECO, and 6fcf5c5 lowers the trim ceiling to leave more margin,
+  but no layout with them has been finished.
   The north gate H-tree root of that tree drives 77 fF, 112% of its load
   limit, which the tree stage reports.
 - The pulse check of the routed mode-switch run (in `signoff/pending`):
