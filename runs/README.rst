@@ -473,6 +473,28 @@ stay empty until the flow routes.
      - 0
      - not read
      - 33,653 (design area, final route)
+   * - `trim-12-19t <route-12-full.rst>`_
+     - route-12-19's first route, clock trim of 6fcf5c5 (ceiling 328 ps), outside make
+     - 12
+     - clock trim only: 16 delay buffers taken out instead of 12, predicted clk_core 261.7 to 327.2 ps at SS instead of 264.3 to 330.6 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `eco-12-19h <route-12-full.rst>`_
+     - route-12-19's final route, ECO of bf4067a by hand, outside make
+     - 12
+     - ECO rounds 1 to 3 (the same route attempts as the run), round 3 reports RSZ-0074 and routes; stopped during round 4, and nothing after it was run
+     - +3.0 (round 4 before, flow)
+     - 0
+     - +21.8 (SS, flow)
+     - 0
+     - 0
+     - not read
+     - not read
    * - `cts-12-20t <route-12-full.rst>`_
      - placement of route-12-18, tree scripts in the working tree, outside make (the last kept as 9d029ac)
      - 12
